@@ -1,0 +1,710 @@
+===========================
+Rushlight-CTB specification
+===========================
+
+Rushlight-CTB joins the SoC's CHI fabric, where the CPU cluster caches 64-byte
+sectors, to an accelerator cluster whose coherence unit is a 128-byte line.
+Toward the fabric the bridge is the home node of the accelerator's address
+range. It takes CPU requests, snoops the CPU and keeps a sector directory of
+what the CPU holds. Toward the accelerator it is one caching agent that reads,
+writes and answers snoops on whole lines over a four-lane source-synchronous
+link. The SoC carries two bridges, one per accelerator cluster.
+
+The block is one flat level, ``rushlight_ctb``, in ASAP7 at a core clock of
+937.5 MHz. It has about 52,000 placed cells, four ``fakeram_256x128``
+directory SRAMs and eight ``fakeregfile_64x64`` line-buffer SRAMs. Everything
+seen at the ports and registers is specified in the Interface specification,
+and what the SoC must provide is in the Integration notes. This document
+explains how the block works and how it is built.
+
+
+Operation
+=========
+
+The CPU side is one caching agent, the CPU cluster, with one node ID. The
+directory holds that agent's state per sector, and only that agent is
+snooped. Other requesters may read and write without caching.
+
+Reads
+-----
+
+A CPU read of one sector allocates a tracker entry and a line of the line
+buffer, and one 128-byte READ goes upstream. The entry index is the upstream
+tag. When the READ_DATA frame returns, its four beats are written into the
+line, the requested sector leaves as two CompData flits, and the CPU's CompAck
+ends that sector. A read of the other sector that finds the entry still live
+joins it and costs no second upstream read, as long as the outstanding READ
+grants what the new request needs. A shared read serves only ReadShared, while
+a unique read serves both kinds. A paired read therefore moves one line
+upstream for two sectors.
+
+For example, the CPU sends ReadShared for sector 0 of a line and, a few cycles
+later, ReadShared for sector 1. The first allocates entry 9 and sends READ
+SHARED with tag 9. The second joins entry 9. When READ_DATA for tag 9 arrives,
+both sectors are returned with DBIDs that name entry 9 and their own sector,
+and entry 9 is released after both CompAcks.
+
+Writes
+------
+
+A WriteBackFull from the CPU, or a WriteNoSnpFull from any requester, gets a
+DBID that names its entry and sector, and its data lands in the entry's line.
+The line goes upstream as one WRITE with a sector mask. A write to the other
+sector that arrives before that WRITE is launched merges into it, so a pair of
+sector writes costs one upstream write. Upstream writes are posted. The entry
+and its line are released when the WRITE is launched, against write credits
+that the accelerator grants.
+
+Snoops
+------
+
+An upstream SNOOP takes one of eight snoop table entries and looks up the
+directory. When the line hits, two sector snoops go to the CPU, sector 0 first.
+Their responses merge into one upstream SNOOP_RESP, or into SNOOP_RESP_DATA
+with the line and a mask of the sectors that returned data. A directory miss
+is answered at once. Snoop data lands in a two-line snoop data buffer in
+flops, apart from the line buffer, and a snoop whose directory state allows
+dirty data holds a buffer line before its sector snoops go out. Snoop data
+therefore never waits for a line behind CPU write data, which would deadlock
+when every line holds a write.
+
+Directory and evictions
+-----------------------
+
+The directory has four banks of 256 sets by four ways, each way covering one
+128-byte line, so it reaches 512 KB of the accelerator's range. An allocation
+into a full set writes the new tag at once and moves the victim into an
+eight-entry eviction table, whose addresses stay in the tracker's match CAM.
+The victim's two sectors get SnpCleanInvalid. If either sector may be dirty, a
+snoop data buffer line is held first and the dirty data goes upstream as a
+masked WRITE. A clean victim needs no buffer line, so a read stream beyond the
+directory's reach keeps its rate.
+
+Non-snooping accesses
+---------------------
+
+ReadNoSnp and WriteNoSnpFull never change the directory and never snoop the
+CPU, but they pass through the tracker and are ordered against other requests
+and snoops to the same line like any other request. They never pair with
+another sector, so a stream of them runs at half the line rate.
+
+Special cases
+-------------
+
+Lane errors, link resets, a fatal link error and the three resets are
+specified in the Interface specification. The general approach is that the
+link recovers by itself from every error it can detect on the receive side. An
+uncorrectable data beat poisons the line it belongs to. An uncorrectable
+header, a lane FIFO overflow or ``link_rst_n`` starts a link reset, which is a
+handshake with the accelerator followed by a replay of unanswered reads and
+snoops. The accelerator reports an uncorrectable error on a transmit lane with
+LINK_ERROR, which the bridge treats as fatal until ``core_rst_n``.
+
+
+Units and data flow
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 44 9 9
+
+   * - Unit
+     - Module
+     - Job
+     - Flops
+     - Cells
+   * - CHI link layer
+     - ``ctb_chi_link``
+     - Flit registers at the west edge, link credits for six channels,
+       inbound flit queues
+     - 2,000
+     - 6,000
+   * - Request pipeline
+     - ``ctb_coherence``
+     - Decodes CPU requests, allocates the tracker, sends directory
+       operations and upstream requests
+     - 1,000
+     - 4,500
+   * - Transaction tracker
+     - ``ctb_coherence``
+     - ``TRACKER_ENTRIES`` entries with the line address in a CAM, per-sector
+       requester and pair state, and the eight-entry eviction table in the
+       same CAM
+     - 4,300
+     - 15,000
+   * - Sector directory
+     - ``ctb_directory``
+     - Four bank pipelines, each with its own operation queue, tag compare,
+       pseudo-LRU victim, parity and initialization walk
+     - 1,400
+     - 5,500
+   * - Snoop unit
+     - ``ctb_coherence``
+     - Eight-entry snoop table, two-line snoop data buffer, sector snoop
+       dispatch, response merge
+     - 2,900
+     - 6,000
+   * - Line buffer
+     - ``ctb_line_buffer``
+     - 32 lines in eight two-port SRAMs, free list, two write and two read
+       movers
+     - 1,200
+     - 5,000
+   * - Receive lanes
+     - ``ctb_rx_lane``, ``ctb_rx_link``, ``ctb_link_ctrl``
+     - Capture flops, eight-deep asynchronous FIFO, alignment, SEC-DED
+       decode, frame parse, link reset control
+     - 3,500
+     - 9,000
+   * - Transmit lanes
+     - ``ctb_tx_link``, ``ctb_tx_lane``
+     - Frame build, SEC-DED encode, launch flops, forwarded clock
+     - 700
+     - 3,500
+   * - Registers
+     - ``ctb_regs``
+     - Register port handshake, configuration, status and error counters
+     - 400
+     - 1,500
+   * - Total
+     -
+     -
+     - 17,500
+     - 56,000
+
+These are pre-synthesis estimates of synthesized cells, and the first
+synthesis replaces them. Placement adds hold buffers on the 1,688 SRAM inputs,
+a buffer at each of the 1,744 ports and the clock trees, which we estimate at
+6,000 to 10,000 more cells. ``TRACKER_ENTRIES`` is then set within 24 to 48 to
+come nearest 52,000 placed cells. Each entry costs about 400 cells. Below 32
+entries the read rate scales with the entry count, as the requirements
+accept, and the read throughput target is then listed as a miss with that
+reason.
+
+The read data path runs from the receive lanes into the line buffer (receive
+writer), out of it through the CHI read mover and onto the CHI DAT channel.
+The write data path runs from CHI DAT into the line buffer (CHI write mover)
+and out through the transmit mover to the transmit lanes. Snoop data bypasses
+the line buffer through the snoop data buffer. The control path runs from the
+CHI REQ queue through the request pipeline, where the tracker CAM is matched
+and updated, to the directory banks and the transmit message queue, and from
+the receive frame parser to the snoop table and the tracker.
+
+Line-buffer lines come from a free list of 32, apart from the tracker entries.
+An upstream read takes its line when it is sent and a CPU write takes one
+when its DBID is granted, so at most 32 reads are outstanding upstream at any
+``TRACKER_ENTRIES``.
+
+
+Accelerator link
+================
+
+Each direction has four lanes. A beat on one lane carries 64 data bits and 8
+sideband bits, protected together by an (80,72) SEC-DED code in 8 check bits,
+so headers are protected as well as data. Every transfer is a frame of four
+consecutive beats on all four lanes. A frame carries up to one 128-byte line
+in its data bits and two 64-bit message slots in its sideband bits. A data
+message (READ_DATA, WRITE, SNOOP_RESP_DATA) uses slot 0 and the frame's data
+is its line. Control messages go two to a frame.
+
+The receive lanes are clocked by the accelerator's forwarded clocks at
+1.0 GHz, and the core reads one beat a cycle at 937.5 MHz without
+backpressure. The accelerator therefore paces its sender to the ``tx_fclk``
+that it receives from the bridge, at most one frame per four ``tx_fclk``
+cycles. Its frames then arrive at the core's read rate and locked to
+``core_clk``, and each lane FIFO absorbs only phase, synchronizer latency and
+lane skew. We count that as two entries of synchronizer latency, one of
+phase, one of beat-to-beat jitter and one of lane skew, five of the eight.
+
+The bridge never has more reads outstanding upstream than it has lines, and
+the accelerator keeps at most eight snoops outstanding, the size of the snoop
+table. Writes are limited by the accelerator's write credits.
+
+
+Throughput
+==========
+
+One 128-byte line every four core cycles in each direction is
+128 B x 937.5 MHz / 4 = 30.0 GB/s.
+
+With ``TRACKER_ENTRIES`` at 32 and one line every four cycles, the entries
+cover a round trip of 32 x 4 = 128 core cycles (136.5 ns). The round trip is
+counted from the allocation of a tracker entry to its release after the last
+CompAck. It is made of the bridge's own latency, the accelerator's pin-to-pin
+latency and the CPU's CompAck latency. In the testbench the accelerator model
+answers a READ with the first beat of its READ_DATA frame at the receive pins
+100 ``tx_fclk`` cycles after the last beat of the frame that carried the READ,
+and the CPU model returns CompAck 4 cycles after the last CompData flit. We
+expect the bridge's own share to be about 24 cycles. The bench
+prints the round trip it measures, and the read figure counts only if that
+round trip is 128 cycles or more. The 100 cycles are a bench setting, and the
+bench can change it to reach 128.
+
+With the sender paced to ``tx_fclk``, the read figure is exactly 4.0 cycles
+per line in steady state with no margin, so the receive path must never drop
+a cycle. Reads and writes are measured in separate phases of the workload run
+because a 128-cycle round trip keeps all 32 entries busy with reads. Both
+phases use CPU requests to both sectors of each line, since only paired
+sectors move a line per upstream message.
+
+The line buffer is matched to this rate. A line is four 256-bit beats. Beat b
+of line L is stored in macro group (b mod 2) at word 2L + b/2, where group 0
+is macros 0 to 3 and group 1 is macros 4 to 7. The two writers (receive
+frames and CHI write data) and the two readers (CHI read data and transmit
+frames) each move one beat a cycle and use opposite groups in each cycle. The
+receive writer always gets its group, and each of the other movers has a
+one-beat skid register for the cycle in which it must wait.
+
+Each directory bank is held two cycles per operation, so the four banks offer
+two operations a cycle. Full rate in both directions at once needs one
+operation a cycle (one for each line read and one for each line written or
+snooped, at one line per four cycles each way, plus evictions), which is half
+of that. A paired read is one operation.
+
+
+Clocks, resets and crossings
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 14 34
+
+   * - Clock
+     - Source
+     - Period
+     - Sinks
+   * - ``core_clk``
+     - South-west corner pin, where the fabric clock spine ends
+     - 1.0667 ns
+     - All logic not listed below, and the SRAMs
+   * - ``rx_fclk0`` to ``rx_fclk3``
+     - East edge, in the middle of its lane's pins
+     - 1.0 ns
+     - The lane's capture flops, FIFO storage and write pointer
+   * - ``tx_fclk0`` to ``tx_fclk3``
+     - ``core_clk`` inverted at each transmit lane
+     - 1.0667 ns
+     - Output port only
+   * - ``reg_clk``
+     - South edge
+     - 10 ns
+     - Register port handshake
+
+The four ``rx_fclk`` are mesochronous with each other and asynchronous to
+``core_clk``. ``reg_clk`` is asynchronous to everything. In scan shift every
+clock pin runs at 100 MHz.
+
+Each transmit lane's launch flops and its forwarding inverter hang on one leaf
+of the ``core_clk`` tree. Data and clock therefore leave with the same
+insertion, and the rising edge of ``tx_fclk`` falls in the middle of the data
+eye, half a period after the launch edge.
+
+The clock targets are those of the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Target, at SS with 5% OCV
+     - Limit
+   * - ``core_clk`` insertion from the corner pin
+     - 350 ps or less
+   * - ``core_clk`` skew
+     - 80 ps or less
+   * - ``rx_fclk`` insertion, per lane
+     - 120 ps or less
+   * - ``rx_fclk`` spread at the lane's capture flops
+     - 20 ps or less
+   * - Data-to-clock skew at the pins, per transmit lane
+     - within 130 ps either way
+   * - Spread of the four ``tx_fclk`` pins
+     - 100 ps or less
+   * - Bit-to-bit skew of a Gray pointer bus
+     - 500 ps or less
+
+The crossings are the four lane FIFOs and the register port. A lane FIFO
+passes Gray pointers through two-flop synchronizers, and the core reads its
+storage as data qualified by the synchronized pointer. The register port
+passes request and acknowledge through synchronizers, and address and data are
+held stable while they cross. Every crossing has a ``set_max_delay
+-ignore_clock_latency`` bound and a false hold path. The lane bound is 500 ps,
+which also holds the Gray pointer skew, and the register bound is one core
+period.
+
+Each reset pin is asserted asynchronously and released through a two-flop
+synchronizer in its domain (``ctb_reset_sync``). These synchronizer flops are
+the only flops with an asynchronous reset, because ASAP7 scan flops have none.
+All other logic resets synchronously from them. A lane FIFO's two halves reset
+together, and since the write half resets on ``rx_fclk``, the lane reset is a
+handshake. The read half stays in reset until the write half's reset-done flag
+returns through a synchronizer, so a lane whose ``rx_fclk`` is stopped stays
+down and no stale pointer is ever read. What each reset does alone is
+specified in the Interface specification.
+
+
+Test
+====
+
+The block has full scan and clock gating. Clock gates are the kit's ICG cells
+behind ``ctb_clock_gate``, with ``scan_en`` on the test enable. The reset
+synchronizer flops are off the chains, and in ``scan_mode`` the raw reset pins
+drive the domain resets directly. Chains are stitched per clock domain so that
+no chain crosses clocks. Of the 32 chains, one holds each receive lane's
+``rx_fclk`` flops, one the ``reg_clk`` flops, and the other 27 the
+``core_clk`` flops, balanced at no more than 700 flops each. They hold up to
+18,900 flops against an estimated 14,500 on ``core_clk``. Scan outputs are
+gated by ``scan_mode``, so they stay low in functional mode.
+
+
+Floorplan
+=========
+
+Die size
+--------
+
+The core is a 1.6:1 rectangle, long east-west, at 52% starting utilization,
+counted as synthesized cell area plus macro area over the core area. The
+macro area is fixed by the kit's abstracts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 10 16 26
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+     - Placement
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 4
+     - 5,618
+     - North edge, upright, two facing pairs
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 8
+     - 1,873
+     - South edge, one row of four facing pairs
+   * - Total
+     -
+     - 12
+     - 7,491
+     -
+
+The first estimate of cell area is 8,000 um2 (56,000 cells at about
+0.14 um2 each). Both figures are pre-synthesis estimates, and the first
+synthesis replaces the cell area. The core area is then
+(8,000 + 7,491) / 0.52 = 29,790 um2. With a width of 1.6 times the height,
+the height is sqrt(29,790 / 1.6) = 136.5 um and the width 218.3 um. Rounded
+to whole rows (0.27 um) and sites (0.054 um), the core is 218.2 by 136.4 um
+(505 rows), at 52.1% utilization. The die adds a margin of four rows
+(1.08 um) on every side for pin access, so it is 220.3 by 138.5 um, a ratio of
+1.59.
+
+Placement
+---------
+
+The floorplan follows the data flow from west to east.
+
+* The west band, 25 um deep, holds the CHI link layer next to its 934 pins,
+  which are placed on M4 and M6 in channel order. The edge gives each pin
+  about 290 nm per layer.
+* The four directory SRAMs sit at the north edge, west of centre, upright and
+  flush with the core edge, in two facing pairs (MY and R0). The SRAM pins
+  are on one long side on M4, so each pair shares one channel between its pin
+  sides.
+* The eight line-buffer SRAMs sit at the south edge, east of centre, in one
+  row of four facing pairs flush with the core edge, between the CHI side and
+  the transmit lanes.
+* The east band, 25 um deep, holds receive lanes 0 to 3 in the north half and
+  transmit lanes 0 to 3 in the south half, each in its pin order with its
+  clock pin in the middle of its group. Each receive lane's capture flops and
+  FIFO sit in a fenced region at its pins.
+* The request pipeline, tracker and snoop unit fill the centre, between the
+  directory above and the line buffer below. The tracker match loop is kept
+  in a region of about 40 by 40 um so that the 32-way address fan-out fits in
+  a cycle.
+* West of the line buffer, the south edge carries ``core_clk`` at the
+  south-west corner, then the resets, ``reg_clk``, the register port and
+  scan.
+
+The directory SRAMs take 84 of the 136.4 um of core height, which leaves a
+52 um band below them for the centre logic. The four of them with their two
+channels and a 2 um gap between the pairs span about 89 um, from the edge of
+the west band to about x = 114 um. The line-buffer row spans about 101 um
+and ends at the east band, at about x = 193 um. The two overlap in x by about
+20 um, with 24 um between them in y.
+
+Channels
+--------
+
+The channel inside each directory pair holds that pair's bank pipelines and
+the hold buffers on the SRAM inputs. Each directory SRAM has 138 inputs apart
+from its clock, and each input needs about four hold buffers at FF, so a pair
+needs about 1,100 buffers (about 100 um2) and two bank pipelines of about 350
+flops each (about 200 um2 of flops and as much logic). A 10 um channel over
+the 84 um height gives 840 um2, about 60% filled.
+
+A line-buffer SRAM has 142 inputs apart from its clocks, so a pair needs about
+1,140 hold buffers, about 100 um2. A 7 um channel over the 28 um height gives
+196 um2, about half filled, which leaves room for the input and output flops
+of the movers. Between pairs, the pinless backs of the SRAMs are kept 2 um
+apart.
+
+The SRAM clock pins hang on the register tree, not on a separate macro tree,
+which keeps their arrival near the flops that launch into them and cuts the
+hold buffering.
+
+Routing and power grid
+----------------------
+
+The macros block M1 to M4, so M5 to M7 signal wires and the ``core_clk`` trunk
+cross over them. Signal routing is on M2 to M7. The power grid is M1 and M2
+rails, M5 and M6 straps at a coarse pitch, and an M8 and M9 mesh with the
+block's supply pins on M9. The SRAMs have their supply on M4 stripes and join
+the grid by M5 straps across them.
+
+
+Timing budget
+=============
+
+Core stage
+----------
+
+At SS (0.63 V, 100 C) with 5% OCV, one ``core_clk`` stage has about 960 ps of
+clock-to-output, logic and wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - ``core_clk`` period
+     - 1,067
+   * - Setup uncertainty, 3% of the period
+     - 32
+   * - Flop setup at SS
+     - 25
+   * - Local skew and clock OCV on the unshared part of the tree
+     - 50
+   * - Left for clock-to-output, logic and wire, derated
+     - 960
+
+The RTL registers every unit boundary and every CHI and lane port has its own
+flop at the edge. At the CHI port the fabric takes 450 ps of the period, which
+leaves about 560 ps from an input pin to its flop and 585 ps from an output
+flop to its pin. The register port has 4.5 ns of its 10 ns period outside the
+block and needs no budget inside.
+
+SRAM stages
+-----------
+
+The SRAMs have typical-corner views only, with 218 ps from clock to output.
+We derate that by 10%, to 240 ps, for both SS and FF, and every figure that
+rests on it is an estimate. A directory bank compares tags on the SRAM output
+in the read cycle and writes on the next edge, so the compare stage has
+960 - 240 = 720 ps for four 23-bit tag compares, parity, victim choice and the
+result flops. The SRAM inputs need 50 ps of setup, 25 ps more than a flop, so
+paths into the SRAMs have 935 ps. The SRAM inputs also need 50 ps of hold,
+which at FF is about 55 ps of added delay on each of the 1,688 inputs.
+
+Receive lanes
+-------------
+
+Data is valid at the pins from 200 ps before to 200 ps after each rising edge
+of the lane's ``rx_fclk``. With a clock insertion c to the capture flops and a
+data delay d from the pins, setup needs d - c at most 200 - 30 - setup, and
+hold needs c - d at most 200 - 10 - hold. With 25 ps of setup and 10 ps of
+hold, d - c must lie between -180 and +145 ps. The capture flops therefore sit
+at the pins on a short local tree (120 ps insertion at most), and the data
+wires are kept about as long as the clock path.
+
+Transmit lanes
+--------------
+
+Data leaves on a ``core_clk`` rising edge and ``tx_fclk`` rises half a period
+later, 533 ps. The accelerator needs 350 ps either side of that edge, which
+leaves 183 ps of margin each way. The requirement's 130 ps data-to-clock skew
+at the pins leaves 53 ps of that, which covers the 32 ps of setup uncertainty
+and 21 ps of duty-cycle error on ``core_clk`` (2% of the period).
+
+Snoop latency
+-------------
+
+An upstream snoop must send its first sector snoop at most 7 core cycles
+after leaving the FIFO, without contention. The SNOOP message carries its
+kind, bank and set in the first beat of its slot, so the directory read starts
+before the whole address is in. Counted from the cycle in which the slot's
+first beat leaves the lane FIFOs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - 0
+     - First beat of the slot leaves the lane FIFOs
+   * - 1
+     - First beat decoded, giving kind, bank and set. Second beat leaves the
+       FIFOs
+   * - 2
+     - Second beat decoded, slot complete
+   * - 3
+     - Frame parse into the snoop table, with the directory read already
+       started from the bank and set
+   * - 4
+     - Tag compare on the SRAM output and tracker match
+   * - 5
+     - SNP flit built
+   * - 6
+     - SNP flit at the pins
+
+That leaves one spare cycle under the limit. The tracker match and the tracker
+update complete in one core cycle, so a request and a snoop to the same line
+in consecutive cycles see each other.
+
+
+Verification plan
+=================
+
+This specification and a transaction-level reference model in SystemVerilog
+come before the RTL. The reference model holds the accelerator's memory image,
+the CPU's sector states and the ordering rules of the Interface
+specification, and it is the scoreboard of the self-checking top-level
+testbench. The testbench is written from this specification by someone other
+than the author of the RTL it checks.
+
+The testbench models the CHI fabric (the CPU cluster as requester and snooped
+cache, a non-caching requester and link credits), the accelerator (four
+forwarded clocks at 1.0 GHz with different phases, a sender paced to
+``tx_fclk``, its own line memory and snoops, following the accelerator rules
+of the Integration notes) and the register port. It runs the design at its
+set ``TRACKER_ENTRIES``. The values 24 and 48 are elaborated and given a short
+simulation outside sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it covers
+   * - workload
+     - Read, write and mixed phases over an address footprint beyond 512 KB,
+       each measured over a steady window of at least 256 lines. Prints
+       ``FIGURE read_cycles_per_line``, ``FIGURE write_cycles_per_line``, the
+       mixed figure and the measured round trip, and gives the activity for
+       power analysis
+   * - snoop
+     - Upstream snoops to lines held shared, held dirty and not held, with
+       merged responses and sector masks. Prints ``FIGURE
+       snoop_latency_cycles`` for a snoop without contention
+   * - races
+     - A ReadUnique meeting a shared read, a request and a snoop to one line
+       in the same cycle and in consecutive cycles, a snoop against a read
+       entry before and after its data, merged writes with both sectors' data
+       interleaved in reverse order, a ReadShared while the other sector is
+       unique, a one-sector write while the other sector is dirty, and a
+       WriteBackFull meeting a live snoop to its line
+   * - evict
+     - Evictions of clean and dirty victims, snoops and requests to lines
+       under eviction, a snoop whose lookup waits behind the allocation that
+       evicts its line, and sets with every way pinned
+   * - dirty_full
+     - A dirty snoop while every line holds a CPU write, and CHI credit
+       backpressure on every channel
+   * - reset_core
+     - ``core_rst_n`` alone in mid-traffic, with an access in the first cycle
+       after it ends
+   * - reset_link
+     - ``link_rst_n`` alone in mid-traffic with every kind of message in
+       flight and its replay, and a lane reset with its ``rx_fclk`` stopped,
+       then restarted
+   * - reset_reg
+     - ``reg_rst_n`` alone during a register access, with an access in the
+       first cycle after it ends
+   * - lane_errors
+     - Corrected beats on every lane, poisoned data, an uncorrectable header
+       and a FIFO overflow from an over-rate sender, each ending in the
+       specified counter values and, for the last two, a link reset with
+       replay
+   * - link_error
+     - LINK_ERROR from the accelerator in mid-traffic
+
+The races and evict runs also replay the stimulus of every counterexample the
+protocol models found, listed below, and check the specified outcome.
+
+Outside the testbench, short scripts cover a scan shift simulation through
+every chain and a four-state simulation in which no control output is unknown
+after reset.
+
+The coherence and link protocols were model-checked in Murphi before the RTL
+of the coherence core was written. The message model covers one line of two
+sectors with the CPU cluster, a non-caching requester, the bridge and the
+accelerator's home, with link resets and a link error at any point and every
+message in flight. A message that a state does not expect is an error. The
+pipeline model covers the tracker, the eviction table and one directory bank
+cycle by cycle, with only the stalls and bypasses described here. Both check
+ownership (never two writers), data (every read returns the latest write),
+order and deadlock. ``make model`` runs them outside CI, and ``make
+model-plan`` runs 17 variants, each of which puts back one rule of the first
+plan and must fail.
+
+Protocol model findings
+-----------------------
+
+Both models pass with the rules of this specification. The figures are from
+one ``make model`` run with four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - Message model
+     - 3,245,981
+     - 44 s to 53 s
+     - No error
+   * - Pipeline model
+     - 148,021
+     - 27 s to 30 s
+     - No error
+
+Each protocol rule of the design review that the models cover (rows P1 to
+P6, R2, R3 and R5) makes a model fail when it is put back, and so do the two
+new cases below. To write the models we had to decide the following, and the
+Interface specification states each rule.
+
+* A read is not held back by a live upstream snoop to its line. The
+  accelerator holds a READ that arrives while its own snoop to the bridge for
+  that line is outstanding, until the snoop's response arrives.
+* WriteBackFull and WriteNoSnpFull wait while an upstream snoop to their line
+  is live, until its response is sent (new case M1). A sector leaves the
+  directory when its CopyBackWrData arrives, not when the CompDBIDResp is
+  sent, because the CPU keeps its copy and answers snoops until then.
+* A snoop whose directory lookup misses is matched against the eviction table
+  again in its compare cycle, and waits if its line has just become a victim
+  (new case M2).
+* ReadNoSnp and WriteNoSnpFull never join or merge with another request, and
+  ReadNoSnp chooses a unique READ when the directory holds the other sector U.
+* Evict takes no tracker entry but waits while its line matches the CAM.
+* CleanUnique discards the returned line. A CPU that loses its shared copy to
+  a snoop meanwhile ends in I while the directory records U.
+* The match stage sees the tracker and eviction table as they were at the
+  start of the cycle, so an entry written in one cycle is matched from the
+  next.
+
+The models leave out the following. The message model has one line and one
+snoop outstanding, so it shows no effect between lines, and it has no CHI link
+credits, SD state, silent drop of a clean copy or poison. It sends SnpShared
+only to sectors held U and SnpUnique only to held sectors, where the bridge
+snoops both sectors of a line that hits. The pipeline model has one bank and
+one set of two ways, two tracker entries and no data, so the case of all ways
+pinned is not reachable in it. The snoop data buffer against CPU write data
+(review row R4) is in neither model and is left to the dirty_full run, and
+the rule that no sector joins an entry while a snoop waits on it has no
+failing variant of its own.
