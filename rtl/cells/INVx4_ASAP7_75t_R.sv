@@ -1,0 +1,9 @@
+// Simulation model of the kit's INVx4 inverter cell
+module INVx4_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
