@@ -1048,7 +1048,8 @@ Link errors
      - A header error. ERR_UNCORRECTABLE and LINK_RESETS count and a link
        reset starts. A READ_DATA frame whose beat 0 or 1 fails is dropped
        whole and its READ is sent again after the reset
-   * - Beat arriving at a full lane FIFO (8 entries)
+   * - Beat arriving while the lane FIFO (8 entries) and its 2-entry
+       holding queue are both full
      - The beat is dropped, FIFO_OVERFLOWS and LINK_RESETS count, link reset
    * - LINK_ERROR received
      - Fatal, see below

@@ -213,8 +213,14 @@ backpressure. The accelerator therefore paces its sender to the ``tx_fclk``
 that it receives from the bridge, at most one frame per four ``tx_fclk``
 cycles. Its frames then arrive at the core's read rate and locked to
 ``core_clk``, and each lane FIFO absorbs only phase, synchronizer latency and
-lane skew. We count that as two entries of synchronizer latency, one of
-phase, one of beat-to-beat jitter and one of lane skew, five of the eight.
+lane skew. The plan counted that as five of the FIFO's eight entries, but the
+write side sees a slot free only after the read pointer's round trip through
+both two-flop synchronizers, five to seven beats at one beat a nanosecond,
+and a 16-beat run of back-to-back frames adds one more. The lane unit bench
+measured a peak demand of nine slots at the full paced rate over 40 random
+phase sets. Each lane therefore keeps the 8-entry asynchronous FIFO and puts
+a 2-entry holding queue on ``rx_fclk`` in front of it, one entry in use and
+one spare. A beat is dropped, as an overflow, only when both are full.
 
 The bridge never has more reads outstanding upstream than it has lines, and
 the accelerator keeps at most eight snoops outstanding, the size of the snoop
