@@ -778,6 +778,15 @@ Fields that a message does not use are sent as zero and ignored on receipt.
 The kind, id, bank and set travel in the slot's first beat, which lets the
 bridge start a snoop's directory read a cycle early.
 
+Without contention, the first sector snoop of a SNOOP is on the SNP channel at
+most 7 core cycles after the SNOOP leaves the lane FIFOs. At the ports this is
+counted from the beat that completes the slot (beat 1 for slot 0, beat 3 for
+slot 1). On each lane that beat is written into the FIFO at the ``rx_fclk``
+rising edge after the one that captured it, and it leaves the FIFO at the
+third ``core_clk`` rising edge after the write. The lanes are read together,
+so the count starts at the latest of the four lanes' edges and ends at the
+``core_clk`` edge at which ``chi_txsnp_flitv`` is first sampled high.
+
 .. list-table:: Messages from the bridge
    :header-rows: 1
    :widths: 20 8 72

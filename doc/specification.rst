@@ -238,13 +238,15 @@ cover a round trip of 32 x 4 = 128 core cycles (136.5 ns). The round trip is
 counted from the allocation of a tracker entry to its release after the last
 CompAck. It is made of the bridge's own latency, the accelerator's pin-to-pin
 latency and the CPU's CompAck latency. In the testbench the accelerator model
-answers a READ with the first beat of its READ_DATA frame at the receive pins
-100 ``tx_fclk`` cycles after the last beat of the frame that carried the READ,
-and the CPU model returns CompAck 4 cycles after the last CompData flit. We
-expect the bridge's own share to be about 24 cycles. The bench
-prints the round trip it measures, and the read figure counts only if that
-round trip is 128 cycles or more. The 100 cycles are a bench setting, and the
-bench can change it to reach 128.
+captures the first beat of a READ_DATA frame at the receive pins about 90
+``tx_fclk`` cycles (96.5 ns) after the last beat of the frame that carried the
+READ. That is 85 core cycles until the model decides to answer and a 4-cycle
+pipe to its sender, plus about one and a half cycles to start the frame on
+``rx_fclk0`` and capture its first beat. The CPU model returns CompAck 4
+cycles after the last CompData flit, which leaves about 34 cycles for the
+bridge itself. The bench prints the round trip it measures, and the read
+figure counts only if that round trip is 128 cycles or more. The 85 cycles are
+a bench setting, chosen to make that round trip 128 cycles.
 
 With the sender paced to ``tx_fclk``, the read figure is exactly 4.0 cycles
 per line in steady state with no margin, so the receive path must never drop
@@ -542,7 +544,7 @@ An upstream snoop must send its first sector snoop at most 7 core cycles
 after leaving the FIFO, without contention. The SNOOP message carries its
 kind, bank and set in the first beat of its slot, so the directory read starts
 before the whole address is in. Counted from the cycle in which the slot's
-first beat leaves the lane FIFOs:
+first beat leaves the lane FIFOs, the path is:
 
 .. list-table::
    :header-rows: 1
@@ -567,9 +569,17 @@ first beat leaves the lane FIFOs:
    * - 6
      - SNP flit at the pins
 
-That leaves one spare cycle under the limit. The tracker match and the tracker
-update complete in one core cycle, so a request and a snoop to the same line
-in consecutive cycles see each other.
+The limit is counted from the ``core_clk`` edge at which the beat that
+completes the slot (the second beat above) leaves the lane FIFOs, to the edge
+at which ``chi_txsnp_flitv`` is first sampled high. Without contention a beat
+is written into its lane FIFO at the ``rx_fclk`` rising edge after the one
+that captured it. Its write pointer then passes both synchronizer flops, and
+the beat leaves the FIFO at the third ``core_clk`` rising edge after that
+write. The four lanes are read together, at the latest of their four edges.
+Counted this way the table gives 6 cycles, from the edge that starts cycle 1
+to the edge that ends cycle 6, which leaves one spare cycle under the limit.
+The tracker match and the tracker update complete in one core cycle, so a
+request and a snoop to the same line in consecutive cycles see each other.
 
 
 Verification plan
