@@ -1,0 +1,111 @@
+# Rushlight-CTB build: RTL checks, synthesis, floorplan and placement, and their checks.
+# A stage is redone when the contents of its inputs change, not their dates.
+
+PROJECT := $(abspath .)
+BUILD ?= $(PROJECT)/build/flow
+RTL_FILES ?= rtl/ctb_pkg.sv $(filter-out rtl/ctb_pkg.sv rtl/rushlight_ctb.sv,$(sort $(wildcard rtl/*.sv))) rtl/rushlight_ctb.sv
+MACRO_MODELS := $(wildcard rtl/macros/*.sv)
+CELL_MODELS := $(wildcard rtl/cells/*.sv)
+FUNC_SDC := constraints/rushlight_ctb_func.sdc
+SHIFT_SDC := constraints/rushlight_ctb_shift.sdc
+FLOORPLAN_FILES := flow/config.mk $(addprefix flow/,pins.tcl macro_place.tcl regions.tcl tapcell.tcl pdn.tcl scan_swap.tcl scan_domains.tcl)
+PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/scan_domains.tcl
+CTS_FILES := flow/config.mk $(addprefix flow/,cts_setup.tcl cts_repair.tcl scan_reorder.tcl scan_domains.tcl)
+
+include tools/tools.mk
+-include model/model.mk
+.DEFAULT_GOAL := all
+
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/rushlight_ctb.v
+RESULTS := $(BUILD)/results/asap7/rushlight_ctb/base
+REPORTS := $(BUILD)/reports/asap7/rushlight_ctb/base
+PLACED_DEF := $(BUILD)/rushlight_ctb_placed.def
+STAMPS := $(BUILD)/stamps
+
+# Platform cells kept out of layout: its own list, DFFHQx4 (no scan twin), latches and RVT
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_R
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+  WORK_HOME=$(BUILD) PROJECT_DIR=$(PROJECT) OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(NETLIST) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+
+.PHONY: all lint synth floorplan place cts checks check-floorplan early eqcheck clean FORCE
+all: place cts
+
+# Content stamps: the stamp is rewritten only when the hashes of its inputs change
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth.sha: FORCE
+	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC))
+
+$(STAMPS)/floorplan.sha: $(NETLIST) FORCE
+	$(call content_stamp,$(NETLIST) $(FLOORPLAN_FILES) $(FUNC_SDC))
+
+$(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
+	$(call content_stamp,$(RESULTS)/2_floorplan.odb $(PLACE_FILES) $(FUNC_SDC))
+
+# RTL checks
+lint:
+	$(LINT_RUN) $(addprefix --ours ,$(CELL_MODELS) $(MACRO_MODELS)) $(RTL_FILES)
+	verilator --lint-only -Wall --top-module rushlight_ctb $(RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS)
+
+# Synthesis
+synth: $(NETLIST)
+# Synthesis reads a copy of the RTL, which the equivalence reference reads too, so that both see the
+# same text even while the sources change.
+SYNTH_RTL = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+$(NETLIST): $(STAMPS)/synth.sha
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	$(SYNTH_RUN) $(SYNTH_DIR) $(FUNC_SDC) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-04[0-6]' $(SYNTH_DIR)/synth.log
+
+# Floorplan: macros, pins, fences, taps, grid and the scan flop swap
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth do-floorplan
+
+# Placement, with the chains stitched after global placement, then the flow's own gate on the result
+place: $(PLACED_DEF)
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha
+	$(FLOW_MAKE) do-place
+$(PLACED_DEF): $(RESULTS)/3_place.odb flow/place_checks.tcl $(FUNC_SDC)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT)/flow/place_checks.tcl PLACED_DEF=$(PLACED_DEF) \
+	  PLACED_NETLIST=$(BUILD)/rushlight_ctb_placed.v RUN_LOG_NAME_STEM=3_checks
+
+# Clock tree and timing repair
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
+	$(call content_stamp,$(RESULTS)/3_place.odb $(CTS_FILES) $(FUNC_SDC))
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(FLOW_MAKE) do-cts
+
+# Floorplan and scan targets held against the placed design
+check-floorplan: $(PLACED_DEF)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl PLACED_DEF=$(PLACED_DEF) \
+	  SYNTH_STAT=$(SYNTH_DIR)/cell_usage.txt RUN_LOG_NAME_STEM=3_check_floorplan
+
+# The flow's checks through placement, as CI runs them
+checks: check-floorplan early eqcheck
+
+# Constraints and taps judged by sign-off before routing
+early: $(PLACED_DEF)
+	signoff run signoff/rushlight_ctb.toml -j 4 --out $(BUILD)/early --early $(PLACED_DEF)
+
+# The placed netlist proved equal to the RTL
+eqcheck: $(PLACED_DEF)
+	$(call equiv_run,$(realpath $(BUILD))/equivalence,$(SYNTH_DIR)/stages,$(BUILD)/rushlight_ctb_placed.v,$(SYNTH_RTL))
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,140 @@
+# After the clock tree: each SRAM clock pin joins the leaf of the register tree that clocks the nearest
+# core_clk register, the scan chains are reordered by leaf, the port budgets are read again against the
+# built tree, and timing is repaired.
+
+source $::env(FLOW_SCRIPTS)/scan_domains.tcl
+
+set block [ord::get_db_block]
+
+# Leaf nets of the core_clk register tree, with their registers' places
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  if {$net eq "NULL" || [clock_root $clock] ne "core_clk"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend leaves [list $x $y $net]
+}
+
+foreach pin $::sram_clock_pins {
+  lassign $pin iterm old_net
+  set box [$iterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf x y net
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+}
+puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins joined the register tree"
+
+# Transmit lanes: the launch flops and the forwarding inverter of each lane move to one new leaf, a
+# buffer driven from the parent of the inverter's old leaf, so that data and forwarded clock leave with
+# the same insertion.
+proc lane_driver {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $cell] || [string match *u_fclk_inverter* [$inst getName]]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|HB|INV)} $cell]} {
+      return "NULL"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "NULL"
+}
+set db [ord::get_db]
+foreach lane {0 1 2 3} {
+  set inverter [lane_driver [[$block findBTerm tx_fclk$lane] getNet]]
+  if {$inverter eq "NULL"} {
+    error "no forwarding inverter found behind tx_fclk$lane"
+  }
+  set flops {}
+  foreach bterm [$block getBTerms] {
+    set name [string map {\\ {}} [$bterm getName]]
+    if {[regexp {^tx_(valid|data|check|side)([0-3])(\[|$)} $name -> kind index] && $index == $lane} {
+      set flop [lane_driver [$bterm getNet]]
+      if {$flop eq "NULL"} {
+        error "no launch flop found behind [$bterm getName]"
+      }
+      lappend flops $flop
+    }
+  }
+  set flops [lsort -unique $flops]
+
+  set old_leaf [[$inverter findITerm A] getNet]
+  set leaf_buffer [[$old_leaf getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] "clkbuf_tx_lane$lane"]
+  set leaf [odb::dbNet_create $block "clknet_tx_lane$lane"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf
+
+  set sx 0
+  set sy 0
+  foreach sink [concat [list $inverter] $flops] {
+    set pin [expr {$sink eq $inverter ? "A" : "CLK"}]
+    set iterm [$sink findITerm $pin]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+    lassign [$sink getLocation] x y
+    incr sx $x
+    incr sy $y
+    set loads 0
+    foreach load [$old getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+    if {!$loads} {
+      set dead [[$old getFirstOutput] getInst]
+      odb::dbInst_destroy $dead
+      odb::dbNet_destroy $old
+    }
+  }
+  set count [expr {[llength $flops] + 1}]
+  $buffer setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+  $buffer setPlacementStatus PLACED
+  puts "Clock tree: transmit lane $lane has its inverter and [llength $flops] launch flops on clkbuf_tx_lane$lane"
+}
+global_connect
+
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+
+# Port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_FUNC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns

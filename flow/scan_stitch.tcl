@@ -1,0 +1,128 @@
+# Scan chains stitched by location after global placement: one chain for each receive lane (0 to 3), one
+# for reg_clk (4), and the core_clk flops in 27 chains of equal length (5 to 31). Each chain runs up one
+# half of its strip of the core and back down the other, and its tail reaches scan_out through an AND with
+# scan_mode, so the outputs stay low in functional mode.
+
+source $::env(FLOW_SCRIPTS)/scan_domains.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set chain_of_clock [dict create rx_fclk0 0 rx_fclk1 1 rx_fclk2 2 rx_fclk3 3 reg_clk 4]
+set core_chains 27
+set first_core_chain 5
+set longest 700
+
+# Scan flops by clock domain
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root ne "core_clk" && ![dict exists $chain_of_clock $root]} {
+    error "scan flop [$inst getName] is clocked from '$root', which has no chain"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $root [list $x $y $inst]
+}
+
+# A serpentine order: up the west half of the flops' span, down the east half
+proc serpentine {flops} {
+  set by_x [lsort -integer -index 0 $flops]
+  set half [expr {[llength $by_x] / 2}]
+  set up [lsort -integer -index 1 [lrange $by_x 0 [expr {$half - 1}]]]
+  set down [lsort -integer -decreasing -index 1 [lrange $by_x $half end]]
+  return [lmap flop [concat $up $down] {lindex $flop 2}]
+}
+
+set chains [dict create]
+dict for {root chain} $chain_of_clock {
+  set flops [expr {[dict exists $domains $root] ? [dict get $domains $root] : {}}]
+  dict set chains $chain [serpentine $flops]
+}
+
+# core_clk: strips of equal count from west to east
+set core_flops [lsort -integer -index 0 [expr {[dict exists $domains core_clk] ? [dict get $domains core_clk] : {}}]]
+set per_chain [expr {int(ceil([llength $core_flops] / double($core_chains)))}]
+if {$per_chain > $longest} {
+  puts "Warning: core_clk has [llength $core_flops] scan flops, more than $core_chains chains of $longest; chains get $per_chain"
+}
+for {set k 0} {$k < $core_chains} {incr k} {
+  set strip [lrange $core_flops [expr {$k * $per_chain}] [expr {($k + 1) * $per_chain - 1}]]
+  dict set chains [expr {$first_core_chain + $k}] [serpentine $strip]
+}
+
+proc net_of_bterm {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Removes the cell that held a scan output low, once nothing else reads it
+proc remove_tie {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : "NULL"}}]
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_tie $input
+    }
+  }
+}
+
+set scan_mode [net_of_bterm scan_mode]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+dict for {chain flops} [lsort -integer -stride 2 -index 0 $chains] {
+  set previous [net_of_bterm "scan_in\[$chain\]"]
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst QN]
+  }
+
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set old [$out_port getNet]
+  $out_port disconnect
+  remove_tie $old
+  set out_net [odb::dbNet_create $block "scan_tail_$chain"]
+  $out_port connect $out_net
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $scan_mode
+  [$gate findITerm B] connect $previous
+  [$gate findITerm Y] connect $out_net
+  set core [$block getCoreArea]
+  $gate setLocation [expr {max([[$out_port getBBox] xMin], [$core xMin])}] [$core yMin]
+  $gate setPlacementStatus PLACED
+
+  puts $report "chain $chain [llength $flops] [lmap inst $flops {$inst getName}]"
+  puts "Scan chain $chain: [llength $flops] flops"
+}
+close $report
+global_connect

@@ -1,0 +1,45 @@
+# Scan flop swap: every DFFHQN but the synchronizer stages becomes the SDFH of its size and threshold,
+# keeping its name, place and connections. SE joins scan_en; SI is joined when the chains are stitched.
+
+source $::env(FLOW_SCRIPTS)/scan_domains.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^DFFHQNx[123]_ASAP7_75t_} [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+set synchronizers [synchronizer_stages $flops]
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_enable
+}
+
+set swapped 0
+foreach inst $flops {
+  set name [$inst getName]
+  if {[dict exists $synchronizers $name]} {
+    continue
+  }
+  regexp {^DFFHQNx([123])_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> size threshold
+  set master [$db findMaster SDFHx${size}_ASAP7_75t_$threshold]
+  set nets [dict create]
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block $master $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "Scan swap: $swapped flip-flops to SDFH, [dict size $synchronizers] synchronizer stages left out"

@@ -1,0 +1,24 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
+synth-1,synthesis,-443,,,,,20118.2,82576,synth_reset_bypass.rst
+synth-2,synthesis,+5,,,,,20057.0,82298,synth_reset_bypass.rst
+place-1,global placement (stitch stopped),,,,,,20209.2,,scan_chain_length.rst
+place-2,placement,+17.2,0,-1.75,0.097,,22469,92474,scan_chain_length.rst
+grid-1,power grid (no M7 straps),,,,,,,,power_grid_stack.rst
+grid-2,power grid (M7 straps),,,,,,,,power_grid_stack.rst
+early-1,placement (sign-off early),,,,,,,,early_exception_reasons.rst
+place-3,placement,+21.7,0,-1.34,0.096,,22381,87512,placed_design_checks.rst
+early-2,placement (sign-off early),,,,,,,,early_exception_reasons.rst
+cts-1,clock tree,+39.0,,-11.1,,,,,clock_tree_first.rst
+cts-2,clock tree,+0.4,0,+0.6,,,,,clock_tree_first.rst
+cts-3,clock tree,+2.2,0,+5.2,,,,,clock_tree_first.rst
+cts-4,clock tree,+7.9,0,+5.2,,,23344,95540,clock_tree_first.rst
+place-4,placement,+27.4,0,-1.20,0.096,,,89670,clock_tree_first.rst
+cts-5,clock tree,+4.0,0,+5.3,,,,,clock_tree_first.rst
+cts-6,clock tree,+1.2,0,+5.7,,,23636,96858,clock_tree_first.rst
+cts-7,clock tree,+8.7,0,+5.6,,,23515,95107,clock_tree_first.rst
+early-3,placement (sign-off early),,,,,,,,early_exception_reasons.rst
+xing-1,clock tree (sign-off crossings),,,,,,,,crossings_entries.rst
+xing-2,clock tree (sign-off crossings),,,,,,,,crossings_entries.rst
+synth-3,synthesis,+1,,,,,20203.2,80535,placed_design_checks.rst
+place-5,placement,+10.8,0,-0.80,0.098,,,88333,placed_design_checks.rst
+cts-8,clock tree,+33.2,0,+5.1,,,23507,94431,clock_tree_first.rst
