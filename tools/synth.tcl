@@ -4,10 +4,10 @@ lassign $argv out_dir sdc
 set rtl_files [lrange $argv 2 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Libraries at the slow corner: LVT first, then SLVT, RVT only for the cells that the RTL instantiates,
+# Libraries at the slow corner: LVT first, then SLVT,
 # macros last
 set lib_dir $platform/lib/NLDM
-foreach vt {LVT SLVT RVT} {
+foreach vt {LVT SLVT} {
   foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz OA_${vt}_SS_nldm_211120.lib.gz
                  SEQ_${vt}_SS_nldm_220123.lib SIMPLE_${vt}_SS_nldm_211120.lib.gz} {
     read_liberty $lib_dir/asap7sc7p5t_[subst $group]
@@ -19,14 +19,13 @@ read_liberty $lib_dir/fakeregfile_64x64.lib
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 flow_source $platform/setRC.tcl
 
-# Cells kept out: the platform's congestion list, scan flops and clock gates (placed by RTL or by the
-# scan swap), DFFHQx4, which has no scan twin, latches, and RVT
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_R}
+# Cells kept out: the platform's congestion list, scan flops (placed by the scan swap), every clock gate
+# but the LVT ICGx1 that gating below infers, DFFHQx4, which has no scan twin, and latches
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_SL DFFHQx4* DFFLQ* DHL* DLL*}
 
 # SLVT only where LVT cannot meet the clock
 set_layout_estimate -figures {leak_price 0.5}
@@ -37,6 +36,10 @@ set_thread_count 8
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# Register enables become clock gates where at least 8 bits share one, up to 32 behind a gate; the
+# layout sizes each gate for its load before the clock tree and ties its SE pin to scan_en
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 32
 
 read_rtl -top rushlight_ctb {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
@@ -55,4 +58,5 @@ report_cell_usage > $out_dir/cell_usage.txt
 report_estimate > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 write_register_record $out_dir/registers.tsv
+write_hints $out_dir/hints
 write_netlist $out_dir/rushlight_ctb.v

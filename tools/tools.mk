@@ -15,20 +15,21 @@ LINT_RUN = $(SYNTH_EXE) lint --rules chip --top rushlight_ctb
 # Equivalence: the reference from the RTL without the scan outputs, which the RTL ties low and the
 # stitched netlist drives, and the job that proves the placed netlist against it with scan_en held low
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-EQUIV_LIBS := $(foreach vt,LVT SLVT RVT,$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+EQUIV_LIBS := $(foreach vt,LVT SLVT,$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
   $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeregfile_64x64.lib
 EQUIV_CLOCKS := 'core_clk', 'rx_fclk0', 'rx_fclk1', 'rx_fclk2', 'rx_fclk3', 'reg_clk'
 
-# $(1): work folder (no link in its path), $(2): synthesis stages, $(3): placed netlist, $(4): the RTL
-# as synthesis read it
+# $(1): work folder (no link in its path), $(2): synthesis hints (its stages and clock gates), $(3): placed
+# netlist, $(4): the RTL as synthesis read it. The inferred clock gates are read as the register enables
+# that they replace.
 define equiv_run
 	rm -rf $(1) && mkdir -p $(1)/ref $(1)/net
-	cp -r $(2) $(1)/stages
+	cp -r $(2) $(1)/hints
 	$(SYNTH_EXE) ref --top rushlight_ctb $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(1)/ref/findings.txt -o $(1)/ref/ref.v $(4)
-	perl -0pe 's/,\s*scan_out(?=\s*[,)])//; s/^(\s*)output (\[31:0\] )?scan_out;/$$1wire $$2scan_out;/m' $(3) > $(1)/net/net.v
+	perl -0pe 's/,\s*scan_out(?=\s*[,)])//; s/^(\s*)output (\[39:0\] )?scan_out;/$$1wire $$2scan_out;/m' $(3) > $(1)/net/net.v
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['ref/ref.v', 'ref/ref.v.boxes']" \
@@ -42,7 +43,8 @@ define equiv_run
 	  "clock: [$(EQUIV_CLOCKS)]" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
-	  "hints: ['stages']" \
+	  "clock_gates: as_enables" \
+	  "hints: ['hints']" \
 	  "report_json: 'report.json'" \
 	  "log_file: 'eqcheck.log'" \
 	  "threads: 8" \
