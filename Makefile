@@ -23,8 +23,8 @@ REPORTS := $(BUILD)/reports/asap7/rushlight_ctb/base
 PLACED_DEF := $(BUILD)/rushlight_ctb_placed.def
 STAMPS := $(BUILD)/stamps
 
-# Platform cells kept out of layout: its own list, DFFHQx4 (no scan twin), latches and RVT
-LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_R
+# Platform cells kept out of layout: its own list, DFFHQx4 (no scan twin) and latches
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
   WORK_HOME=$(BUILD) PROJECT_DIR=$(PROJECT) OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(NETLIST) \
@@ -103,9 +103,37 @@ early: $(PLACED_DEF)
 
 # The placed netlist proved equal to the RTL
 eqcheck: $(PLACED_DEF)
-	$(call equiv_run,$(realpath $(BUILD))/equivalence,$(SYNTH_DIR)/stages,$(BUILD)/rushlight_ctb_placed.v,$(SYNTH_RTL))
+	$(call equiv_run,$(realpath $(BUILD))/equivalence,$(SYNTH_DIR)/hints,$(BUILD)/rushlight_ctb_placed.v,$(SYNTH_RTL))
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# CI: the function checks of sign-off, the flow through placement with its gate, the floorplan and
+# scan check, the equivalence proof of the placed netlist and sign-off's early check of the placed DEF.
+# Each step runs even when an earlier one fails, and the summary line counts them.
+CI_STEPS := ci-function ci-place ci-floorplan ci-eqcheck ci-early
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@rm -f $(BUILD)/ci/*.status
+	@for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo pass > $(BUILD)/ci/$$step.status; \
+	  else echo fail > $(BUILD)/ci/$$step.status; fi; \
+	done
+	@passed=$$(grep -l pass $(BUILD)/ci/*.status | wc -l); failed=$$(grep -l fail $(BUILD)/ci/*.status | wc -l); \
+	for step in $(CI_STEPS); do echo "$$step: $$(cat $(BUILD)/ci/$$step.status)"; done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/rushlight_ctb.toml --only lock,design,bench -j 8 --out build/signoff/ci-function
+
+ci-place: $(PLACED_DEF)
+
+ci-floorplan: check-floorplan
+
+ci-eqcheck: eqcheck
+
+ci-early: early

@@ -92,7 +92,8 @@ set_output_delay {*}$outside(core_clk) -min 0 [get_ports scan_out*]
 # times SI regardless. They keep the shift budget against their chain's clock, and a bound of one core
 # period past it takes the place of the functional clocks' period.
 set chain_clocks [dict create 0 rx_fclk0 1 rx_fclk1 2 rx_fclk2 3 rx_fclk3 4 reg_clk]
-for {set chain 0} {$chain < 32} {incr chain} {
+set chain_count [llength [get_ports scan_in*]]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
   set clock [expr {[dict exists $chain_clocks $chain] ? [dict get $chain_clocks $chain] : "core_clk"}]
   set tester $outside($clock)
   set_input_delay {*}$tester -max 4500 [get_ports "scan_in\[$chain\]"]

@@ -42,7 +42,8 @@ foreach clock {core_clk rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3 reg_clk} {
 
 # Scan chains: one per receive lane, one for reg_clk, the rest on core_clk
 set chain_clocks [dict create 0 rx_fclk0 1 rx_fclk1 2 rx_fclk2 3 rx_fclk3 4 reg_clk]
-for {set chain 0} {$chain < 32} {incr chain} {
+set chain_count [llength [get_ports scan_in*]]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
   set clock core_clk
   if {[dict exists $chain_clocks $chain]} {
     set clock [dict get $chain_clocks $chain]

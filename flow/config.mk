@@ -13,9 +13,9 @@ export SYNTH_NETLIST_FILES ?= $(WORK_HOME)/synth/rushlight_ctb.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/rushlight_ctb_func.sdc
 export CONSTRAINTS_FUNC = $(SDC_FILE)
 
-# Libraries: LVT first, SLVT where timing needs it, RVT for the cells that the RTL instantiates, both
+# Libraries: LVT first, SLVT where timing needs it, both
 # corners for repair
-export ASAP7_USE_VT = LVT SLVT RVT
+export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef

@@ -121,6 +121,67 @@ foreach lane {0 1 2 3} {
   $buffer setPlacementStatus PLACED
   puts "Clock tree: transmit lane $lane has its inverter and [llength $flops] launch flops on clkbuf_tx_lane$lane"
 }
+
+# Receive lanes: the capture flops of each lane leave the balanced tree for one buffer that the lane's
+# clock pin drives directly, placed among them. The tree builder had balanced them against the gated
+# FIFO storage, two or three levels deeper, which set their insertion near 150 ps. The FIFO keeps its
+# later clock, and hold repair pads the capture-to-storage paths that this skew opens.
+proc remove_dead_clock_buffer {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+    return
+  }
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  remove_dead_clock_buffer $input
+}
+
+foreach lane {0 1 2 3} {
+  set root [[$block findBTerm rx_fclk$lane] getNet]
+  set prefix "g_rx_lane\[$lane\].u_rx_lane.capture_"
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0
+        && [regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  if {![llength $flops]} {
+    error "no capture flop found for receive lane $lane"
+  }
+
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] "clkbuf_rx_capture$lane"]
+  set leaf [odb::dbNet_create $block "clknet_rx_capture$lane"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $leaf
+
+  set sx 0
+  set sy 0
+  foreach flop $flops {
+    set clock [$flop findITerm CLK]
+    set old [$clock getNet]
+    $clock disconnect
+    $clock connect $leaf
+    remove_dead_clock_buffer $old
+    lassign [$flop getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  $buffer setLocation [expr {$sx / [llength $flops]}] [expr {$sy / [llength $flops]}]
+  $buffer setPlacementStatus PLACED
+  puts "Clock tree: receive lane $lane has its [llength $flops] capture flops on clkbuf_rx_capture$lane"
+}
 global_connect
 
 source $::env(FLOW_SCRIPTS)/scan_reorder.tcl

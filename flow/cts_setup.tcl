@@ -29,3 +29,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Clock tree: $resized receive-lane clock gates sized up to ICGx5"
+
+# Clock gates that synthesis inferred drive up to 32 flops: sized by load, so that the tree needs no
+# buffer level behind the smaller ones
+set sized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICGx1_* [[$inst getMaster] getName]] || [string first "clockgate" [$inst getName]] != 0} {
+    continue
+  }
+  set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+  if {$loads > 16} {
+    $inst swapMaster [$db findMaster ICGx3_ASAP7_75t_L]
+    incr sized
+  } elseif {$loads > 8} {
+    $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_L]
+    incr sized
+  }
+}
+puts "Clock tree: $sized inferred clock gates sized up for their loads"

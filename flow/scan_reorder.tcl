@@ -44,7 +44,13 @@ proc remove_dead_buffer {net} {
 }
 
 set moved 0
-for {set chain 0} {$chain < 32} {incr chain} {
+set chain_count 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$bterm getName]]} {
+    incr chain_count
+  }
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
   set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set flops {}
   set gate ""

@@ -1,5 +1,5 @@
 # Scan chains stitched by location after global placement: one chain for each receive lane (0 to 3), one
-# for reg_clk (4), and the core_clk flops in 27 chains of equal length (5 to 31). Each chain runs up one
+# for reg_clk (4), and the core_clk flops in chains of equal length on the other scan ports. Each chain runs up one
 # half of its strip of the core and back down the other, and its tail reaches scan_out through an AND with
 # scan_mode, so the outputs stay low in functional mode.
 
@@ -9,9 +9,16 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 set chain_of_clock [dict create rx_fclk0 0 rx_fclk1 1 rx_fclk2 2 rx_fclk3 3 reg_clk 4]
-set core_chains 27
 set first_core_chain 5
 set longest 700
+
+set chain_count 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$bterm getName]]} {
+    incr chain_count
+  }
+}
+set core_chains [expr {$chain_count - $first_core_chain}]
 
 # Scan flops by clock domain
 set domains [dict create]
@@ -42,14 +49,18 @@ dict for {root chain} $chain_of_clock {
   dict set chains $chain [serpentine $flops]
 }
 
-# core_clk: strips of equal count from west to east
+# core_clk: strips from west to east whose counts differ by one flop at most
 set core_flops [lsort -integer -index 0 [expr {[dict exists $domains core_clk] ? [dict get $domains core_clk] : {}}]]
-set per_chain [expr {int(ceil([llength $core_flops] / double($core_chains)))}]
-if {$per_chain > $longest} {
-  puts "Warning: core_clk has [llength $core_flops] scan flops, more than $core_chains chains of $longest; chains get $per_chain"
+set per_chain [expr {[llength $core_flops] / $core_chains}]
+set longer [expr {[llength $core_flops] % $core_chains}]
+if {$per_chain + ($longer > 0) > $longest} {
+  puts "Warning: core_clk has [llength $core_flops] scan flops, more than $core_chains chains of $longest; chains get [expr {$per_chain + ($longer > 0)}]"
 }
+set start 0
 for {set k 0} {$k < $core_chains} {incr k} {
-  set strip [lrange $core_flops [expr {$k * $per_chain}] [expr {($k + 1) * $per_chain - 1}]]
+  set count [expr {$per_chain + ($k < $longer)}]
+  set strip [lrange $core_flops $start [expr {$start + $count - 1}]]
+  incr start $count
   dict set chains [expr {$first_core_chain + $k}] [serpentine $strip]
 }
 

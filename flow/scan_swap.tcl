@@ -1,5 +1,6 @@
 # Scan flop swap: every DFFHQN but the synchronizer stages becomes the SDFH of its size and threshold,
 # keeping its name, place and connections. SE joins scan_en; SI is joined when the chains are stitched.
+# Clock gates that synthesis inferred come with SE tied low, and their SE joins scan_en too.
 
 source $::env(FLOW_SCRIPTS)/scan_domains.tcl
 
@@ -42,4 +43,22 @@ foreach inst $flops {
   [$scan_flop findITerm SE] connect $scan_enable
   incr swapped
 }
+
+# Inferred clock gates open while the chains shift
+set gates 0
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] ne $scan_enable} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr joined
+  }
+}
+puts "Scan swap: $joined of $gates clock gates had SE tied and now take scan_en"
+
 puts "Scan swap: $swapped flip-flops to SDFH, [dict size $synchronizers] synchronizer stages left out"

@@ -267,7 +267,13 @@ set chain_clock [dict create 0 rx_fclk0 1 rx_fclk1 2 rx_fclk2 3 rx_fclk3 4 reg_c
 set on_chain [dict create]
 set core_lengths {}
 set scan_mode_net [[$block findBTerm scan_mode] getNet]
-for {set chain 0} {$chain < 32} {incr chain} {
+set chain_count 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$bterm getName]]} {
+    incr chain_count
+  }
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
   set want [expr {[dict exists $chain_clock $chain] ? [dict get $chain_clock $chain] : "core_clk"}]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
@@ -330,28 +336,42 @@ foreach inst [$block getInsts] {
   }
 }
 
-# scan_en reaches every scan flop through a buffer tree
+# scan_en reaches every scan flop and the test enable of every clock gate through a buffer tree
 proc enable_tree {net} {
   set reached 0
+  set gates 0
   set widest [llength [$net getITerms]]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      lassign [enable_tree [[$inst findITerm Y] getNet]] count width
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $cell]} {
+      lassign [enable_tree [[$inst findITerm Y] getNet]] count width gate_count
       incr reached $count
+      incr gates $gate_count
       set widest [expr {max($widest, $width)}]
-    } elseif {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[$inst getMaster] getName]]} {
+    } elseif {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* $cell]} {
       incr reached
+    } elseif {[[$iterm getMTerm] getName] eq "SE" && [string match ICG* $cell]} {
+      incr gates
     }
   }
-  return [list $reached $widest]
+  return [list $reached $widest $gates]
 }
-lassign [enable_tree [[$block findBTerm scan_en] getNet]] enabled widest
+lassign [enable_tree [[$block findBTerm scan_en] getNet]] enabled widest enabled_gates
 if {$enabled != $scan_flops} {
   fail "scan_en reaches $enabled of $scan_flops scan flops"
+}
+set clock_gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr clock_gates
+  }
+}
+if {$enabled_gates != $clock_gates} {
+  fail "scan_en reaches the test enable of $enabled_gates of $clock_gates clock gates"
 }
 if {$widest > 100} {
   fail "a net of the scan_en tree drives $widest pins"
@@ -378,9 +398,9 @@ foreach net {VDD VSS} {
   }
 }
 
-puts [format "Core %.2f by %.2f um (%.3f to 1), %.1f%% at the start, %.1f%% placed; %d cells, %.1f%% SLVT; %d scan flops, core chains of %d to %d; scan_en tree at most %d loads a net" \
+puts [format "Core %.2f by %.2f um (%.3f to 1), %.1f%% at the start, %.1f%% placed; %d cells, %.1f%% SLVT; %d scan flops, core chains of %d to %d; %d clock gates; scan_en tree at most %d loads a net" \
   $width $height $aspect $start_utilization $placed_utilization $cells $slvt_share $scan_flops \
-  [tcl::mathfunc::min {*}$core_lengths] [tcl::mathfunc::max {*}$core_lengths] $widest]
+  [tcl::mathfunc::min {*}$core_lengths] [tcl::mathfunc::max {*}$core_lengths] $clock_gates $widest]
 if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL: $failure"
