@@ -49,10 +49,10 @@ $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
 	$(call content_stamp,$(RESULTS)/2_floorplan.odb $(PLACE_FILES) $(FUNC_SDC))
 
-# RTL checks
+# RTL checks; the shared package defines codes that not every unit reads, so unused parameters pass
 lint:
 	$(LINT_RUN) $(addprefix --ours ,$(CELL_MODELS) $(MACRO_MODELS)) $(RTL_FILES)
-	verilator --lint-only -Wall --top-module rushlight_ctb $(RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module rushlight_ctb $(RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS)
 
 # Synthesis
 synth: $(NETLIST)
