@@ -58,3 +58,13 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
+
+# Routing: global routing with the project's layer reserves, repair on its parasitics, then the detailed
+# router. Antenna repair runs after each, and finds nothing on ASAP7, whose LEF has no antenna rules.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_setup.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Final: M8 and M9 resistance for the grid's drop analysis, and the fakeregfile's empty layout
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_setup.tcl
+export GDS_ALLOW_EMPTY = fake.*

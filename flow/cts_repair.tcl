@@ -146,6 +146,55 @@ proc remove_dead_clock_buffer {net} {
   remove_dead_clock_buffer $input
 }
 
+# Each receive-lane clock gate on rx_fclk drives its flops directly: the buffers that the tree builder
+# put behind the gates go, which takes the FIFO storage about two buffer delays earlier and so closer
+# to the capture flops.
+proc gated_sinks {net buffers_name} {
+  upvar $buffers_name buffers
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      lappend sinks {*}[gated_sinks [[$inst findITerm Y] getNet] buffers]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+set lane_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [regexp {^rx_fclk[0-3]$} [clock_root [$inst findITerm CLK]]]} {
+    lappend lane_gates $inst
+  }
+}
+set flattened 0
+set removed 0
+foreach inst $lane_gates {
+  set gated [[$inst findITerm GCLK] getNet]
+  set buffers {}
+  set sinks [gated_sinks $gated buffers]
+  if {![llength $buffers]} {
+    continue
+  }
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $gated
+  }
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  incr flattened
+}
+puts "Clock tree: $flattened receive-lane clock gates drive their flops directly, $removed buffers removed"
+
 foreach lane {0 1 2 3} {
   set root [[$block findBTerm rx_fclk$lane] getNet]
   set prefix "g_rx_lane\[$lane\].u_rx_lane.capture_"
@@ -180,7 +229,27 @@ foreach lane {0 1 2 3} {
   }
   $buffer setLocation [expr {$sx / [llength $flops]}] [expr {$sy / [llength $flops]}]
   $buffer setPlacementStatus PLACED
-  puts "Clock tree: receive lane $lane has its [llength $flops] capture flops on clkbuf_rx_capture$lane"
+
+  # The tree builder's buffers join no fence, and legalizing would push them out of the lane's
+  # exclusive region, away from their sinks: every buffer of the lane's tree joins its fence
+  set group [$block findGroup rx_lane$lane]
+  set joined 0
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        incr joined
+      }
+      lappend nets [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+    }
+  }
+  puts "Clock tree: receive lane $lane has its [llength $flops] capture flops on clkbuf_rx_capture$lane, $joined clock buffers joined its fence"
 }
 global_connect
 

@@ -22,3 +22,14 @@ xing-2,clock tree (sign-off crossings),,,,,,,,crossings_entries.rst
 synth-3,synthesis,+1,,,,,20203.2,80535,placed_design_checks.rst
 place-5,placement,+10.8,0,-0.80,0.098,,,88333,placed_design_checks.rst
 cts-8,clock tree,+33.2,0,+5.1,,,23507,94431,clock_tree_first.rst
+synth-4,synthesis (no inferred gating),+1,,,,,20384.3,82182,clock_gating_size.rst
+synth-5,synthesis (gating 8 to 32 bits),+3,,,,,20117.6,80224,clock_gating_size.rst
+synth-6,synthesis (gating 4 to 32 bits),+1,,,,,20108.7,80358,clock_gating_size.rst
+synth-7,synthesis (24 tracker entries),+6,,,,,19173.8,72212,clock_gating_size.rst
+synth-8,synthesis,+6,,,,,20116.2,80118,routed_first.rst
+place-6,placement,,,,,,,87499,routed_first.rst
+cts-9,clock tree,+23.0,0,+5.3,,,,97708,routed_first.rst
+grt-1,global route (platform reserves),+38.0,0,+7.7,93 edges,,,,routed_first.rst
+grt-2,global route (M4 to M7 reserves 0.10 / M6 0),+29.7,0,+8.1,0,,,99027,routed_first.rst
+route-1,detailed route,,,,,0,24091,,routed_first.rst
+eco-1,routed ECO (extracted),+29.7,0,+5.5,,0,,99555,routed_first.rst

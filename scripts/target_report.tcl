@@ -40,6 +40,7 @@ if {$::env(PARASITICS) eq "extract"} {
   read_spef $::env(SPEF)
 } elseif {$::env(PARASITICS) eq "placement"} {
   source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
   error "unknown parasitics '$::env(PARASITICS)', not extract or placement"
@@ -83,10 +84,12 @@ proc clock_pins {pattern} {
   return $pins
 }
 
-# Spread and insertion of a set of clock pins, from late arrivals
-proc clock_figures {pins} {
+# Insertion from the clock's pin and spread of a set of clock pins, from late arrivals. The delay of
+# the driving cell that the constraints put outside the pin is not counted.
+proc clock_figures {clock_port pins} {
+  set start [arrival [sta::get_port_pin [get_ports $clock_port]] 1 rise]
   set late [lmap pin $pins {arrival $pin 1 rise}]
-  return [list [tcl::mathfunc::max {*}$late] [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]]
+  return [list [expr {[tcl::mathfunc::max {*}$late] - $start}] [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]]
 }
 
 # Transmit lanes: each data pin against its lane's forwarded clock. The clock's rising edge at the pin
@@ -94,7 +97,7 @@ proc clock_figures {pins} {
 # less that edge's arrival moved back by half a period, from late and early arrivals alike.
 set fclk_rise {}
 foreach lane {0 1 2 3} {
-  set clock [get_ports tx_fclk$lane]
+  set clock [sta::get_port_pin [get_ports tx_fclk$lane]]
   set skews {}
   foreach late {1 0} {
     set edge [expr {[arrival $clock $late rise] - $period / 2}]
@@ -107,7 +110,7 @@ foreach lane {0 1 2 3} {
     }
     foreach port $data {
       foreach data_edge {rise fall} {
-        lappend skews [expr {[arrival $port $late $data_edge] - $edge}]
+        lappend skews [expr {[arrival [sta::get_port_pin $port] $late $data_edge] - $edge}]
       }
     }
   }
@@ -118,7 +121,7 @@ row "tx_fclk pin spread ps" [expr {[tcl::mathfunc::max {*}$fclk_rise] - [tcl::ma
 
 # Receive lanes: insertion from the pin and spread at the capture flops
 foreach lane {0 1 2 3} {
-  lassign [clock_figures [clock_pins "g_rx_lane\[$lane\].u_rx_lane.capture_*"]] insertion spread
+  lassign [clock_figures rx_fclk$lane [clock_pins "g_rx_lane\[$lane\].u_rx_lane.capture_*"]] insertion spread
   row "rx$lane capture insertion ps" $insertion "" 120
   row "rx$lane capture spread ps" $spread "" 20
 }
@@ -128,44 +131,40 @@ set core_pins [get_pins -quiet [all_registers -clock core_clk -clock_pins]]
 if {![llength $core_pins]} {
   error "no register clocked by core_clk"
 }
-lassign [clock_figures $core_pins] insertion spread
+lassign [clock_figures core_clk $core_pins] insertion spread
 row "core_clk insertion ps ([llength $core_pins] sinks)" $insertion "" 350
 row "core_clk skew ps" $spread "" 80
 
 # Gray pointers: the bits of each pointer, from their launching flops to the first synchronizer stage,
-# late arrival of the slowest bit less early arrival of the fastest
+# by late arrivals. Hold is not timed across the crossing, so there are no early arrivals to take.
 proc bus_skew {from_pattern to_pattern} {
   set late {}
-  set early {}
   foreach sink [get_cells $to_pattern] {
     if {![regexp {sync_first\\?\[(\d+)\\?\]} [get_full_name $sink] -> bit]} {
       error "no bit index in [get_full_name $sink]"
     }
-    set source [get_cells [string map [list * $bit] $from_pattern]]
+    set source [get_cells [string map [list BIT $bit] $from_pattern]]
     if {[llength $source] != 1} {
       error "bit $bit of $from_pattern matches [llength $source] registers"
     }
-    foreach delay {max min} {
-      set path [find_timing_paths -from [get_pins -of_objects $source -filter "is_clock"] \
-        -to [get_pins -of_objects $sink -filter "direction == input && !is_clock"] -path_delay $delay]
-      if {![llength $path]} {
-        error "no path from [get_full_name $source] to [get_full_name $sink]"
-      }
-      set time [get_property [lindex [get_property [lindex $path 0] points] end] arrival]
-      lappend [expr {$delay eq "max" ? "late" : "early"}] $time
+    set path [find_timing_paths -from [get_pins -of_objects $source -filter "is_clock"] \
+      -to [get_pins -of_objects $sink -filter "direction == input && !is_clock"] -path_delay max]
+    if {![llength $path]} {
+      error "no path from [get_full_name $source] to [get_full_name $sink]"
     }
+    lappend late [get_property [lindex [get_property [lindex $path 0] points] end] arrival]
   }
   if {[llength $late] < 2} {
     error "pointer bus $to_pattern has [llength $late] bits"
   }
-  return [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
+  return [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
 }
 foreach lane {0 1 2 3} {
   set base "g_rx_lane\[$lane\].u_rx_lane"
   row "rx$lane write pointer bit skew ps" \
-    [bus_skew "$base.write_gray\[*\]*" "$base.u_write_pointer_sync.sync_first*"] "" 500
+    [bus_skew "$base.write_gray\[BIT\]*" "$base.u_write_pointer_sync.sync_first*"] "" 500
   row "rx$lane read pointer bit skew ps" \
-    [bus_skew "$base.read_gray\[*\]*" "$base.u_read_pointer_sync.sync_first*"] "" 500
+    [bus_skew "$base.read_gray\[BIT\]*" "$base.u_read_pointer_sync.sync_first*"] "" 500
 }
 
 # SLVT share of the standard cells, taps and fill left out

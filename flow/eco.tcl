@@ -1,0 +1,82 @@
+# ECO on the routed database: timing at both corners from the extracted wires, then the setup and hold
+# misses that remain repaired in place. Fill comes out around the repair, and only the nets whose pins
+# changed lose their wires and are routed again; the rest of the routing stays as it is.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+# Parasitics of the routed wires, for both corners
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+# Repair in place, then route again only what changed
+proc repair {hold_margin} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin -verbose
+  detailed_placement
+  check_placement -verbose
+
+  # Nets of every cell that is new, resized or moved lose their wires
+  set changed 0
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: $changed cells changed, [dict size $nets] nets to route again"
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
+
+extract 5_4_eco_before
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "ECO: before, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+
+# The repair keeps the flow's hold margin, which covers some of the difference between this
+# extraction and sign-off's
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if {$setup >= 0 && $hold >= $hold_margin} {
+  puts "ECO: nothing to repair"
+} else {
+  repair $hold_margin
+  extract 5_4_eco_after
+  puts [format "ECO: after, worst setup %.1f ps, worst hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
