@@ -19,4 +19,4 @@ cells         standard cells without taps
 ============  ==============================================================================================
 
 Runs on the RTL as it stood at the time; the RTL changed between many of them, which the records say
-where it matters. Nothing here is extracted or signed off.
+where it matters. Only the routed rows (route-1, eco-1) rest on extracted wires, by openroad's own extraction; nothing here is signed off.
