@@ -1169,10 +1169,15 @@ is idle.
 Resets
 ======
 
-Each reset pin is asserted asynchronously and released through a two-cycle
-synchronizer in its own domain. No port accepts a transfer while the logic
-behind it is in reset. The bridge then grants no CHI credit, raises no
-``reg_ack`` and ignores lane valids.
+Each reset pin may be asserted at any time, asynchronously to every clock.
+A two-flop synchronizer in the pin's domain clears its first flop at once, so
+the domain reset falls at the next clock edge of the domain, and the
+registers, which have synchronous resets, clear at the edge after. From that
+second edge on, and until two edges after the pin is released, no port
+accepts a transfer. The bridge then grants no CHI credit, sends no CHI flit
+or transmit valid, raises no ``reg_ack`` and ignores lane valids. Outputs
+launched at the first edge may still carry a transfer, which the partners,
+reset with the bridge, ignore.
 
 .. list-table::
    :header-rows: 1
