@@ -984,17 +984,27 @@ The alignment frame carries ALIGN in slot 0 with slot 1 empty. Its beat 0
 carries ``ALIGN_PATTERN`` (0xA5C3_0F96_5A3C_F069) in the data bits of every
 lane, and its other data bits are zero.
 
-While the link is aligning, the bridge looks at the head of each lane FIFO. A
-lane whose head beat, after correction, has data equal to ``ALIGN_PATTERN``
-and no uncorrectable error waits there. Any other lane discards its head.
-When all four heads show the pattern, the lanes are aligned, and from then on
-the bridge reads the four lanes together, four beats to a frame, starting with
-the alignment frame. Its ALIGN message loads the write credit count. ALIGN
-messages after that one are ignored until the next link reset, because the
-accelerator may still be repeating alignment frames while the bridge already
-sends WRITEs against the first count. The pattern is recognized by data
-alone, so a data beat equal to ``ALIGN_PATTERN`` seen during alignment would
-be taken for it.
+While the link is aligning, the bridge looks at the head of each lane FIFO.
+It first discards every head until all four lanes are receiving and two
+cycles have passed with the pattern at no head. This keeps a lane that came
+out of reset just after a pattern beat from waiting at a later frame's
+pattern than the others. A lane whose head beat then carries exactly
+``ALIGN_PATTERN`` with its check bits waits there, and any other lane
+discards its head. A pattern beat with a bit in error is not taken, and the
+next alignment frame serves. When all four heads show the pattern within two
+cycles of the first, the lanes are aligned, and from then on the bridge reads
+the four lanes together, four beats to a frame, starting with the alignment
+frame. If they do not, the lanes are reset and the search starts again. This
+restart is not counted in LINK_RESETS, because LINK_RESET frames go out all
+the while. The four lanes must therefore deliver the beats of one frame
+within about one core cycle of each other.
+
+The ALIGN message of the first aligned frame loads the write credit count.
+ALIGN messages after that one are ignored until the next link reset, because
+the accelerator may still be repeating alignment frames while the bridge
+already sends WRITEs against the first count. The pattern is recognized by
+its bits alone, so a data beat equal to the pattern beat seen during
+alignment would be taken for it.
 
 Link reset and replay
 ---------------------
@@ -1006,11 +1016,12 @@ sequence after ``core_rst_n``. A new trigger during a link reset starts it
 again from the lane reset, and the link stays in reset while ``link_rst_n`` is
 asserted.
 
-1. The bridge finishes the frame it is sending and from then on sends only
-   frames with LINK_RESET in both slots and zero data, back to back with the
-   valid held high. Messages
-   sent before the first LINK_RESET frame are delivered, and the accelerator
-   has therefore seen every response sent before the reset.
+1. The bridge finishes the frame it is sending, then sends any WRITE or
+   SNOOP_RESP_DATA that its frame builder has already taken, and from then on
+   sends only frames with LINK_RESET in both slots and zero data, back to
+   back with the valid held high. Messages sent before the first LINK_RESET
+   frame are delivered, and the accelerator has therefore seen every response
+   sent before the reset.
 2. The bridge resets both halves of every lane FIFO and discards everything
    received until alignment. Received messages of a frame in progress are
    lost, apart from those already delivered.
@@ -1028,7 +1039,9 @@ asserted.
 
 The bridge keeps its live snoops across the reset. A snoop whose response has
 not been sent when the reset starts is marked as awaiting replay, and its
-response is held until the replayed SNOOP with the same ID arrives. A replayed
+response is held until the replayed SNOOP with the same ID arrives. A SNOOP
+that is still in the receive pipeline when the reset starts, and so arrives
+while the link is down, is marked in the same way. A replayed
 SNOOP that matches a live entry only clears that mark. A replayed SNOOP whose
 ID is not live is a new snoop (its first copy was lost on the receive side).
 
