@@ -6,6 +6,11 @@ PNR_EXE := /usr/local/bin/laypnr
 EQUIV_EXE := eqcheck
 SIM_EXE := poppy
 
+# Simulation: $(1) file list, $(2) top module, 4 threads. Netlists run from X without their cells'
+# timing.
+sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 --threads 4 --timescale 1ns/1ps
+sim_gate_run = $(call sim_run,$(1),$(2)) -nospecify
+
 # Synthesis: tools/synth.tcl OUT_DIR SDC RTL_FILES..., with its thread count pinned in the script
 SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
 
