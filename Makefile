@@ -180,6 +180,84 @@ define target_report
 	cat $(BUILD)/reports/targets_$(1).txt
 endef
 
+# Scan shift simulation of the final netlist and the four-state reset check of the RTL and that netlist
+SIM_DIR := $(BUILD)/sim
+FINAL_NETLIST := $(RESULTS)/6_final.v
+SIM_NETLIST ?= $(FINAL_NETLIST)
+SCAN_CHAINS ?= $(shell sed -n 's/.*localparam int SCAN_CHAINS = \([0-9]*\);.*/\1/p' rtl/ctb_pkg.sv)
+RESET_RTL_FILES ?= $(RTL_FILES)
+KIT_CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+
+.PHONY: scan-sim reset-check reset-check-rtl reset-check-netlist check-cases
+
+$(FINAL_NETLIST): $(FINAL_DEF)
+
+# The kit's models are its RVT cells, which have the functions and pins of the netlist's LVT and SLVT
+# cells, so they stand in for them under a copy of the netlist with the names changed
+define gate_netlist
+	$(if $(KIT_CELL_MODELS),,$(error No ASAP7 cell models under $(FLOW_HOME)/platforms/asap7/verilog/stdcell))
+	sed -E 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' $(1) > $(2)
+endef
+
+# $(1): log, $(2): the line that a passing run ends with
+define sim_verdict
+	status=$$?; cat $(1); test $$status -eq 0 && grep -q '^$(2)' $(1)
+endef
+
+scan-sim: $(SIM_NETLIST) scripts/scan_shift.py
+	rm -rf $(SIM_DIR)/scan && mkdir -p $(SIM_DIR)/scan
+	$(call gate_netlist,$(SIM_NETLIST),$(SIM_DIR)/scan/netlist.v)
+	python3 scripts/scan_shift.py $(SIM_DIR)/scan/netlist.v $(SCAN_CHAINS) $(SIM_DIR)/scan/scan_shift_tb.sv
+	printf '%s\n' $(KIT_CELL_MODELS) $(abspath $(MACRO_MODELS)) $(SIM_DIR)/scan/netlist.v \
+	  $(SIM_DIR)/scan/scan_shift_tb.sv > $(SIM_DIR)/scan/files.f
+	$(call sim_gate_run,$(SIM_DIR)/scan/files.f,scan_shift_tb) > $(SIM_DIR)/scan/scan.log 2>&1; \
+	$(call sim_verdict,$(SIM_DIR)/scan/scan.log,SCAN PASS)
+
+reset-check: reset-check-rtl reset-check-netlist
+
+reset-check-rtl:
+	rm -rf $(SIM_DIR)/reset_rtl && mkdir -p $(SIM_DIR)/reset_rtl
+	printf '%s\n' $(abspath $(RESET_RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS) scripts/reset_check_tb.sv) \
+	  > $(SIM_DIR)/reset_rtl/files.f
+	$(call sim_run,$(SIM_DIR)/reset_rtl/files.f,reset_check_tb) > $(SIM_DIR)/reset_rtl/reset.log 2>&1; \
+	$(call sim_verdict,$(SIM_DIR)/reset_rtl/reset.log,RESET CHECK PASS)
+
+reset-check-netlist: $(SIM_NETLIST)
+	rm -rf $(SIM_DIR)/reset_netlist && mkdir -p $(SIM_DIR)/reset_netlist
+	$(call gate_netlist,$(SIM_NETLIST),$(SIM_DIR)/reset_netlist/netlist.v)
+	printf '%s\n' $(KIT_CELL_MODELS) $(abspath $(MACRO_MODELS) rtl/ctb_pkg.sv) $(SIM_DIR)/reset_netlist/netlist.v \
+	  $(abspath scripts/reset_check_tb.sv) > $(SIM_DIR)/reset_netlist/files.f
+	$(call sim_gate_run,$(SIM_DIR)/reset_netlist/files.f,reset_check_tb) > $(SIM_DIR)/reset_netlist/reset.log 2>&1; \
+	$(call sim_verdict,$(SIM_DIR)/reset_netlist/reset.log,RESET CHECK PASS)
+
+# Both checks on their bad inputs in tests/cases, each of which must fail with the message in its
+# Expect line: netlists of three chains for the scan check, and an RTL patch for the reset check
+CASE_DIR := $(SIM_DIR)/cases
+check-cases:
+	rm -rf $(CASE_DIR) && mkdir -p $(CASE_DIR)
+	status=0; \
+	for netlist in $(wildcard tests/cases/scan_*.v); do \
+	  name=$$(basename $$netlist .v); \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-sim SIM_NETLIST=$$netlist SCAN_CHAINS=3 \
+	    SIM_DIR=$(CASE_DIR)/$$name > $(CASE_DIR)/$$name.log 2>&1 && result=passed || result=failed; \
+	  expect=$$(sed -n 's|^// Expect: ||p' $$netlist); \
+	  if [ $$result = failed ] && [ -n "$$expect" ] && grep -qF "$$expect" $(CASE_DIR)/$$name.log; then \
+	    echo "$$name: failed as expected ($$expect)"; \
+	  else echo "$$name: $$result, expected to fail with '$$expect'"; status=1; fi; \
+	done; \
+	for change in $(wildcard tests/cases/reset_check_*.patch); do \
+	  name=$$(basename $$change .patch); \
+	  mkdir -p $(CASE_DIR)/$$name && cp -r rtl $(CASE_DIR)/$$name/ && patch -s -d $(CASE_DIR)/$$name -p1 < $$change && \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-check-rtl \
+	    RESET_RTL_FILES="$(addprefix $(CASE_DIR)/$$name/,$(RTL_FILES))" SIM_DIR=$(CASE_DIR)/$$name \
+	    > $(CASE_DIR)/$$name.log 2>&1 && result=passed || result=failed; \
+	  expect=$$(sed -n 's|^Expect: ||p' $$change); \
+	  if [ $$result = failed ] && [ -n "$$expect" ] && grep -qF "$$expect" $(CASE_DIR)/$$name.log; then \
+	    echo "$$name: failed as expected ($$expect)"; \
+	  else echo "$$name: $$result, expected to fail with '$$expect'"; status=1; fi; \
+	done; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)
 
