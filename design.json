@@ -116,7 +116,9 @@
       "+test=reset_link",
       "+test=reset_reg",
       "+test=lane_errors",
-      "+test=link_error"
+      "+test=link_error",
+      "+test=registers",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",
