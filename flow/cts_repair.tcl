@@ -6,7 +6,27 @@ source $::env(FLOW_SCRIPTS)/scan_domains.tcl
 
 set block [ord::get_db_block]
 
-# Leaf nets of the core_clk register tree, with their registers' places
+# The port that drives a clock net through buffers alone, or nothing. A leaf behind a clock gate or an
+# inverter would change the SRAM's clock, which the equivalence check then rejects.
+proc buffered_from {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(BUF|HB)} $cell]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# Leaf nets of the ungated core_clk register tree, with their registers' places
 set leaves {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} {
@@ -21,15 +41,37 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
+  if {[buffered_from $net] ne "core_clk"} {
+    continue
+  }
   lassign [$inst getLocation] x y
   lappend leaves [list $x $y $net]
 }
+if {[llength $leaves] == 0} {
+  error "no ungated core_clk leaf found for the SRAM clock pins"
+}
 
+# Each SRAM gets a buffer of its own at leaf level, driven by the parent of the nearest ungated leaf
+# and placed at its clock pins. Joined to a leaf directly, the SRAM's pin load slowed that leaf by up
+# to 85 ps.
+set sram_pins {}
 foreach pin $::sram_clock_pins {
   lassign $pin iterm old_net
-  set box [$iterm getBBox]
-  set px [expr {([$box xMin] + [$box xMax]) / 2}]
-  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[buffered_from [$block findNet $old_net]] ne "core_clk"} {
+    error "SRAM clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] was not on core_clk itself"
+  }
+  dict lappend sram_pins [[$iterm getInst] getName] $iterm
+}
+set db [ord::get_db]
+set sram_index 0
+dict for {sram iterms} $sram_pins {
+  set px 0
+  set py 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr px [expr {([$box xMin] + [$box xMax]) / 2 / [llength $iterms]}]
+    incr py [expr {([$box yMin] + [$box yMax]) / 2 / [llength $iterms]}]
+  }
   set best ""
   set best_distance 0
   foreach leaf $leaves {
@@ -40,9 +82,20 @@ foreach pin $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
+  set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] "clkbuf_sram$sram_index"]
+  set net [odb::dbNet_create $block "clknet_sram$sram_index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  incr sram_index
 }
-puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins joined the register tree"
+puts "Clock tree: [llength $::sram_clock_pins] clock pins of $sram_index SRAMs on buffers of their own"
 
 # Transmit lanes: the launch flops and the forwarding inverter of each lane move to one new leaf, a
 # buffer driven from the parent of the inverter's old leaf, so that data and forwarded clock leave with
