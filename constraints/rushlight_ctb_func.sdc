@@ -100,8 +100,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set_input_delay {*}$tester -min 0 [get_ports "scan_in\[$chain\]"]
 }
 set_max_delay -ignore_clock_latency [expr {4500 + $core_period}] -from [get_ports scan_in*]
-# Scan data has no hold relation to the functional clocks
-set_false_path -hold -from [get_ports scan_in*]
+# Hold is kept, although SI is ignored here: it is the same edge-to-edge check as in shift, and only
+# this mode is repaired during layout
 
 # Asynchronous resets, asserted at once and released through the synchronizer of their domain. They
 # keep the register port's budget against their domain's clock, bounded one core period past it.

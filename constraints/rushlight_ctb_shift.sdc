@@ -58,7 +58,7 @@ set_input_delay {*}$outside(core_clk) -max 4500 [get_ports scan_en]
 set_input_delay {*}$outside(core_clk) -min 0 [get_ports scan_en]
 
 # Functional ports keep the shift budget against the clock of their registers
-set core_inputs [get_ports {chi_* reg_req reg_write reg_addr* reg_wdata*} -filter "direction == input"]
+set core_inputs [get_ports chi_* -filter "direction == input"]
 set core_outputs [get_ports {chi_* tx_valid* tx_data* tx_check* tx_side*} -filter "direction == output"]
 set_input_delay {*}$outside(core_clk) -max 4500 $core_inputs
 set_input_delay {*}$outside(core_clk) -min 0 $core_inputs
@@ -69,6 +69,9 @@ foreach lane $lanes {
   set_input_delay {*}$outside(rx_fclk$lane) -max 4500 $lane_inputs
   set_input_delay {*}$outside(rx_fclk$lane) -min 0 $lane_inputs
 }
+set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$outside(reg_clk) -max 4500 $reg_inputs
+set_input_delay {*}$outside(reg_clk) -min 0 $reg_inputs
 set reg_outputs [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$outside(reg_clk) -max 4500 $reg_outputs
 set_output_delay {*}$outside(reg_clk) -min 0 $reg_outputs

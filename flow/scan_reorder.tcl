@@ -52,6 +52,10 @@ foreach bterm [$block getBTerms] {
 }
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port_buffer [$block findInst "scan_in_buffer_$chain"]
+  if {$port_buffer ne "NULL"} {
+    set head [[$port_buffer findITerm Y] getNet]
+  }
   set flops {}
   set gate ""
   set net $head

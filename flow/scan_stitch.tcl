@@ -110,9 +110,30 @@ proc remove_tie {net} {
 
 set scan_mode [net_of_bterm scan_mode]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set core [$block getCoreArea]
+
+# A buffer at a port pin, between the pin's net and a new net for the logic side
+proc port_buffer {bterm name} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  set inner [odb::dbNet_create $block "${name}_net"]
+  set outer [net_of_bterm [$bterm getName]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm Y] connect $outer
+    [$buffer findITerm A] connect $inner
+  }
+  $buffer setLocation [expr {max([[$bterm getBBox] xMin], [$core xMin])}] [$core yMin]
+  $buffer setPlacementStatus PLACED
+  return $inner
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 dict for {chain flops} [lsort -integer -stride 2 -index 0 $chains] {
-  set previous [net_of_bterm "scan_in\[$chain\]"]
+  set previous [port_buffer [$block findBTerm "scan_in\[$chain\]"] "scan_in_buffer_$chain"]
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst QN]
@@ -127,8 +148,7 @@ dict for {chain flops} [lsort -integer -stride 2 -index 0 $chains] {
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $scan_mode
   [$gate findITerm B] connect $previous
-  [$gate findITerm Y] connect $out_net
-  set core [$block getCoreArea]
+  [$gate findITerm Y] connect [port_buffer $out_port "scan_out_buffer_$chain"]
   $gate setLocation [expr {max([[$out_port getBBox] xMin], [$core xMin])}] [$core yMin]
   $gate setPlacementStatus PLACED
 
