@@ -67,3 +67,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# Inbound CHI fields that the bridge does not use, as the interface specification lists them
+[[allow]]
+what = "unread_input"
+names = ["chi_rxreq_flit[0]", "chi_rxreq_flit[1]", "chi_rxreq_flit[2]", "chi_rxreq_flit[3]", "chi_rxreq_flit[4]", "chi_rxreq_flit[5]", "chi_rxreq_flit[6]", "chi_rxreq_flit[7]", "chi_rxreq_flit[8]", "chi_rxreq_flit[9]", "chi_rxreq_flit[50]", "chi_rxreq_flit[51]", "chi_rxreq_flit[52]"]
+reason = "REQ fields that the interface specification lists as ignored inbound: ExpCompAck, SnpAttr, MemAttr, Order, AllowRetry, NS and Size, since every request is taken as one 64-byte sector and CompAck is expected by opcode"
+
+[[allow]]
+what = "unread_input"
+names = ["chi_rxreq_flit[10]", "chi_rxreq_flit[11]", "chi_rxreq_flit[12]", "chi_rxreq_flit[13]", "chi_rxreq_flit[14]", "chi_rxreq_flit[15]"]
+reason = "REQ address bits [5:0], the byte offset inside a 64-byte sector, which the bridge ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["chi_rxreq_flit[74]", "chi_rxreq_flit[75]", "chi_rxreq_flit[76]", "chi_rxreq_flit[77]", "chi_rxreq_flit[78]", "chi_rxreq_flit[79]", "chi_rxreq_flit[80]", "chi_rxreq_flit[81]", "chi_rxreq_flit[82]", "chi_rxreq_flit[83]", "chi_rxreq_flit[84]"]
+reason = "REQ TgtID and QoS, ignored inbound: the port serves one home node and has no QoS classes"
+
+[[allow]]
+what = "unread_input"
+names = ["chi_rxrsp_flit[0]", "chi_rxrsp_flit[1]", "chi_rxrsp_flit[2]", "chi_rxrsp_flit[3]", "chi_rxrsp_flit[4]", "chi_rxrsp_flit[5]", "chi_rxrsp_flit[6]", "chi_rxrsp_flit[7]", "chi_rxrsp_flit[10]", "chi_rxrsp_flit[11]", "chi_rxrsp_flit[12]", "chi_rxrsp_flit[25]", "chi_rxrsp_flit[26]", "chi_rxrsp_flit[27]", "chi_rxrsp_flit[28]", "chi_rxrsp_flit[29]", "chi_rxrsp_flit[30]", "chi_rxrsp_flit[31]", "chi_rxrsp_flit[32]", "chi_rxrsp_flit[33]", "chi_rxrsp_flit[34]", "chi_rxrsp_flit[35]", "chi_rxrsp_flit[36]", "chi_rxrsp_flit[37]", "chi_rxrsp_flit[38]", "chi_rxrsp_flit[39]", "chi_rxrsp_flit[40]", "chi_rxrsp_flit[41]", "chi_rxrsp_flit[42]"]
+reason = "RSP DBID, SrcID, TgtID and QoS, which the interface specification lists as ignored inbound, and RespErr and Resp bit 2 (PassDirty), which no inbound CompAck or dataless SnpResp of the subset carries"
+
+[[allow]]
+what = "unread_input"
+names = ["chi_rxdat_flit[0]", "chi_rxdat_flit[1]", "chi_rxdat_flit[2]", "chi_rxdat_flit[3]", "chi_rxdat_flit[305]", "chi_rxdat_flit[306]"]
+reason = "inbound Poison and RespErr, which the interface specification says are not carried upstream"
+
+[[allow]]
+what = "unread_input"
+names = ["chi_rxdat_flit[292]", "chi_rxdat_flit[294]", "chi_rxdat_flit[295]", "chi_rxdat_flit[296]", "chi_rxdat_flit[297]", "chi_rxdat_flit[298]", "chi_rxdat_flit[299]", "chi_rxdat_flit[300]", "chi_rxdat_flit[301]"]
+reason = "inbound DataID bit 0, always 0 on the 256-bit data channel, and DBID, since data is matched by TxnID"
+
+[[allow]]
+what = "unread_input"
+names = ["chi_rxdat_flit[311]", "chi_rxdat_flit[312]", "chi_rxdat_flit[313]", "chi_rxdat_flit[314]", "chi_rxdat_flit[315]", "chi_rxdat_flit[316]", "chi_rxdat_flit[317]", "chi_rxdat_flit[326]", "chi_rxdat_flit[327]", "chi_rxdat_flit[328]", "chi_rxdat_flit[329]", "chi_rxdat_flit[330]", "chi_rxdat_flit[331]", "chi_rxdat_flit[332]", "chi_rxdat_flit[333]", "chi_rxdat_flit[334]", "chi_rxdat_flit[335]", "chi_rxdat_flit[336]", "chi_rxdat_flit[337]", "chi_rxdat_flit[338]", "chi_rxdat_flit[339]", "chi_rxdat_flit[340]", "chi_rxdat_flit[341]", "chi_rxdat_flit[342]", "chi_rxdat_flit[343]"]
+reason = "inbound HomeNID, SrcID, TgtID and QoS, ignored inbound"
