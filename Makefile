@@ -154,6 +154,26 @@ doc/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
 	DEF=$(FINAL_DEF) IMAGE=$@ PROJECT_DIR=$(PROJECT) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash scripts/layout_picture.tcl
 
+# Hand-off views for chip integration from the routed database: GDS, abstract, netlist, parasitics and
+# a timing model of the ports at each corner, each step in a session of its own, then read back by
+# openroad against the netlist's ports. The constraints of both modes go as written, so that each timer
+# that reads them picks the port budgets' reference registers itself.
+HANDOFF_DIR := $(PROJECT)/build/handoff
+HANDOFF_STEPS := layout SS FF
+.PHONY: handoff
+handoff: $(FINAL_GDS) flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR) $(REPORT_DIR)
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/rushlight_ctb.gds
+	cp $(FUNC_SDC) $(HANDOFF_DIR)/rushlight_ctb_func.sdc
+	cp $(SHIFT_SDC) $(HANDOFF_DIR)/rushlight_ctb_shift.sdc
+	for step in $(HANDOFF_STEPS); do \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT)/flow/handoff.tcl HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEP=$$step \
+	    RUN_LOG_NAME_STEM=7_handoff_$$step || exit 1; \
+	done
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEP=check openroad -exit -no_init -no_splash -threads 4 flow/handoff.tcl \
+	  > $(REPORT_DIR)/handoff_check.log 2>&1 || { tail -30 $(REPORT_DIR)/handoff_check.log; exit 1; }
+	grep -E '^(rushlight_ctb|netlist|abstract|SS |FF |PASS)' $(REPORT_DIR)/handoff_check.log
+
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(PLACED_DEF)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl PLACED_DEF=$(PLACED_DEF) \
@@ -257,6 +277,26 @@ check-cases:
 	  else echo "$$name: $$result, expected to fail with '$$expect'"; status=1; fi; \
 	done; \
 	exit $$status
+
+# Sign-off: the level rebuilt to GDS from the committed files, the sign-off command, and the project's
+# own checks of what it does not measure. Each step runs even when an earlier one fails.
+SIGNOFF_STEPS := signoff-run reports scan-sim reset-check handoff
+.PHONY: signoff signoff-run
+
+signoff: $(FINAL_GDS)
+	@mkdir -p $(BUILD)/signoff-status
+	@rm -f $(BUILD)/signoff-status/*.status
+	@for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo pass > $(BUILD)/signoff-status/$$step.status; \
+	  else echo fail > $(BUILD)/signoff-status/$$step.status; fi; \
+	done
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  result=$$(cat $(BUILD)/signoff-status/$$step.status); echo "$$step: $$result"; \
+	  test $$result = pass || failed=1; \
+	done; test $$failed -eq 0
+
+signoff-run: $(FINAL_GDS)
+	signoff run signoff/rushlight_ctb.toml -j 8 --out build/signoff/rushlight_ctb
 
 clean:
 	rm -rf $(BUILD)

@@ -38,6 +38,18 @@ if {$::env(PARASITICS) eq "extract"} {
     write_spef $::env(SPEF)
   }
   read_spef $::env(SPEF)
+
+  # A cell moved after routing keeps pins that no wire reaches, and extraction passes that with a
+  # warning at most, so the figures would come from the old wires. Every load must be in its net's
+  # parasitics.
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found \d+ unannotated drivers} $annotation]
+      || ![regexp {Found (\d+) partially unannotated drivers.*} $annotation drivers count]} {
+    error "parasitic annotation report not understood"
+  }
+  if {$count} {
+    error "parasitics of $count nets miss some of their loads, so the layout has opens:\n$drivers"
+  }
 } elseif {$::env(PARASITICS) eq "placement"} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -49,18 +61,18 @@ report_worst_slack -max
 
 set period 1066.67
 set rows {}
-set misses 0
+set missed {}
 
 # One row of the table: target, figure, limit and the verdict
 proc row {target figure low high} {
-  upvar rows rows misses misses
+  upvar rows rows missed missed
   set verdict pass
   if {$figure eq "" || ![string is double $figure]} {
     set verdict "not measured"
-    incr misses
+    lappend missed $target
   } elseif {($low ne "" && $figure < $low) || ($high ne "" && $figure > $high)} {
     set verdict MISS
-    incr misses
+    lappend missed $target
   }
   set limit [expr {$low eq "" ? "at most $high" : "$low to $high"}]
   lappend rows [list $target [expr {[string is double -strict $figure] ? [format %.1f $figure] : "-"}] $limit $verdict]
@@ -192,7 +204,8 @@ puts $text
 set channel [open $::env(REPORT) w]
 puts $channel $text
 close $channel
-if {$misses} {
-  error "target report at $corner: $misses of [llength $rows] targets missed or not measured"
+if {[llength $missed]} {
+  error "target report at $corner: [llength $missed] of [llength $rows] targets missed or not measured:\
+    [join $missed {; }]"
 }
 puts "PASS: every target met at $corner"
