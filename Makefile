@@ -237,7 +237,7 @@ reset-check: reset-check-rtl reset-check-netlist
 
 reset-check-rtl:
 	rm -rf $(SIM_DIR)/reset_rtl && mkdir -p $(SIM_DIR)/reset_rtl
-	printf '%s\n' $(abspath $(RESET_RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS) scripts/reset_check_tb.sv) \
+	printf '%s\n' $(RESET_DEFINES) $(abspath $(RESET_RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS) scripts/reset_check_tb.sv) \
 	  > $(SIM_DIR)/reset_rtl/files.f
 	$(call sim_run,$(SIM_DIR)/reset_rtl/files.f,reset_check_tb) > $(SIM_DIR)/reset_rtl/reset.log 2>&1; \
 	$(call sim_verdict,$(SIM_DIR)/reset_rtl/reset.log,RESET CHECK PASS)
@@ -249,6 +249,18 @@ reset-check-netlist: $(SIM_NETLIST)
 	  $(abspath scripts/reset_check_tb.sv) > $(SIM_DIR)/reset_netlist/files.f
 	$(call sim_gate_run,$(SIM_DIR)/reset_netlist/files.f,reset_check_tb) > $(SIM_DIR)/reset_netlist/reset.log 2>&1; \
 	$(call sim_verdict,$(SIM_DIR)/reset_netlist/reset.log,RESET CHECK PASS)
+
+# The other tracker sizes that the requirements accept, 24 and 48 entries: the RTL elaborated by the
+# rules check and run through the reset check
+TRACKER_SIZES := 24 48
+.PHONY: tracker-sizes
+tracker-sizes:
+	for entries in $(TRACKER_SIZES); do \
+	  verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module rushlight_ctb -GTRACKER_ENTRIES=$$entries \
+	    $(RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS) || exit 1; \
+	  $(MAKE) --no-print-directory reset-check-rtl SIM_DIR=$(SIM_DIR)/tracker_$$entries \
+	    RESET_DEFINES=+define+TRACKER_ENTRIES=$$entries || exit 1; \
+	done
 
 # Both checks on their bad inputs in tests/cases, each of which must fail with the message in its
 # Expect line: netlists of three chains for the scan check, and an RTL patch for the reset check

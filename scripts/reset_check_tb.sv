@@ -98,7 +98,11 @@ module reset_check_tb;
   wire [31:0] reg_rdata;
   wire [SCAN_CHAINS-1:0] scan_out;
 
+`ifdef TRACKER_ENTRIES
+  rushlight_ctb #(.TRACKER_ENTRIES(`TRACKER_ENTRIES)) dut (.*);
+`else
   rushlight_ctb dut (.*);
+`endif
 
   // Control outputs: the CHI credits and flit valids, the lane valids and forwarded clocks, the register
   // acknowledge and the scan outputs, which must also be low. The design has no flitpend or link-active
