@@ -233,8 +233,15 @@ Throughput
 One 128-byte line every four core cycles in each direction is
 128 B x 937.5 MHz / 4 = 30.0 GB/s.
 
-With ``TRACKER_ENTRIES`` at 32 and one line every four cycles, the entries
-cover a round trip of 32 x 4 = 128 core cycles (136.5 ns). The round trip is
+At one line every four cycles, 32 entries would cover a round trip of
+32 x 4 = 128 core cycles (136.5 ns) exactly. An entry is allocated again only
+at the edge after its release, and the accelerator sends frames on a grid of
+four ``tx_fclk`` cycles, so a loop that takes even one cycle longer than 128
+costs a whole line slot. With 32 entries the workload measured 4.121 cycles
+per line, one lost slot in 33, and after the bridge's own loop was shortened
+the slowest entry loop still took 129 cycles (4.029). ``TRACKER_ENTRIES`` is
+therefore 33, which covers loops of up to 132 cycles, within the 24 to 48
+that the requirements accept. The round trip is
 counted from the allocation of a tracker entry to its release after the last
 CompAck. It is made of the bridge's own latency, the accelerator's pin-to-pin
 latency and the CPU's CompAck latency. In the testbench the accelerator model
@@ -251,7 +258,7 @@ a bench setting, chosen to make that round trip 128 cycles.
 With the sender paced to ``tx_fclk``, the read figure is exactly 4.0 cycles
 per line in steady state with no margin, so the receive path must never drop
 a cycle. Reads and writes are measured in separate phases of the workload run
-because a 128-cycle round trip keeps all 32 entries busy with reads. Both
+because a 128-cycle round trip keeps all the entries busy with reads. Both
 phases use CPU requests to both sectors of each line, since only paired
 sectors move a line per upstream message.
 
@@ -357,11 +364,15 @@ The block has full scan and clock gating. Clock gates are the kit's ICG cells
 behind ``ctb_clock_gate``, with ``scan_en`` on the test enable. The reset
 synchronizer flops are off the chains, and in ``scan_mode`` the raw reset pins
 drive the domain resets directly. Chains are stitched per clock domain so that
-no chain crosses clocks. Of the 32 chains, one holds each receive lane's
-``rx_fclk`` flops, one the ``reg_clk`` flops, and the other 27 the
+no chain crosses clocks. Of the 40 chains, one holds each receive lane's
+``rx_fclk`` flops, one the ``reg_clk`` flops, and the other 35 the
 ``core_clk`` flops, balanced at no more than 700 flops each. They hold up to
-18,900 flops against an estimated 14,500 on ``core_clk``. Scan outputs are
-gated by ``scan_mode``, so they stay low in functional mode.
+24,500 flops. The first plan had 32 chains for an estimated 14,500 flops on
+``core_clk``, but synthesis kept about 20,000 there, so 27 chains would have
+run over 700. The routed design has 575 or 576 flops on each ``core_clk``
+chain and 893 on each receive lane's chain, which sets the shift length.
+Scan inputs and outputs have a buffer at the pin, and scan outputs are gated
+by ``scan_mode``, so they stay low in functional mode.
 
 
 Floorplan

@@ -5,7 +5,7 @@ on 64-byte sectors, and an accelerator cluster that works on 128-byte lines. Tow
 node of the accelerator's address range, with a sector directory of what the CPU cluster holds. Toward the
 accelerator it is one caching agent on a four-lane source-synchronous link. It is built in ASAP7 at a
 937.5 MHz core clock as one flat level, `rushlight_ctb`, with 4 directory SRAMs and 8 line-buffer SRAMs,
-and `TRACKER_ENTRIES` = 32.
+and `TRACKER_ENTRIES` = 33.
 
 ![Routed layout: directory SRAMs on the north edge, line-buffer SRAMs on the south edge](doc/layout.png)
 
