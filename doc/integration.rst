@@ -69,7 +69,9 @@ The CPU cluster is the one caching agent and has node ID ``cpu_nid``. The
 fabric routes every snoop from the bridge to it. The CPU sends CompAck for
 ReadShared, ReadUnique and CleanUnique. Non-caching requesters use only
 ReadNoSnp and WriteNoSnpFull, and software keeps them off lines that the CPU
-caches. Full writes carry every byte enable.
+caches. Full writes carry every byte enable. The CPU passes dirty data in
+its answer to SnpShared (SnpRespData) and never keeps a snooped sector in the
+shared dirty state, which the bridge does not track.
 
 NODE_IDS is written before traffic starts. Its reset values give the bridge
 node ID 0x10 and the CPU node ID 0x01.
@@ -161,8 +163,10 @@ Power
 
 The block takes its supplies on M9 pins over its whole area. Inside, an M8
 and M9 mesh feeds M5 and M6 straps and the M1 and M2 rails, and the SRAMs
-join the grid through M5 straps across their M4 supply stripes. The SoC's M9
-grid must connect to every supply pin.
+join the grid through M5 straps across their M4 supply stripes. M7, M8 and M9
+straps run every 10.8 um for each net, and each M9 strap is a supply pin, 23
+for VDD and 23 for VSS. The SoC's grid must connect to every supply pin along
+its length, since the block's analysis feeds each net over all of them.
 
 The requirements give the block 3% static IR drop per rail, measured from its
 M9 pins to the cells at TT. The drop in the SoC grid down to those pins adds
@@ -170,7 +174,9 @@ to it, so the chip's IR budget is shared between the levels. The block holds
 its own 3%, and the SoC grid must deliver the supply to the block's pins within
 whatever remains of the chip budget after those 3%. For the block's analysis
 the SRAMs are taken at 2.6 mW for each ``fakeram_256x128`` and 1.4 mW for each
-``fakeregfile_64x64``, 21.6 mW in all, which are estimates.
+``fakeregfile_64x64``, 21.6 mW in all, which are estimates. On the workload's
+activity the block draws about 103 mW at TT, and its own drop is 2.86% (VDD)
+and 2.59% (VSS) (run exp-1), so little of the 3% is left for the grid above it.
 
 
 Common reference
