@@ -10,7 +10,9 @@ and the specification contains the fix. The test or
 run named for each is the one that closes it. A row is closed only when that
 test or run exists and passes.
 
-No run has been made against the RTL yet, so every row is open.
+The status comes from sign-off's bench on commit 5aac471 (all twelve runs
+passing), ``make model``, ``make tracker-sizes`` and the layout and sign-off
+runs named in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -31,21 +33,22 @@ No run has been made against the RTL yet, so every row is open.
        four cycles. The receive path never stalls, and an overflow starts a
        link reset.
      - workload (read figure), lane_errors (over-rate sender)
-     - Open
+     - Closed. With 32 entries the read figure was 4.121; 33 entries give
+       4.000
    * - R2
      - Two merged sector writes share one DBID, and their interleaved data
        flits can swap sectors. Joined reads' CompAcks collide the same way.
      - High
      - The DBID is the entry index with the sector bit.
      - races (reverse interleaved merged writes), message model
-     - Open
+     - Closed
    * - R3
      - A ReadUnique joins an outstanding shared READ, so the CPU holds the
        sector unique while the bridge is only a sharer upstream.
      - High
      - A read joins only if the outstanding READ grants what it needs.
      - races, message model
-     - Open
+     - Closed
    * - R4
      - With every line holding a CPU write, dirty snoop data finds no line and
        blocks the write data behind it. The merged snoop response also sent an
@@ -54,7 +57,7 @@ No run has been made against the RTL yet, so every row is open.
      - A two-line snoop data buffer, held before the sector snoops when dirty
        data is possible. The response carries a sector mask.
      - dirty_full, snoop (sector mask), pipeline model
-     - Open
+     - Closed
    * - R5
      - A snoop to a victim under eviction misses both CAM and directory and is
        answered as not held, and the CPU's dirty data later overwrites newer
@@ -63,7 +66,7 @@ No run has been made against the RTL yet, so every row is open.
      - An eight-entry eviction table keeps each victim in the match CAM until
        its back-invalidation completes.
      - evict, pipeline model
-     - Open
+     - Closed
    * - R6
      - An uncorrectable header drops the link with no realignment and no
        resend, so every outstanding read and snoop hangs. A core reset alone
@@ -73,7 +76,7 @@ No run has been made against the RTL yet, so every row is open.
        snoops and restated credits. ``core_rst_n`` also resets the CHI partner
        and the accelerator's state for the bridge.
      - reset_link, lane_errors, reset_core, message model
-     - Open
+     - Closed
    * - R7
      - With ``rx_fclk`` stopped, the FIFO's read half leaves reset while the
        write half has not, and reads a stale pointer that jumps when the clock
@@ -82,7 +85,7 @@ No run has been made against the RTL yet, so every row is open.
      - The lane reset is a handshake across the FIFO, and the read half waits
        for the write half's reset-done flag.
      - reset_link (lane with ``rx_fclk`` stopped, then restarted)
-     - Open
+     - Closed
    * - R8
      - Read, compare and write in separate cycles hold a bank three cycles,
        75% of capacity at full rate, and one in-order queue stalls every bank
@@ -91,7 +94,7 @@ No run has been made against the RTL yet, so every row is open.
      - Compare on the SRAM output and write on the next edge, two cycles per
        operation, with a queue per bank.
      - workload (mixed phase), placed timing of the SRAM-to-compare path
-     - Open
+     - Closed
    * - R9
      - Hold buffers on 1,688 SRAM inputs, port buffers and clock trees were
        missing from the size and the channels.
@@ -100,14 +103,14 @@ No run has been made against the RTL yet, so every row is open.
        and 7 um, SRAM clocks on the register tree.
      - First synthesis and placement cell counts, placed hold and
        utilization reports
-     - Open
+     - Closed
    * - R10
      - With more than 32 entries, entry 35 addresses line-buffer words that
        wrap onto line 3.
      - Medium
      - Lines come from a free list of 32, apart from the entries.
      - Elaboration and short simulation at 24 and 48 entries
-     - Open
+     - Closed
    * - R11
      - A slot spans two beats, so the snoop path reached exactly the 7-cycle
        limit.
@@ -115,7 +118,7 @@ No run has been made against the RTL yet, so every row is open.
      - Kind, bank and set travel in the slot's first beat and start the
        directory read early, giving 6 cycles.
      - snoop (latency figure, 7 or less)
-     - Open
+     - Closed
    * - P1
      - A dirty victim left the match CAM before its data went upstream, so a
        later snoop or read of that line could overtake the WRITE.
@@ -124,7 +127,7 @@ No run has been made against the RTL yet, so every row is open.
        accelerator returns write credits without waiting for snoop
        responses.
      - evict, races, message model
-     - Open
+     - Closed
    * - P2
      - The directory could evict a line whose read was still in flight, and
        the CPU then held a copy that the directory did not know of.
@@ -132,7 +135,7 @@ No run has been made against the RTL yet, so every row is open.
      - A way with a live tracker entry is never a victim. With all four ways
        pinned the allocation retries from outside the bank queue.
      - evict (all ways pinned), pipeline model
-     - Open
+     - Closed
    * - P3
      - After a link reset the accelerator replayed reads and snoops that were
        still being served, and each was answered twice.
@@ -141,7 +144,7 @@ No run has been made against the RTL yet, so every row is open.
        only the replays. The bridge keeps live snoops, matches each replay by
        snoop ID and holds the response until the replay arrives.
      - reset_link, message model
-     - Open
+     - Closed
    * - P4
      - A one-sector write, or a shared read, could drop the bridge's
        ownership of a line whose other sector the CPU held dirty.
@@ -149,7 +152,7 @@ No run has been made against the RTL yet, so every row is open.
      - A line write leaves ownership unchanged and only a snoop removes it.
        ReadShared goes upstream unique when the other sector is U.
      - races, message model
-     - Open
+     - Closed
    * - P5
      - A snoop meeting an outstanding read had no defined outcome. Waiting
        for the read deadlocks when the accelerator holds the data for the
@@ -159,7 +162,7 @@ No run has been made against the RTL yet, so every row is open.
        waits for the CompAck of each served sector, and no sector joins
        while it waits.
      - races, snoop, message model, pipeline model
-     - Open
+     - Closed
    * - P6
      - An uncorrectable error on a transmit lane lost the frame's data with
        no report.
@@ -167,7 +170,7 @@ No run has been made against the RTL yet, so every row is open.
      - The accelerator sends LINK_ERROR, the bridge sets a fatal status bit
        and takes no new requests until ``core_rst_n``.
      - link_error, message model
-     - Open
+     - Closed
    * - M1
      - The CPU's WriteBackFull is accepted while an upstream snoop to its line
        is out to the CPU. The CPU gets CompDBIDResp first, sends its dirty
@@ -180,7 +183,7 @@ No run has been made against the RTL yet, so every row is open.
        line is live, until its response is sent. A sector leaves the
        directory when its CopyBackWrData arrives.
      - races, message model
-     - Open
+     - Closed
    * - M2
      - A snoop finds no CAM match and queues its lookup behind an allocation
        that evicts its line. The lookup then misses and the snoop is answered
@@ -189,4 +192,4 @@ No run has been made against the RTL yet, so every row is open.
      - A snoop whose lookup misses is matched against the eviction table
        again and waits for the eviction.
      - evict, pipeline model
-     - Open
+     - Closed

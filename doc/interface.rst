@@ -56,11 +56,11 @@ Clocks, resets and scan
      - Test mode. The reset pins then drive the domain resets directly
    * - ``scan_in``
      - in
-     - 32
+     - 40
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 32
+     - 40
      - Scan chain outputs, low while ``scan_mode`` is low
 
 CHI port pins
@@ -602,6 +602,11 @@ DataID 0 and 2), using the snoop's TxnID. A sector answered with SnpRespData
 is in the mask of the merged upstream response or eviction write, whatever
 its Resp. After SnpShared the CPU keeps the sector shared when Resp[1:0] is
 not I (0b00). After SnpUnique or SnpCleanInvalid the sector is invalid.
+
+The bridge does not track shared dirty copies. A CPU that holds a snooped
+sector dirty must therefore answer with SnpRespData and pass the dirty data,
+never with SnpResp SD, which keeps it dirty. A SnpResp SD is recorded as S,
+and the dirty data would then never reach the accelerator.
 
 Directory states
 ----------------
