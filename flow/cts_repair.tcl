@@ -199,9 +199,9 @@ proc remove_dead_clock_buffer {net} {
   remove_dead_clock_buffer $input
 }
 
-# Each receive-lane clock gate on rx_fclk drives its flops directly: the buffers that the tree builder
-# put behind the gates go, which takes the FIFO storage about two buffer delays earlier and so closer
-# to the capture flops.
+# Behind each receive-lane clock gate on rx_fclk, the tree builder's buffers give way to one level of
+# our own, which takes the FIFO storage about one buffer delay earlier and so closer to the capture
+# flops.
 proc gated_sinks {net buffers_name} {
   upvar $buffers_name buffers
   set sinks {}
@@ -225,8 +225,11 @@ foreach inst [$block getInsts] {
     lappend lane_gates $inst
   }
 }
+# One gate drives up to 80 flops, whose clock slew then reached 130 ps at TT against the kit's 60, so
+# the flops hang on buffers of at most 20 each, one level below the gate, grouped from west to east.
 set flattened 0
 set removed 0
+set added 0
 foreach inst $lane_gates {
   set gated [[$inst findITerm GCLK] getNet]
   set buffers {}
@@ -234,19 +237,41 @@ foreach inst $lane_gates {
   if {![llength $buffers]} {
     continue
   }
-  foreach sink $sinks {
-    $sink disconnect
-    $sink connect $gated
-  }
   foreach buffer $buffers {
     set net [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
     incr removed
   }
+  set placed {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend placed [list $x $y $sink]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  for {set first 0} {$first < [llength $placed]} {incr first 20} {
+    set group [lrange $placed $first [expr {$first + 19}]]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] "clkbuf_rx_gate$added"]
+    set leaf [odb::dbNet_create $block "clknet_rx_gate$added"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $leaf
+    set sx 0
+    set sy 0
+    foreach item $group {
+      lassign $item x y sink
+      $sink disconnect
+      $sink connect $leaf
+      incr sx $x
+      incr sy $y
+    }
+    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
   incr flattened
 }
-puts "Clock tree: $flattened receive-lane clock gates drive their flops directly, $removed buffers removed"
+puts "Clock tree: $flattened receive-lane clock gates drive $added buffers of their own, $removed tree buffers removed"
 
 foreach lane {0 1 2 3} {
   set root [[$block findBTerm rx_fclk$lane] getNet]

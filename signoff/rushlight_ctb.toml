@@ -103,3 +103,11 @@ reason = "inbound DataID bit 0, always 0 on the 256-bit data channel, and DBID, 
 what = "unread_input"
 names = ["chi_rxdat_flit[311]", "chi_rxdat_flit[312]", "chi_rxdat_flit[313]", "chi_rxdat_flit[314]", "chi_rxdat_flit[315]", "chi_rxdat_flit[316]", "chi_rxdat_flit[317]", "chi_rxdat_flit[326]", "chi_rxdat_flit[327]", "chi_rxdat_flit[328]", "chi_rxdat_flit[329]", "chi_rxdat_flit[330]", "chi_rxdat_flit[331]", "chi_rxdat_flit[332]", "chi_rxdat_flit[333]", "chi_rxdat_flit[334]", "chi_rxdat_flit[335]", "chi_rxdat_flit[336]", "chi_rxdat_flit[337]", "chi_rxdat_flit[338]", "chi_rxdat_flit[339]", "chi_rxdat_flit[340]", "chi_rxdat_flit[341]", "chi_rxdat_flit[342]", "chi_rxdat_flit[343]"]
 reason = "inbound HomeNID, SrcID, TgtID and QoS, ignored inbound"
+
+# Receive capture flops are clocked apart from the rest of their lane's registers: each lane's pin
+# drives one buffer for its 81 capture flops, so that the forwarded clock reaches them within the
+# specification's 120 ps with 20 ps of spread, while the FIFO storage behind its clock gates arrives
+# later. Their input paths are timed against their own clock arrival.
+[[timing.offset]]
+name = ["g_rx_lane*.u_rx_lane.capture_*"]
+reason = "receive capture flops on a leaf of their own next to the lane's rx_fclk pin, for the specification's forwarded-clock insertion and capture spread targets"
