@@ -19,4 +19,7 @@ cells         standard cells without taps
 ============  ==============================================================================================
 
 Runs on the RTL as it stood at the time; the RTL changed between many of them, which the records say
-where it matters. Only the routed rows (route-1, eco-1) rest on extracted wires, by openroad's own extraction; nothing here is signed off.
+where it matters. The routed rows (route-*, eco-1, exp-*) rest on extracted wires, by the flow's own
+extraction, and the sign-off rows on sign-off's; those give the worst slack over both modes and all
+corners, and the cell area without the SRAMs. Runs exp-1 and exp-2 were built in a separate folder to
+judge a change before it was committed. Nothing here is signed off.

@@ -33,3 +33,12 @@ grt-1,global route (platform reserves),+38.0,0,+7.7,93 edges,,,,routed_first.rst
 grt-2,global route (M4 to M7 reserves 0.10 / M6 0),+29.7,0,+8.1,0,,,99027,routed_first.rst
 route-1,detailed route,,,,,0,24091,,routed_first.rst
 eco-1,routed ECO (extracted),+29.7,0,+5.5,,0,,99555,routed_first.rst
+route-2,routed ECO (rebuild of 750982f),+29.7,0,+5.5,0,0,,99555,signoff_first.rst
+signoff-1,sign-off (whole),-3921.7,,-65.0,,0,,,signoff_first.rst
+synth-9,synthesis,+6,,,,,20114.4,80176,signoff_first.rst
+route-3,routed ECO,+49.3,0,+6.5,0,0,,99152,signoff_first.rst
+signoff-2,sign-off (whole),+66.0,0,+6.4,,0,16513,,signoff_first.rst
+exp-1,routed ECO (grid at 10.8 um),+27.4,0,+6.5,0,0,,,power_grid_stack.rst
+synth-10,synthesis (33 tracker entries),+4,,,,,20290.3,81460,tracker_entries_33.rst
+exp-2,routed ECO (33 entries),+25.5,0,+5.7,0,0,,,tracker_entries_33.rst
+route-4,routed ECO,+16.6,0,+7.6,0,0,,,signoff_first.rst
