@@ -26,6 +26,30 @@ proc buffered_from {net} {
   return ""
 }
 
+# A clock buffer with a new leaf net, driven from a net of the tree
+proc leaf_buffer {master name driver} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_$name"]
+  set leaf [odb::dbNet_create $block "clknet_$name"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $driver
+  [$buffer findITerm Y] connect $leaf
+  return [list $buffer $leaf]
+}
+
+# A new buffer goes to the mean place of the instances that it drives
+proc place_among {buffer insts} {
+  set sx 0
+  set sy 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  $buffer setLocation [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]
+  $buffer setPlacementStatus PLACED
+}
+
 # Leaf nets of the ungated core_clk register tree, with their registers' places
 set leaves {}
 foreach inst [$block getInsts] {
@@ -62,7 +86,6 @@ foreach pin $::sram_clock_pins {
   }
   dict lappend sram_pins [[$iterm getInst] getName] $iterm
 }
-set db [ord::get_db]
 set sram_index 0
 dict for {sram iterms} $sram_pins {
   set px 0
@@ -83,11 +106,7 @@ dict for {sram iterms} $sram_pins {
     }
   }
   set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] "clkbuf_sram$sram_index"]
-  set net [odb::dbNet_create $block "clknet_sram$sram_index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
+  lassign [leaf_buffer BUFx12f_ASAP7_75t_SL sram$sram_index $parent] buffer net
   foreach iterm $iterms {
     $iterm connect $net
   }
@@ -118,7 +137,6 @@ proc lane_driver {net} {
   }
   return "NULL"
 }
-set db [ord::get_db]
 foreach lane {0 1 2 3} {
   set inverter [lane_driver [[$block findBTerm tx_fclk$lane] getNet]]
   if {$inverter eq "NULL"} {
@@ -140,23 +158,13 @@ foreach lane {0 1 2 3} {
   set old_leaf [[$inverter findITerm A] getNet]
   set leaf_buffer [[$old_leaf getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] "clkbuf_tx_lane$lane"]
-  set leaf [odb::dbNet_create $block "clknet_tx_lane$lane"]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $leaf
-
-  set sx 0
-  set sy 0
+  lassign [leaf_buffer BUFx12f_ASAP7_75t_L tx_lane$lane $parent] buffer leaf
   foreach sink [concat [list $inverter] $flops] {
     set pin [expr {$sink eq $inverter ? "A" : "CLK"}]
     set iterm [$sink findITerm $pin]
     set old [$iterm getNet]
     $iterm disconnect
     $iterm connect $leaf
-    lassign [$sink getLocation] x y
-    incr sx $x
-    incr sy $y
     set loads 0
     foreach load [$old getITerms] {
       if {[$load isInputSignal]} {
@@ -169,9 +177,7 @@ foreach lane {0 1 2 3} {
       odb::dbNet_destroy $old
     }
   }
-  set count [expr {[llength $flops] + 1}]
-  $buffer setLocation [expr {$sx / $count}] [expr {$sy / $count}]
-  $buffer setPlacementStatus PLACED
+  place_among $buffer [concat [list $inverter] $flops]
   puts "Clock tree: transmit lane $lane has its inverter and [llength $flops] launch flops on clkbuf_tx_lane$lane"
 }
 
@@ -251,22 +257,15 @@ foreach inst $lane_gates {
   set placed [lsort -integer -index 0 $placed]
   for {set first 0} {$first < [llength $placed]} {incr first 20} {
     set group [lrange $placed $first [expr {$first + 19}]]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] "clkbuf_rx_gate$added"]
-    set leaf [odb::dbNet_create $block "clknet_rx_gate$added"]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $gated
-    [$buffer findITerm Y] connect $leaf
-    set sx 0
-    set sy 0
+    lassign [leaf_buffer BUFx12f_ASAP7_75t_SL rx_gate$added $gated] buffer leaf
+    set insts {}
     foreach item $group {
-      lassign $item x y sink
+      set sink [lindex $item 2]
       $sink disconnect
       $sink connect $leaf
-      incr sx $x
-      incr sy $y
+      lappend insts [$sink getInst]
     }
-    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
-    $buffer setPlacementStatus PLACED
+    place_among $buffer $insts
     incr added
   }
   incr flattened
@@ -287,26 +286,15 @@ foreach lane {0 1 2 3} {
     error "no capture flop found for receive lane $lane"
   }
 
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] "clkbuf_rx_capture$lane"]
-  set leaf [odb::dbNet_create $block "clknet_rx_capture$lane"]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $root
-  [$buffer findITerm Y] connect $leaf
-
-  set sx 0
-  set sy 0
+  lassign [leaf_buffer BUFx16f_ASAP7_75t_SL rx_capture$lane $root] buffer leaf
   foreach flop $flops {
     set clock [$flop findITerm CLK]
     set old [$clock getNet]
     $clock disconnect
     $clock connect $leaf
     remove_dead_clock_buffer $old
-    lassign [$flop getLocation] x y
-    incr sx $x
-    incr sy $y
   }
-  $buffer setLocation [expr {$sx / [llength $flops]}] [expr {$sy / [llength $flops]}]
-  $buffer setPlacementStatus PLACED
+  place_among $buffer $flops
 
   # The tree builder's buffers join no fence, and legalizing would push them out of the lane's
   # exclusive region, away from their sinks: every buffer of the lane's tree joins its fence
