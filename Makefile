@@ -307,15 +307,16 @@ signoff: $(FINAL_GDS)
 	  test $$result = pass || failed=1; \
 	done; test $$failed -eq 0
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, to be committed after a change that moves the figures
 signoff-run: $(FINAL_GDS)
-	signoff run signoff/rushlight_ctb.toml -j 8 --out build/signoff/rushlight_ctb
+	signoff run signoff/rushlight_ctb.toml -j 8 --out build/signoff/rushlight_ctb $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
 
-# CI: the function checks of sign-off, the flow through placement with its gate, the floorplan and
+# CI: the function checks of sign-off with coverage and mutants, the flow through placement with its gate, the floorplan and
 # scan check, the equivalence proof of the placed netlist and sign-off's early check of the placed DEF.
 # Each step runs even when an earlier one fails, and the summary line counts them.
 CI_STEPS := ci-function ci-place ci-floorplan ci-eqcheck ci-early
@@ -333,7 +334,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/rushlight_ctb.toml --only lock,design,bench -j 8 --out build/signoff/ci-function
+	signoff run signoff/rushlight_ctb.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 ci-place: $(PLACED_DEF)
 
