@@ -472,7 +472,9 @@ apart.
 
 The SRAM clock pins hang on the register tree, not on a separate macro tree,
 which keeps their arrival near the flops that launch into them and cuts the
-hold buffering.
+hold buffering. Each SRAM gets a buffer of its own at leaf level, driven from
+the parent of the nearest leaf that no clock gate sits above, so that neither
+a gated clock nor the SRAM's pin load reaches a register leaf.
 
 Routing and power grid
 ----------------------
@@ -480,8 +482,10 @@ Routing and power grid
 The macros block M1 to M4, so M5 to M7 signal wires and the ``core_clk`` trunk
 cross over them. Signal routing is on M2 to M7. The power grid is M1 and M2
 rails, M5 and M6 straps at a coarse pitch, and an M8 and M9 mesh with the
-block's supply pins on M9. The SRAMs have their supply on M4 stripes and join
-the grid by M5 straps across them.
+block's supply pins on M9. M7 straps carry the via stacks from M6 to M8, and
+M7, M8 and M9 run at the M6 pitch of 10.8 um, which the line-buffer SRAM row
+needs to stay within the 3% drop. The SRAMs have their supply on M4 stripes
+and join the grid by M5 straps across them.
 
 
 Timing budget
