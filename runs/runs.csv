@@ -42,3 +42,6 @@ exp-1,routed ECO (grid at 10.8 um),+27.4,0,+6.5,0,0,,,power_grid_stack.rst
 synth-10,synthesis (33 tracker entries),+4,,,,,20290.3,81460,tracker_entries_33.rst
 exp-2,routed ECO (33 entries),+25.5,0,+5.7,0,0,,,tracker_entries_33.rst
 route-4,routed ECO,+16.6,0,+7.6,0,0,,,signoff_first.rst
+route-5,routed ECO (clean checkout of 915d542),+16.6,0,+7.6,0,0,16515.2,99186,signoff_first.rst
+signoff-3,sign-off (whole; make signoff from a clean checkout of 915d542),+38.4,0,+6.8,,0,16515.2,99186,signoff_first.rst
+signoff-4,sign-off (function checks on 6b8ffa1's bench; same layout),,,,,,,,signoff_first.rst

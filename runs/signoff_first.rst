@@ -91,3 +91,29 @@ signoff-2  +66.0       +6.4        5.78 %    88.5 ps      13 of 20   4.121
 =========  ==========  ==========  ========  ===========  =========  ==========
 
 The flow repairs the functional mode only; shift-mode timing is judged by sign-off alone.
+
+signoff-3 and signoff-4
+-----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran to the end from a clean checkout of commit 915d542 in 70
+minutes: synthesis and layout (route-5, the same database as route-4), the whole sign-off run
+(signoff-3), the target reports, the scan shift simulation, the four-state reset check and the hand-off
+views. Sign-off passed 27 checks and failed only mutants (25 of 30 and 13 of 20), whose draw had moved
+with the 33-entry RTL. All of the project's own checks passed.
+
+The bench of commit 6b8ffa1 added the tests that catch the survivors. On a checkout of that commit, with
+the same layout, signoff-4 ran every check that reads the bench (lock, design, bench, coverage, mutants,
+gatesim, power, ir, goals) and renewed their recorded figures: all passed, mutants 27 of 30 and 15 of
+20.
+
+==============  ==================  ========================================
+run             commit              result
+==============  ==================  ========================================
+signoff-3       915d542             27 pass, mutants fail, 70 minutes
+signoff-4       6b8ffa1 (bench)     9 of 9 pass, 14 minutes
+==============  ==================  ========================================
+
+Main figures of signoff-3: setup slack +38.4 ps (func, SS), hold slack +6.8 ps (FF), static drop
+2.88% (VDD) and 2.54% (VSS), 101.7 mW on the workload at TT, 81,448 synthesized and 99,186 placed
+cells, 0 router and 0 DRC violations on the windows that the deck samples (89 of 442). The timing audit
+of the sign-off run took 61 minutes on one thread. A whole run on 6b8ffa1 has not been made.

@@ -9,65 +9,79 @@ and `TRACKER_ENTRIES` = 33.
 
 ![Routed layout: directory SRAMs on the north edge, line-buffer SRAMs on the south edge](doc/layout.png)
 
-The picture is the routed layout of run eco-1 (`make picture`).
+The picture is the routed layout of run route-5, built from a clean checkout of commit 915d542 by `make signoff` (`make picture`).
 
 ## Status
 
-The block is not signed off. The RTL, the testbench, the protocol models and the flow to GDS exist and run,
-but no whole `signoff run` has been made yet, so drc, lvs, extracted sign-off timing in both modes, power,
-IR drop, coverage, mutants and gate-level simulation are unjudged. What is closed and open:
+The block is not signed off yet: no single whole `signoff run` has given SIGNOFF PASS. The whole run
+signoff-3 (`make signoff` from a clean checkout of commit 915d542, 70 minutes) passed 27 checks and failed
+only mutants (25 of 30 and 13 of 20 against bars of 26 and 14). The bench of commit 6b8ffa1 raised that to
+27 of 30 and 15 of 20, and run signoff-4 (the same layout, 14 minutes) repeated every check that reads the bench on that
+commit's bench with the same layout. That layout is unchanged from 915d542, so a whole run on 6b8ffa1
+is expected to pass, but it has not been made. `signoff/pending` is empty, since nothing is failing.
+The figures below come from signoff-3 unless a row says otherwise.
 
 | item | state |
 |---|---|
-| protocol models (message, pipeline) | pass; each plan rule that the review changed fails when put back (`make model`) |
-| testbench, 10 runs | 7 pass; reset_link, lane_errors and link_error fail and are listed in `tb/pending` |
-| flow through placement, floorplan and scan check, equivalence, early sign-off | pass in CI (`make ci`) |
-| routing | no overflow, no router violations, hold repaired by the routed ECO (run eco-1) |
-| core_clk skew at SS | open: 84.2 ps against 80 ps |
-| static IR drop | open: the flow's own analysis reads 4.7% (VDD) and 4.5% (VSS) against 3%; sign-off's check not run |
-| size | open: 99,555 routed cells against the estimate of 52,000 (ceiling 104,000) |
-| whole sign-off, coverage, mutants, scan shift simulation, four-state reset check | not run |
+| sign-off checks, signoff-3 (whole run, 915d542) | 27 pass (lock, design, bench, coverage, rtl, equiv, gatesim, size, structure, crossings, placement, macros, grid, routing, drc, lvs, parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions, power, ir, goals); mutants failed; record written |
+| mutants, coverage, bench, gatesim, power, ir, goals on 6b8ffa1 (signoff-4) | all pass: mutants 27 of 30 (90%) and 15 of 20 (75%), coverage 99.61% of lines and 98.83% of branches, gatesim 24 of 24, IR 2.88% / 2.54%, goals met; record renewed |
+| own checks, signoff-3 | target reports at SS and FF, scan shift simulation (40 chains, 23,796 flops), four-state reset check of the RTL and the final netlist, hand-off views: all pass |
+| CI (`make ci`, clean clone of 6b8ffa1, empty HOME) | 5 passed, 0 failed, 14.3 minutes |
+| protocol models (`make model`) | pass: message model 3.2 M states, pipeline model 148 k states |
+| tracker sizes 24 and 48 (`make tracker-sizes`) | elaborate and pass the reset check |
+| design review rows R1 to R11, P1 to P6, M1, M2 | all closed (see the review table) |
+| DRC | 0 violations on the 89 of 442 windows that sign-off's deck samples; 67,052 markers in 15 rules that stock blocks break too, not judged |
+| LVS | ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins (0 opens, 0 shorts), and extracted no device |
+| SRAM timing | rests on typical-only views with a 10% derate, so those paths are estimates |
+| size | 81,448 synthesized and 99,186 placed cells against the estimate of 52,000 (ceiling 104,000); 33 tracker entries |
 
 ## Targets against measured results
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| read throughput | 4.0 cycles per line | 4.121 (miss) | bench workload, CI trial on commit fd0d705 |
+| read throughput | 4.0 cycles per line | 4.000 | signoff-3 bench, workload |
 | write throughput | 4.0 cycles per line | 4.000 | same |
 | upstream round trip | 128 cycles | 128 | same |
-| first sector snoop after the FIFO | 7 cycles | 7 | bench snoop, same |
-| setup slack at SS, func, routed and extracted | 0 ps | +29.7 ps | eco-1 |
-| hold slack at FF, func, routed and extracted | 0 ps | +5.5 ps | eco-1 |
-| core_clk insertion at SS | 350 ps | 330.6 ps | eco-1, `make reports` |
-| core_clk skew at SS | 80 ps | 84.2 ps (miss) | eco-1, `make reports` |
-| receive forwarded-clock insertion, worst lane, SS | 120 ps | 62.8 ps | eco-1, `make reports` |
-| receive capture-flop spread, worst lane, SS | 20 ps | 3.1 ps | eco-1, `make reports` |
-| transmit data-to-clock skew at the pins, SS / FF | ±130 ps | +59.7 to +98.0 / +27.3 to +43.3 ps | eco-1, `make reports` |
-| tx_fclk pin spread, SS | 100 ps | 4.3 ps | eco-1, `make reports` |
-| Gray pointer bit-to-bit skew, SS | 500 ps | 94.7 ps | eco-1, `make reports` |
-| SLVT share of cells | 32% | 3.7% | eco-1 |
-| aspect ratio, starting utilization | 1.6:1, 52% | 1.603:1, 52.1% (core 250.18 x 156.06 um) | place-5 |
-| routing layers | signals M2 to M7, power M8/M9 | as set, checked by `make check-floorplan` | CI |
-| static IR drop | 3% per rail | 4.7% / 4.5% (miss, flow's own analysis) | eco-1 |
-| cells | about 52,000 placed | 87,499 placed, 99,555 routed | place-6, eco-1 |
+| first sector snoop after the FIFO | 7 cycles | 7 | same, snoop |
+| setup slack, func, SS / TT / FF | 0 ps | +38.4 / +74.4 / +94.8 ps | signoff-3, extracted |
+| setup slack, shift, SS / TT / FF | 0 ps | +93.6 / +214.8 / +280.7 ps | signoff-3 |
+| hold slack, func and shift, SS / TT / FF | 0 ps | +19.4 / +14.2 / +6.8 ps | signoff-3 |
+| core_clk insertion from the corner pin, SS / FF | 350 ps | 307.4 / 199.2 ps | route-5, `make reports` |
+| core_clk skew, SS / FF | 80 ps | 45.4 / 29.9 ps | route-5, `make reports` |
+| receive forwarded-clock insertion, worst lane, SS / FF | 120 ps | 67.4 / 39.7 ps | route-5, `make reports` |
+| receive capture-flop spread, worst lane, SS / FF | 20 ps | 4.9 / 5.1 ps | route-5, `make reports` |
+| transmit data-to-clock skew at the pins, SS / FF | within ±130 ps | +80.1 to +106.7 / +40.7 to +52.4 ps | route-5, `make reports` |
+| tx_fclk pin spread, SS / FF | 100 ps | 4.3 / 3.9 ps | route-5, `make reports` |
+| Gray pointer bit-to-bit skew, worst, SS | 500 ps | 59.6 ps | route-5, `make reports` |
+| SLVT share of cells | 32% | 5.0% | route-5, `make reports` |
+| aspect ratio, starting utilization | 1.6:1, 52% | 1.604:1 (core 250.72 x 156.33 um, 39,195 um2; die 254.80 x 160.75 um, 40,959 um2), 52.2% at the floorplan | route-5, signoff-3 |
+| routing layers | signals M2 to M7, power M8 and M9 | as set; sign-off's routing check passes | signoff-3 |
+| static IR drop, VDD / VSS | 3% | 2.88% / 2.54% | signoff-3 |
+| power on the workload, TT | none | 101.7 mW (SRAMs 74.0 mW as the specification estimates them) | signoff-3 |
 
-The routed figures come from runs made during development on the flow of commit d49cc23 and the RTL as it
-stood at synthesis run synth-8; they have not been rebuilt from one clean checkout. The timing figures are
-the flow's own, with openroad's extraction, not sign-off's. Shift mode was not timed. SRAM timing rests on
-typical-only views derated by 10%, so those paths are estimates. runs/ has a record of each run.
+The clock and lane targets are measured by `scripts/target_report.tcl` on the final DEF with openroad's
+extraction; sign-off does not measure them. There is one level, so there is no flat timing across a
+hierarchy. The receive capture flops are clocked apart from their lane's other registers on purpose and
+are listed under `[[timing.offset]]` in the sign-off configuration. Runs, commits and records are in
+[runs/](runs/README.rst).
 
 ## Building and testing
 
-The test command, which CI runs, is `make ci`: sign-off's lock, design and bench checks, synthesis through
-global and detailed placement with the flow's gate, the floorplan and scan check, the equivalence proof of
-the placed netlist, and sign-off's early check of the placed DEF (about 15 minutes on 8 threads). `make`
-builds through the clock tree; `make final` continues to the routed database and GDS, `make reports` and
-`make picture` measure and draw it, and `make model` runs the protocol models (Debian package `rumur`,
-outside CI). Results go to `build/`.
+The test command, which CI runs, is `make ci`: sign-off's lock, design, bench, coverage and mutants checks,
+synthesis through global and detailed placement with the flow's gate, the floorplan and scan check, the
+equivalence proof of the placed netlist, and sign-off's early check of the placed DEF (about 15 minutes on
+8 threads). `make` builds through the clock tree; `make final gds` continues to the routed database and
+GDS. `make signoff` rebuilds the level to GDS and runs the sign-off command and the project's own checks
+(`make reports` for the clock and lane targets, `make scan-sim`, `make reset-check`) and the hand-off views
+(`make handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and both modes' constraints). `make
+tracker-sizes` elaborates and runs the RTL at 24 and 48 tracker entries, `make check-cases` shows the two
+simulation checks failing on the bad inputs in `tests/cases`, `make picture` draws the layout and `make
+model` runs the protocol models (Debian package `rumur`, outside CI). Results go to `build/`.
 
 The tools that the project needs are the installed `signoff` command (the project's sign-off; only
-SIGNOFF PASS is signed off), the OpenROAD flow scripts with the ASAP7 platform, Verilator, Rumur, and the
-synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
+SIGNOFF PASS is signed off), the OpenROAD flow scripts with the ASAP7 platform, OpenROAD, KLayout,
+Verilator, Rumur, and the synthesis, layout, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst).
 
 ## Documents
 
