@@ -18,7 +18,11 @@ signoff-3 (`make signoff` from a clean checkout of commit 915d542, 70 minutes) p
 only mutants (25 of 30 and 13 of 20 against bars of 26 and 14). The bench of commit 6b8ffa1 raised that to
 27 of 30 and 15 of 20, and run signoff-4 (the same layout, 14 minutes) repeated every check that reads the bench on that
 commit's bench with the same layout. That layout is unchanged from 915d542, so a whole run on 6b8ffa1
-is expected to pass, but it has not been made. `signoff/pending` is empty, since nothing is failing.
+is expected to pass, but it has not been made. There is no pending list, since nothing is failing.
+
+The RTL is ready to freeze at commit 6b8ffa1; it has not changed since 5aac471. The outline that 52%
+starting utilization gave is a core of 250.72 x 156.33 um (39,195 um2) in a die of 254.80 x 160.75 um
+(40,959 um2).
 The figures below come from signoff-3 unless a row says otherwise.
 
 | item | state |
