@@ -31,7 +31,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 
 .PHONY: all lint synth floorplan place cts grt route eco final gds reports picture checks check-floorplan \
-  early eqcheck clean FORCE
+  early equivalence clean FORCE
 all: place cts
 
 # Content stamps: the stamp is rewritten only when the hashes of its inputs change
@@ -180,14 +180,14 @@ check-floorplan: $(PLACED_DEF)
 	  SYNTH_STAT=$(SYNTH_DIR)/cell_usage.txt RUN_LOG_NAME_STEM=3_check_floorplan
 
 # The flow's checks through placement, as CI runs them
-checks: check-floorplan early eqcheck
+checks: check-floorplan early equivalence
 
 # Constraints and taps judged by sign-off before routing
 early: $(PLACED_DEF)
 	signoff run signoff/rushlight_ctb.toml -j 4 --out $(BUILD)/early --early $(PLACED_DEF)
 
 # The placed netlist proved equal to the RTL
-eqcheck: $(PLACED_DEF)
+equivalence: $(PLACED_DEF)
 	$(call equiv_run,$(realpath $(BUILD))/equivalence,$(SYNTH_DIR)/hints,$(BUILD)/rushlight_ctb_placed.v,$(SYNTH_RTL))
 
 # $(1): corner, $(2): DEF, $(3): parasitics (extract or placement); one openroad session a corner
@@ -319,7 +319,7 @@ FORCE:
 # CI: the function checks of sign-off with coverage and mutants, the flow through placement with its gate, the floorplan and
 # scan check, the equivalence proof of the placed netlist and sign-off's early check of the placed DEF.
 # Each step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := ci-function ci-place ci-floorplan ci-eqcheck ci-early
+CI_STEPS := ci-function ci-place ci-floorplan ci-equivalence ci-early
 .PHONY: ci $(CI_STEPS)
 
 ci:
@@ -340,6 +340,6 @@ ci-place: $(PLACED_DEF)
 
 ci-floorplan: check-floorplan
 
-ci-eqcheck: eqcheck
+ci-equivalence: equivalence
 
 ci-early: early

@@ -33,7 +33,7 @@ shared by 8 bits or more. Of the 4,968 AO32 cells that drive a flop's D pin, 1,8
 value (an enable) and 3,081 choose between two sources (the line-buffer reader queues, the directory
 queues and the receive output words, all behind RTL gates already). The other 3,700 AO32 cells are
 logic. Lowering the threshold to 4 bits (synth-6) gated 55 more bits and cost cells, so synth-5's
-setting stands. The eqcheck proof of the placed netlist passes with the gates read as enables
+setting stands. The equivalence proof of the placed netlist passes with the gates read as enables
 (``clock_gates: as_enables``, with the synthesis hints)::
 
   Verdict: EQUIVALENT (exit 0): ... clock_gates: as_enables (a library clock gate may stand for the
