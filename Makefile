@@ -154,25 +154,71 @@ doc/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
 	DEF=$(FINAL_DEF) IMAGE=$@ PROJECT_DIR=$(PROJECT) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash scripts/layout_picture.tcl
 
-# Hand-off views for chip integration from the routed database: GDS, abstract, netlist, parasitics and
-# a timing model of the ports at each corner, each step in a session of its own, then read back by
-# openroad against the netlist's ports. The constraints of both modes go as written, so that each timer
-# that reads them picks the port budgets' reference registers itself.
+# Hand-off views for chip integration from the routed database: GDS, abstract, netlist, parasitics,
+# constraints of both modes at each corner that stand alone, with the port budgets resolved to delays
+# on this layout, and a timing model of the ports at each corner. Each step is a session of its own.
+# The constraints are timed against the project's own, endpoint by endpoint, and every mode at every
+# corner is then read back from the views and the kit's cell views alone.
 HANDOFF_DIR := $(PROJECT)/build/handoff
-HANDOFF_STEPS := layout SS FF
-.PHONY: handoff
-handoff: $(FINAL_GDS) flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR) $(REPORT_DIR)
+HANDOFF_CORNERS := SS FF
+HANDOFF_MODES := func shift
+HANDOFF_LOGS := $(BUILD)/logs/asap7/rushlight_ctb/base
+
+# $(1): script in flow/, $(2): its settings, $(3): log name; the log is kept and its tail shown on failure
+handoff_run = $(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT)/flow/$(1) HANDOFF_DIR=$(HANDOFF_DIR) $(2) \
+  RUN_LOG_NAME_STEM=7_handoff_$(3) > /dev/null 2>&1 || { tail -20 $(HANDOFF_LOGS)/7_handoff_$(3).log; exit 1; }
+
+.PHONY: handoff handoff-check check-handoff-cases
+handoff: $(FINAL_GDS) flow/handoff.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/rushlight_ctb.gds
-	cp $(FUNC_SDC) $(HANDOFF_DIR)/rushlight_ctb_func.sdc
-	cp $(SHIFT_SDC) $(HANDOFF_DIR)/rushlight_ctb_shift.sdc
-	for step in $(HANDOFF_STEPS); do \
-	  $(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT)/flow/handoff.tcl HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEP=$$step \
-	    RUN_LOG_NAME_STEM=7_handoff_$$step || exit 1; \
+	$(call handoff_run,handoff.tcl,HANDOFF_STEP=layout,layout)
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    $(call handoff_run,handoff_sdc.tcl,HANDOFF_STEP=constraints HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner,sdc_$${mode}_$$corner); \
+	    grep '^Hand-off constraints' $(HANDOFF_LOGS)/7_handoff_sdc_$${mode}_$$corner.log; \
+	    $(call handoff_run,handoff_sdc.tcl,HANDOFF_STEP=compare HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner,compare_$${mode}_$$corner); \
+	    grep '^Hand-off comparison' $(HANDOFF_LOGS)/7_handoff_compare_$${mode}_$$corner.log; \
+	  done; \
+	  $(call handoff_run,handoff.tcl,HANDOFF_STEP=model HANDOFF_CORNER=$$corner,model_$$corner); \
 	done
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEP=check openroad -exit -no_init -no_splash -threads 4 flow/handoff.tcl \
-	  > $(REPORT_DIR)/handoff_check.log 2>&1 || { tail -30 $(REPORT_DIR)/handoff_check.log; exit 1; }
-	grep -E '^(rushlight_ctb|netlist|abstract|SS |FF |PASS)' $(REPORT_DIR)/handoff_check.log
+	$(MAKE) --no-print-directory handoff-check
+
+handoff-check:
+	status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    ( $(call handoff_run,handoff.tcl,HANDOFF_STEP=check HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner,check_$${mode}_$$corner) ) \
+	      || status=1; \
+	    grep -E '^(netlist|constraints|setup check|timing|abstract|SS |FF |PASS|FAIL)' \
+	      $(HANDOFF_LOGS)/7_handoff_check_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
+
+# The read-back and the comparison on their bad inputs in tests/cases, after make handoff: constraints
+# read after those of the mode on their Mode line, at SS, by the step on their Step line (the read-back
+# if none), each of which must fail with every message on its Expect lines
+check-handoff-cases:
+	status=0; \
+	cases="$(wildcard tests/cases/handoff_*.sdc)"; test -n "$$cases" || { echo "no hand-off cases found"; exit 1; }; \
+	for case in $$cases; do \
+	  name=$$(basename $$case .sdc); \
+	  mode=$$(sed -n 's|^# Mode: ||p' $$case); \
+	  expected=$$(sed -n 's|^# Expect: ||p' $$case); \
+	  settings="HANDOFF_MODE=$$mode HANDOFF_CORNER=SS HANDOFF_CASE=$(PROJECT)/$$case"; \
+	  if grep -q '^# Step: compare' $$case; then \
+	    ( $(call handoff_run,handoff_sdc.tcl,HANDOFF_STEP=compare $$settings,case_$$name) ) > /dev/null; \
+	  else \
+	    ( $(call handoff_run,handoff.tcl,HANDOFF_STEP=check $$settings,case_$$name) ) > /dev/null; \
+	  fi && result=passed || result=failed; \
+	  log=$(HANDOFF_LOGS)/7_handoff_case_$$name.log; \
+	  unmatched=$$(printf '%s\n' "$$expected" | while IFS= read -r line; do grep -qF -- "$$line" $$log || echo "$$line"; done); \
+	  if [ $$result = failed ] && [ -n "$$expected" ] && [ -z "$$unmatched" ]; then \
+	    echo "$$name: failed as expected"; grep '^FAIL' $$log | head -3; \
+	  else echo "$$name: $$result, expected to fail with: $$expected"; status=1; fi; \
+	done; \
+	exit $$status
 
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(PLACED_DEF)
@@ -292,7 +338,7 @@ check-cases:
 
 # Sign-off: the level rebuilt to GDS from the committed files, the sign-off command, and the project's
 # own checks of what it does not measure. Each step runs even when an earlier one fails.
-SIGNOFF_STEPS := signoff-run reports scan-sim reset-check handoff
+SIGNOFF_STEPS := signoff-run reports scan-sim reset-check handoff check-handoff-cases
 .PHONY: signoff signoff-run
 
 signoff: $(FINAL_GDS)

@@ -77,10 +77,12 @@ equivalence proof of the placed netlist, and sign-off's early check of the place
 8 threads). `make` builds through the clock tree; `make final gds` continues to the routed database and
 GDS. `make signoff` rebuilds the level to GDS and runs the sign-off command and the project's own checks
 (`make reports` for the clock and lane targets, `make scan-sim`, `make reset-check`) and the hand-off views
-(`make handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and both modes' constraints). `make
+(`make handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, and constraints of both modes at SS and FF
+that stand alone, with the port budgets resolved to delays on this layout). `make
 tracker-sizes` elaborates and runs the RTL at 24 and 48 tracker entries, `make check-cases` shows the two
-simulation checks failing on the bad inputs in `tests/cases`, `make picture` draws the layout and `make
-model` runs the protocol models (Debian package `rumur`, outside CI). Results go to `build/`.
+simulation checks failing on the bad inputs in `tests/cases`, and `make check-handoff-cases` does the same
+for the hand-off read-back and comparison once `make handoff` has run. `make picture` draws the layout and
+`make model` runs the protocol models (Debian package `rumur`, outside CI). Results go to `build/`.
 
 The tools that the project needs are the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the OpenROAD flow scripts with the ASAP7 platform, OpenROAD, KLayout,
