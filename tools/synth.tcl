@@ -30,7 +30,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* I
 # SLVT only where LVT cannot meet the clock
 set_layout_estimate -figures {leak_price 0.5}
 
-set_thread_count 8
+# SYNTH_THREADS overrides the thread count; the netlist is the same at any count
+set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 8}]
 
 # Registers pair by name with the RTL for the equivalence and sign-off checks
 set_register_policy keep
@@ -40,6 +41,14 @@ set_design_rules -same_polarity
 # Register enables become clock gates where at least 8 bits share one, up to 32 behind a gate; the
 # layout sizes each gate for its load before the clock tree and ties its SE pin to scan_en
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 32
+
+# Unit statistics (SYNTH_UNITS=1): the whole design is optimized as one, and its cells are then grouped
+# into the modules they came from, so that a flat netlist names each cell after its module's path.
+# The netlist is for counting only; layout reads the plain run's.
+set units_run [expr {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS)}]
+if {$units_run} {
+  set_keep_hierarchy -all -across
+}
 
 read_rtl -top rushlight_ctb {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
@@ -56,7 +65,11 @@ synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt
 report_estimate > $out_dir/estimate.txt
-report_checks -path_count 20 > $out_dir/paths.txt
-write_register_record $out_dir/registers.tsv
-write_hints $out_dir/hints
-write_netlist $out_dir/rushlight_ctb.v
+if {$units_run} {
+  write_netlist -flat -paths $out_dir/rushlight_ctb_units.v
+} else {
+  report_checks -path_count 20 > $out_dir/paths.txt
+  write_register_record $out_dir/registers.tsv
+  write_hints $out_dir/hints
+  write_netlist $out_dir/rushlight_ctb.v
+}

@@ -14,6 +14,12 @@ sim_gate_run = $(call sim_run,$(1),$(2)) -nospecify
 # Synthesis: tools/synth.tcl OUT_DIR SDC RTL_FILES..., with its thread count pinned in the script
 SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
 
+# The synthesis log's summary lines: slack, area, cells, and any clock that it relaxed
+SYNTH_SUMMARY = grep -E 'FLOW-04[0-6]'
+
+# The same synthesis with its cells grouped by module afterwards, for counting them by unit
+SYNTH_UNITS_RUN = SYNTH_UNITS=1 $(SYNTH_EXE) tools/synth.tcl
+
 # RTL rules check
 LINT_RUN = $(SYNTH_EXE) lint --rules chip --top rushlight_ctb
 
