@@ -11,11 +11,11 @@ writes and answers snoops on whole lines over a four-lane source-synchronous
 link. The SoC carries two bridges, one per accelerator cluster.
 
 The block is one flat level, ``rushlight_ctb``, in ASAP7 at a core clock of
-937.5 MHz. It has about 52,000 placed cells, four ``fakeram_256x128``
-directory SRAMs and eight ``fakeregfile_64x64`` line-buffer SRAMs. Everything
-seen at the ports and registers is specified in the Interface specification,
-and what the SoC must provide is in the Integration notes. This document
-explains how the block works and how it is built.
+937.5 MHz. It has about 99,000 placed cells (81,400 synthesized), four
+``fakeram_256x128`` directory SRAMs and eight ``fakeregfile_64x64`` line-buffer
+SRAMs. Everything seen at the ports and registers is specified in the
+Interface specification, and what the SoC must provide is in the Integration
+notes. This document explains how the block works and how it is built.
 
 
 Operation
@@ -106,80 +106,49 @@ Units and data flow
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 20 44 9 9
+   :widths: 20 30 50
 
    * - Unit
-     - Module
+     - Modules
      - Job
-     - Flops
-     - Cells
    * - CHI link layer
      - ``ctb_chi_link``
      - Flit registers at the west edge, link credits for six channels,
        inbound flit queues
-     - 2,000
-     - 6,000
    * - Request pipeline
-     - ``ctb_coherence``
+     - ``ctb_request_pipe``, ``ctb_chi_out``, ``ctb_upstream_out`` in
+       ``ctb_coherence``
      - Decodes CPU requests, allocates the tracker, sends directory
-       operations and upstream requests
-     - 1,000
-     - 4,500
+       operations and upstream requests, builds outbound CHI responses and
+       upstream messages
    * - Transaction tracker
-     - ``ctb_coherence``
+     - ``ctb_tracker``, ``ctb_match_stage``, ``ctb_evict_table`` in
+       ``ctb_coherence``
      - ``TRACKER_ENTRIES`` entries with the line address in a CAM, per-sector
        requester and pair state, and the eight-entry eviction table in the
        same CAM
-     - 4,300
-     - 15,000
    * - Sector directory
      - ``ctb_directory``
      - Four bank pipelines, each with its own operation queue, tag compare,
        pseudo-LRU victim, parity and initialization walk
-     - 1,400
-     - 5,500
    * - Snoop unit
-     - ``ctb_coherence``
+     - ``ctb_snoop_unit`` in ``ctb_coherence``
      - Eight-entry snoop table, two-line snoop data buffer, sector snoop
        dispatch, response merge
-     - 2,900
-     - 6,000
    * - Line buffer
      - ``ctb_line_buffer``
      - 32 lines in eight two-port SRAMs, free list, two write and two read
        movers
-     - 1,200
-     - 5,000
    * - Receive lanes
      - ``ctb_rx_lane``, ``ctb_rx_link``, ``ctb_link_ctrl``
      - Capture flops, eight-deep asynchronous FIFO, alignment, SEC-DED
        decode, frame parse, link reset control
-     - 3,500
-     - 9,000
    * - Transmit lanes
      - ``ctb_tx_link``, ``ctb_tx_lane``
      - Frame build, SEC-DED encode, launch flops, forwarded clock
-     - 700
-     - 3,500
    * - Registers
      - ``ctb_regs``
      - Register port handshake, configuration, status and error counters
-     - 400
-     - 1,500
-   * - Total
-     -
-     -
-     - 17,500
-     - 56,000
-
-These are pre-synthesis estimates of synthesized cells, and the first
-synthesis replaces them. Placement adds hold buffers on the 1,688 SRAM inputs,
-a buffer at each of the 1,744 ports and the clock trees, which we estimate at
-6,000 to 10,000 more cells. ``TRACKER_ENTRIES`` is then set within 24 to 48 to
-come nearest 52,000 placed cells. Each entry costs about 400 cells. Below 32
-entries the read rate scales with the entry count, as the requirements
-accept, and the read throughput target is then listed as a miss with that
-reason.
 
 The read data path runs from the receive lanes into the line buffer (receive
 writer), out of it through the CHI read mover and onto the CHI DAT channel.
@@ -195,6 +164,142 @@ An upstream read takes its line when it is sent and a CPU write takes one
 when its DBID is granted, so at most 32 reads are outstanding upstream at any
 ``TRACKER_ENTRIES``.
 
+
+Size
+====
+
+The first plan estimated 56,000 synthesized cells for these units, expected
+layout to add 6,000 to 10,000 more, and put the block at about 52,000 placed
+cells, with ``TRACKER_ENTRIES`` to be set within 24 to 48 to come nearest that
+figure. The block as built is far larger. With 33 tracker entries, synthesis
+gives 81,448 standard cells (24,075 of them registers) in 12,952 um2, and the
+routed block holds 99,186 cells besides taps and fill, in 16,515 um2 (run
+route-6). The planned size is therefore about 81,400 synthesized and 99,200
+placed cells, within the specification's ceiling of 104,000 placed cells.
+
+Synthesis is flat, so the cells are counted by unit in a second run of the
+same synthesis (run synth-11, ``make unit-size``). It optimizes the whole
+design as the plain run does and then groups the cells into the modules that
+they came from, so that every cell name begins with its module's path. It
+gives one cell more than the plain run and the same area. About 9,600 cells
+(12%) end up outside every unit, logic that optimization merged across unit
+borders. Each of these is counted with the unit whose registers, SRAMs
+and ports it feeds most, and the table gives that share apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 12 12 13 13
+
+   * - Unit
+     - Plan flops
+     - Plan cells
+     - Registers
+     - Cells
+     - Of which by connection
+     - Area (um2)
+   * - CHI link layer
+     - 2,000
+     - 6,000
+     - 3,873
+     - 12,011
+     - 4,644
+     - 1,928.9
+   * - Request pipeline
+     - 1,000
+     - 4,500
+     - 715
+     - 8,087
+     - 2,712
+     - 989.0
+   * - Transaction tracker
+     - 4,300
+     - 15,000
+     - 4,733
+     - 20,574
+     - 2,167
+     - 2,948.7
+   * - Sector directory
+     - 1,400
+     - 5,500
+     - 1,286
+     - 8,410
+     - 242
+     - 1,188.9
+   * - Snoop unit
+     - 2,900
+     - 6,000
+     - 2,784
+     - 5,358
+     - 426
+     - 1,045.5
+   * - Line buffer
+     - 1,200
+     - 5,000
+     - 1,942
+     - 5,638
+     - 1,214
+     - 956.3
+   * - Receive lanes
+     - 3,500
+     - 9,000
+     - 5,424
+     - 12,624
+     - 386
+     - 2,319.5
+   * - Transmit lanes
+     - 700
+     - 3,500
+     - 2,906
+     - 6,973
+     - 343
+     - 1,332.6
+   * - Registers
+     - 400
+     - 1,500
+     - 406
+     - 1,765
+     - 37
+     - 240.4
+   * - Reset synchronizers
+     -
+     -
+     - 6
+     - 9
+     - 0
+     - 2.1
+   * - Total
+     - 17,500
+     - 56,000
+     - 24,075
+     - 81,449
+     - 12,171
+     - 12,952.0
+
+The SRAMs add 7,491 um2 of macro area. The request pipeline row holds the
+coherence core's own registers, and the cells that optimization left between
+the core's modules are counted like those between units.
+
+Registers are 38% over the plan, while cells per register stay near its
+figure (3.4 against 3.2), so most of the difference is state that the plan
+did not count. The transmit link buffers eight 256-bit beats (2,048
+registers), the inbound CHI DAT queue holds 2,442 registers, the two
+line-buffer readers 1,545, and each receive lane keeps 509 registers for
+capture, holding queue, output words and pointers beside its 640 FIFO bits.
+The tracker costs more per entry than planned. Each entry's own logic is
+about 390 cells and 124 registers, and with its share of the compare and
+select logic an entry adds about 1,000 synthesized cells and 130 registers
+(runs synth-7 and synth-5, 24 against 32 entries on the same RTL), not 400.
+
+``TRACKER_ENTRIES`` is 33 because the read rate needs it (see Throughput),
+and no value in the accepted range comes near 52,000 placed cells. At 24
+entries synthesis gave about 72,200 cells on an earlier RTL (run synth-7),
+and the read rate would fall to one line every 5.3 cycles.
+
+Layout adds 17,738 cells from synthesis to the routed block. Hold buffers
+(7,991) and setup repair buffers (6,617) are most of that, where the plan
+counted hold buffers at the SRAM inputs only and no setup repair. The run
+record Cell growth from synthesis to routing breaks the growth down by kind
+and finds the causes.
 
 Accelerator link
 ================
@@ -419,6 +524,12 @@ to whole rows (0.27 um) and sites (0.054 um), the core is 218.2 by 136.4 um
 (505 rows), at 52.1% utilization. The die adds a margin of four rows
 (1.08 um) on every side for pin access, so it is 220.3 by 138.5 um, a ratio of
 1.59.
+
+Synthesis replaced the estimate with 12,952 um2 of standard cells (see Size),
+so the core became (12,952 + 7,491) / 0.52 = 39,313 um2. Rounded to rows and
+sites, the floorplan made it 250.72 by 156.33 um (579 rows) at 52.2%, in a die
+of 254.80 by 160.75 um. The coordinates in Placement and Channels below are
+those of the first cut and have not been worked out again for this core.
 
 Placement
 ---------

@@ -18,6 +18,10 @@ area_um2      standard cells and SRAMs; for synthesis with the SRAMs' Liberty ar
 cells         standard cells without taps
 ============  ==============================================================================================
 
+Two tables here are generated and must not be edited: ``unit_size.txt`` (``make unit-size``, run
+synth-11) counts the synthesized cells, registers and area by top-level unit, and ``cell_kinds.txt``
+(``make cell-kinds``, run route-6) sorts the cells that layout added, removed and changed by kind.
+
 Runs on the RTL as it stood at the time; the RTL changed between many of them, which the records say
 where it matters. The routed rows (route-*, eco-1, exp-*) rest on extracted wires, by the flow's own
 extraction, and the sign-off rows on sign-off's; those give the worst slack over both modes and all

@@ -45,3 +45,5 @@ route-4,routed ECO,+16.6,0,+7.6,0,0,,,signoff_first.rst
 route-5,routed ECO (clean checkout of 915d542),+16.6,0,+7.6,0,0,16515.2,99186,signoff_first.rst
 signoff-3,sign-off (whole; make signoff from a clean checkout of 915d542),+38.4,0,+6.8,,0,16515.2,99186,signoff_first.rst
 signoff-4,sign-off (function checks on 6b8ffa1's bench; same layout),,,,,,,,signoff_first.rst
+synth-11,synthesis (cells grouped by unit for counting),+4,,,,,20290.3,81461,cell_growth.rst
+route-6,routed ECO (make final gds of ad0d982; cell kinds and picture),+16.6,0,+7.6,0,0,16515.2,99186,cell_growth.rst

@@ -1,5 +1,8 @@
-# Picture of the layout from its DEF: macros, cells and pins, without the wires and the power grid,
-# which would cover everything at this scale
+# Picture of the layout from its DEF: standard cells coloured by top-level unit, SRAMs outlined and
+# named, and a legend. Wires, the power grid, taps and fill are left out, since they would cover
+# everything at this scale.
+
+source $::env(PROJECT_DIR)/scripts/units.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -9,17 +12,112 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(DEF)
 
-# The display controls work only inside the viewer, which runs offscreen for this one call
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# Clock tree cells, clock gates that synthesis inferred at the top, taps, fill and SRAMs get no colour
+proc without_unit {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    return 1
+  }
+  if {[regexp {^(clkbuf|clkload|clkinv|clockgate)} [$inst getName]]} {
+    return 1
+  }
+  return [string match ICG* [$master getName]]
+}
+
+# Cells without a unit in their name (logic, repair and hold buffers, port buffers) take the unit
+# whose registers they feed
+set attributed [attribute_units $block unit_by_name without_unit]
+
+# Highlight group of each unit, and the colour that the viewer draws for that group
+set groups {
+  chi         {0 "#00ff00"}
+  coherence   {1 "#ffff00"}
+  receive     {2 "#00ffff"}
+  directory   {3 "#ff00ff"}
+  line_buffer {4 "#ff0000"}
+  registers   {6 "#b000b0"}
+  transmit    {7 "#4060ff"}
+}
+
+set members [dict create]
+set counts [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || [without_unit $inst]} {
+    continue
+  }
+  set unit [unit_by_name $inst]
+  if {$unit eq ""} {
+    set unit [dict get $attributed [$inst getName]]
+  }
+  if {[dict exists $groups $unit]} {
+    dict lappend members $unit [$inst getName]
+    dict incr counts $unit
+  }
+}
+dict for {unit count} $counts {
+  puts "Picture: [dict get $::unit_labels $unit], $count cells"
+}
+
+# SRAM names: directory banks D0 to D3, line-buffer macros L0 to L7 (group 0 is L0 to L3)
+set macros {}
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if {[regexp {g_bank\[([0-9]+)\]} $name -> bank] && [[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macros [list $inst "D$bank"]
+  } elseif {[regexp {g_group\[([0-9]+)\]\.g_macro\[([0-9]+)\]} $name -> group index]
+            && [[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macros [list $inst "L[expr {4 * $group + $index}]"]
+  }
+}
+
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / $dbu}]
+set die_height [expr {[$die yMax] / $dbu}]
+
+# The viewer's display controls work only inside it, which runs offscreen for this one call
 proc draw_picture {} {
+  global groups members macros die_width die_height
   gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
-  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Misc/Labels" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
-  gui::fit
-  save_image -width 560 $::env(IMAGE)
+
+  dict for {unit names} $members {
+    set group [lindex [dict get $groups $unit] 0]
+    foreach name $names {
+      gui::highlight_inst $name $group
+    }
+  }
+
+  foreach macro $macros {
+    lassign $macro inst label
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    add_label -position [list $x $y] -anchor center -color white -size 9 $label
+  }
+
+  # Legend to the east of the die
+  set x [expr {$die_width + 5}]
+  set y [expr {$die_height - 5}]
+  foreach unit {chi coherence directory line_buffer receive transmit registers} {
+    add_label -position [list $x $y] -anchor "left center" -color [lindex [dict get $groups $unit] 1] -size 9 \
+      [dict get $::unit_labels $unit]
+    set y [expr {$y - 10}]
+  }
+  add_label -position [list $x $y] -anchor "left center" -color "#a0a0a0" -size 9 "Clock tree and rest"
+  set y [expr {$y - 16}]
+  add_label -position [list $x $y] -anchor "left center" -color white -size 9 "D0-D3 directory SRAMs"
+  set y [expr {$y - 10}]
+  add_label -position [list $x $y] -anchor "left center" -color white -size 9 "L0-L7 line-buffer SRAMs"
+
+  save_image -area [list -2 -2 [expr {$die_width + 86}] [expr {$die_height + 2}]] -width 800 $::env(IMAGE)
 }
 gui::show draw_picture false

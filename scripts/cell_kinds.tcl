@@ -1,0 +1,365 @@
+# Cells that layout added to, removed from and changed in the synthesized netlist, by kind, from the
+# routed database; and the hold buffers by the pins that they pad. A new cell whose name fits no kind
+# stops the script, so the table always adds up.
+
+source $::env(PROJECT_DIR)/scripts/units.tcl
+
+# Synthesized netlist: instance name and master
+set synthesized [dict create]
+set channel [open $::env(SYNTH_NETLIST)]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s+(\S+)\s+(\S+)\s*\($} $line -> master name]} {
+    dict set synthesized [string map {\\ {}} $name] $master
+  }
+}
+close $channel
+
+read_db $::env(CELL_KINDS_DB)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# New cells by name: the flow's prefixes and the project's own (flow/scan_stitch.tcl, flow/cts_repair.tcl)
+set added_kinds {
+  {^input[0-9]}                                   port_buffer
+  {^output[0-9]}                                  port_buffer
+  {^scan_(in_buffer|out_buffer|out_gate)_[0-9]}   scan
+  {^clkbuf_(sram|tx_lane|rx_capture|rx_gate)[0-9]} clock_own
+  {^clk(buf|load|inv)_}                           clock_tree
+  {^hold[0-9]}                                    hold
+  {^rebuffer[0-9]}                                setup_buffer
+  {^(load_slew|wire|split|max_cap|max_length|fanout)[0-9]} design_rule
+  {^remap[0-9]}                                   remap
+  {^clone[0-9]}                                   clone
+}
+
+proc area_of {master} {
+  expr {[$master getWidth] * [$master getHeight] / $::dbu / $::dbu}
+}
+
+proc count {kind master} {
+  global counts
+  if {![dict exists $counts $kind]} {
+    dict set counts $kind [list 0 0.0]
+  }
+  lassign [dict get $counts $kind] cells area
+  dict set counts $kind [list [incr cells] [expr {$area + [area_of $master]}]]
+}
+
+proc has_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]]} {
+        return 1
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set names [dict create]
+foreach inst [$block getInsts] {
+  dict set names [plain_name $inst] 1
+}
+
+set counts [dict create]
+set present [dict create]
+set placed 0
+set synthesized_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  set name [plain_name $inst]
+  if {$type eq "BLOCK"} {
+    dict set present $name 1
+    continue
+  }
+  if {$type eq "CORE_WELLTAP"} {
+    count tap $master
+    continue
+  }
+  if {$type eq "CORE_SPACER"} {
+    count [expr {[string match DECAP* [$master getName]] ? "decap" : "filler"}] $master
+    continue
+  }
+  incr placed
+
+  # Synthesized cells that layout kept, by what became of their master
+  if {[dict exists $synthesized $name]} {
+    dict set present $name 1
+    set before [dict get $synthesized $name]
+    set after [$master getName]
+    if {$before eq $after} {
+      count unchanged $master
+    } elseif {[string match DFF* $before] && [string match SDF* $after]} {
+      count scan_swap $master
+    } elseif {[string match ICG* $before]} {
+      count gate_sized $master
+    } elseif {[regsub {_ASAP7_75t_[A-Z]+$} $before {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $after {}]} {
+      count vt_swap $master
+    } else {
+      count resized $master
+    }
+    continue
+  }
+
+  # A synthesized cell that layout gave a number after its name (the forwarding inverters)
+  set base [regsub {_[0-9]+$} $name {}]
+  if {[dict exists $synthesized $base] && ![dict exists $names $base]
+      && [dict get $synthesized $base] eq [$master getName]} {
+    dict set present $base 1
+    count renamed $master
+    continue
+  }
+
+  # New cells; tie cells are named after their loads, so their master tells them
+  if {[string match TIE* [$master getName]]} {
+    count [expr {[has_load $inst] ? "tie" : "tie_unloaded"}] $master
+    continue
+  }
+  set kind ""
+  foreach {pattern candidate} $added_kinds {
+    if {[regexp $pattern $name]} {
+      set kind $candidate
+      break
+    }
+  }
+  if {$kind eq ""} {
+    error "new cell $name ([$master getName]) fits no kind"
+  }
+  count $kind $master
+}
+
+# Synthesized cells that layout removed
+set db [ord::get_db]
+dict for {name master_name} $synthesized {
+  if {[dict exists $present $name]} {
+    continue
+  }
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name for removed cell $name"
+  }
+  if {[string match TIE* $master_name]} {
+    count removed_tie $master
+  } elseif {[regexp {^(BUF|INV)} $master_name]} {
+    count removed_buffer $master
+  } else {
+    count removed_logic $master
+  }
+}
+
+proc cells {kind} {
+  expr {[dict exists $::counts $kind] ? [lindex [dict get $::counts $kind] 0] : 0}
+}
+proc area {kind} {
+  expr {[dict exists $::counts $kind] ? [lindex [dict get $::counts $kind] 1] : 0.0}
+}
+
+set kept_kinds {unchanged renamed scan_swap gate_sized vt_swap resized}
+set removed_kinds {removed_buffer removed_logic removed_tie}
+set new_kinds {port_buffer scan tie tie_unloaded clock_tree clock_own design_rule setup_buffer remap clone hold}
+set kept 0
+foreach kind $kept_kinds {
+  incr kept [cells $kind]
+}
+set removed 0
+foreach kind $removed_kinds {
+  incr removed [cells $kind]
+}
+set added 0
+foreach kind $new_kinds {
+  incr added [cells $kind]
+}
+set before 0
+set before_area 0.0
+dict for {name master_name} $synthesized {
+  set master [$db findMaster $master_name]
+  if {[$master getType] ne "BLOCK"} {
+    incr before
+    set before_area [expr {$before_area + [area_of $master]}]
+  }
+}
+set placed_area 0.0
+foreach kind [concat $kept_kinds $new_kinds] {
+  set placed_area [expr {$placed_area + [area $kind]}]
+}
+if {$kept + $removed != $before} {
+  error "synthesized cells do not add up: $kept kept and $removed removed against $before"
+}
+if {$kept + $added != $placed} {
+  error "placed cells do not add up: $kept kept and $added added against $placed"
+}
+
+set labels {
+  removed_buffer "Buffers and inverters removed by repair"
+  removed_logic  "Logic removed where repair rebuilt cones"
+  removed_tie    "Shared tie cells replaced by one per load"
+  port_buffer    "Port buffers (input*, output*)"
+  scan           "Scan port buffers and output gates (scan_*)"
+  tie            "Tie cells, one per load"
+  tie_unloaded   "Tie cells left without a load"
+  clock_tree     "Clock tree buffers (clkbuf_*)"
+  clock_own      "Own clock leaf buffers (SRAMs, lanes)"
+  design_rule    "Slew, capacitance and fanout repair (load_slew*)"
+  setup_buffer   "Setup repair buffers and inverters (rebuffer*)"
+  remap          "Logic rebuilt by setup repair (remap*)"
+  clone          "Gates cloned by setup repair (clone*)"
+  hold           "Hold buffers (hold*)"
+  unchanged      "Unchanged"
+  renamed        "Unchanged, renamed with a number"
+  scan_swap      "Flip-flops swapped to scan flip-flops"
+  gate_sized     "Clock gates sized for their loads"
+  vt_swap        "Changed threshold voltage only"
+  resized        "Changed drive strength"
+  tap            "Taps and end caps"
+  filler         "Filler cells"
+  decap          "Decap cells"
+}
+
+set report [open $::env(CELL_KINDS_REPORT) w]
+proc line {text args} {
+  puts $::report [format "%-52s  %7s  %8s" $text {*}$args]
+}
+proc row {kind {sign ""}} {
+  line [dict get $::labels $kind] "$sign[cells $kind]" "$sign[format %.1f [area $kind]]"
+}
+set rule "[string repeat = 52]  =======  ========"
+
+puts $report "Cell kinds of [file tail $::env(CELL_KINDS_DB)] against [file tail $::env(SYNTH_NETLIST)],"
+puts $report "generated by scripts/cell_kinds.tcl (make cell-kinds). Do not edit."
+puts $report ""
+puts $report "Standard cells from synthesis to the routed database (taps and fill apart):"
+puts $report ""
+puts $report $rule
+line kind cells "area um2"
+puts $report $rule
+line "Synthesized" $before [format %.1f $before_area]
+foreach kind $removed_kinds {
+  row $kind -
+}
+foreach kind $new_kinds {
+  row $kind +
+}
+puts $report $rule
+line "Routed database" $placed [format %.1f $placed_area]
+line "Growth" [format %+d [expr {$placed - $before}]] [format %+.1f [expr {$placed_area - $before_area}]]
+puts $report $rule
+puts $report ""
+puts $report "Synthesized cells that layout kept, by what became of them:"
+puts $report ""
+puts $report $rule
+line kind cells "area um2"
+puts $report $rule
+foreach kind $kept_kinds {
+  row $kind
+}
+puts $report $rule
+puts $report ""
+puts $report "Not counted as placed cells:"
+puts $report ""
+puts $report $rule
+line kind cells "area um2"
+puts $report $rule
+foreach kind {tap filler decap} {
+  row $kind
+}
+puts $report $rule
+
+# Hold buffers by the pins that they pad: each buffer is followed through other buffers and logic to
+# the registers, SRAMs and ports that it reaches, and counted by their pin and unit
+proc pin_kind {iterm} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    return "SRAM input"
+  }
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    return [expr {$pin eq "SI" ? "scan input (SI)" : "data input ($pin)"}]
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return "clock gate enable ($pin)"
+  }
+  return ""
+}
+
+proc ends_of {net} {
+  global ends_memo
+  set key [$net getName]
+  if {[info exists ends_memo($key)]} {
+    return $ends_memo($key)
+  }
+  set ends_memo($key) {}
+  set ends {}
+  foreach bterm [$net getBTerms] {
+    regsub {[0-9]*(\[[0-9]+\])?$} [$bterm getName] {} port
+    lappend ends [list "output port" "$port*"]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set kind [pin_kind $iterm]
+    set inst [$iterm getInst]
+    if {$kind ne ""} {
+      set unit [unit_by_name $inst]
+      lappend ends [list $kind [expr {$unit eq "" ? "no unit" : [dict get $::unit_labels $unit]}]]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend ends {*}[ends_of [$output getNet]]
+      }
+    }
+  }
+  set ends [lsort -unique $ends]
+  set ends_memo($key) $ends
+  return $ends
+}
+
+interp recursionlimit {} 100000
+set hold_rows [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^hold[0-9]} [$inst getName]]} {
+    continue
+  }
+  set ends [ends_of [[$inst findITerm Y] getNet]]
+  set kinds [lsort -unique [lmap end $ends {lindex $end 0}]]
+  set units [lsort -unique [lmap end $ends {lindex $end 1}]]
+  set kind [expr {[llength $kinds] == 1 ? [lindex $kinds 0] : "several kinds"}]
+  set unit [expr {[llength $units] == 1 ? [lindex $units 0] : "several"}]
+  if {![llength $ends]} {
+    set kind "nothing"
+    set unit "-"
+  }
+  dict incr hold_rows [list $kind $unit]
+}
+
+puts $report ""
+puts $report "Hold buffers by the pin that they pad and its unit:"
+puts $report ""
+set hold_rule "[string repeat = 28]  [string repeat = 30]  ======="
+puts $report $hold_rule
+puts $report [format "%-28s  %-30s  %7s" pin unit buffers]
+puts $report $hold_rule
+set total 0
+foreach {key buffers} [lsort -stride 2 -index 1 -integer -decreasing $hold_rows] {
+  puts $report [format "%-28s  %-30s  %7d" {*}$key $buffers]
+  incr total $buffers
+}
+puts $report $hold_rule
+puts $report [format "%-28s  %-30s  %7d" Total "" $total]
+puts $report $hold_rule
+close $report
+
+if {$total != [cells hold]} {
+  error "hold buffers do not add up: $total by pin against [cells hold]"
+}
+set channel [open $::env(CELL_KINDS_REPORT)]
+puts [read $channel]
+close $channel

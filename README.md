@@ -7,9 +7,9 @@ accelerator it is one caching agent on a four-lane source-synchronous link. It i
 937.5 MHz core clock as one flat level, `rushlight_ctb`, with 4 directory SRAMs and 8 line-buffer SRAMs,
 and `TRACKER_ENTRIES` = 33.
 
-![Routed layout: directory SRAMs on the north edge, line-buffer SRAMs on the south edge](doc/layout.png)
+![Routed layout with the cells coloured by unit: directory SRAMs D0 to D3 on the north edge, line-buffer SRAMs L0 to L7 on the south edge](doc/layout.png)
 
-The picture is the routed layout of run route-5, built from a clean checkout of commit 915d542 by `make signoff` (`make picture`).
+The picture is the routed layout of run route-6 (commit ad0d982, the same layout as route-5), with each cell coloured by the unit whose registers it feeds (`make picture`).
 
 ## Status
 
@@ -37,7 +37,7 @@ The figures below come from signoff-3 unless a row says otherwise.
 | DRC | 0 violations on the 89 of 442 windows that sign-off's deck samples; 67,052 markers in 15 rules that stock blocks break too, not judged |
 | LVS | ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins (0 opens, 0 shorts), and extracted no device |
 | SRAM timing | rests on typical-only views with a 10% derate, so those paths are estimates |
-| size | 81,448 synthesized and 99,186 placed cells against the estimate of 52,000 (ceiling 104,000); 33 tracker entries |
+| size | 81,448 synthesized and 99,186 placed cells against the first plan's 52,000 (ceiling 104,000); 33 tracker entries. The specification's section Size gives them by unit, and the run record Cell growth from synthesis to routing gives layout's additions by kind |
 
 ## Targets against measured results
 
@@ -81,13 +81,15 @@ GDS. `make signoff` rebuilds the level to GDS and runs the sign-off command and 
 that stand alone, with the port budgets resolved to delays on this layout). `make
 tracker-sizes` elaborates and runs the RTL at 24 and 48 tracker entries, `make check-cases` shows the two
 simulation checks failing on the bad inputs in `tests/cases`, and `make check-handoff-cases` does the same
-for the hand-off read-back and comparison once `make handoff` has run. `make picture` draws the layout and
-`make model` runs the protocol models (Debian package `rumur`, outside CI). Results go to `build/`.
+for the hand-off read-back and comparison once `make handoff` has run. `make unit-size` counts the
+synthesized cells by unit, `make cell-kinds` sorts the cells that layout added by kind, `make picture`
+draws the layout and `make model` runs the protocol models (Debian package `rumur`, outside CI). Results
+go to `build/`.
 
 The tools that the project needs are the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the OpenROAD flow scripts with the ASAP7 platform, OpenROAD, KLayout,
-Verilator, Rumur, and the synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst).
+Verilator, Rumur, Python 3 with NumPy, and the synthesis, layout, simulation and
+equivalence tools named in [tools/README.rst](tools/README.rst).
 
 ## Documents
 
