@@ -249,6 +249,29 @@ check-handoff-cases:
 	done; \
 	exit $$status
 
+# The integration notes' pin tables against the final DEF, and the same check on the bad inputs in
+# tests/cases (sed scripts applied to that DEF), each of which must fail with the message on its
+# Expect line
+.PHONY: check-pins check-pins-cases
+check-pins: $(FINAL_DEF)
+	python3 scripts/pin_table.py --check $(FINAL_DEF) doc/integration.rst
+
+check-pins-cases: $(FINAL_DEF)
+	rm -rf $(CASE_DIR)/pins && mkdir -p $(CASE_DIR)/pins
+	status=0; cases="$(wildcard tests/cases/pins_*.sed)"; test -n "$$cases" || { echo "no pin cases found"; exit 1; }; \
+	for case in $$cases; do \
+	  name=$$(basename $$case .sed); \
+	  sed -f $$case $(FINAL_DEF) > $(CASE_DIR)/pins/$$name.def; \
+	  if cmp -s $(FINAL_DEF) $(CASE_DIR)/pins/$$name.def; then echo "$$name: the case changed nothing"; status=1; continue; fi; \
+	  python3 scripts/pin_table.py --check $(CASE_DIR)/pins/$$name.def doc/integration.rst > $(CASE_DIR)/pins/$$name.log 2>&1 \
+	    && result=passed || result=failed; \
+	  expect=$$(sed -n 's|^# Expect: ||p' $$case); \
+	  if [ $$result = failed ] && [ -n "$$expect" ] && grep -qF "$$expect" $(CASE_DIR)/pins/$$name.log; then \
+	    echo "$$name: failed as expected ($$expect)"; \
+	  else echo "$$name: $$result, expected to fail with '$$expect'"; status=1; fi; \
+	done; \
+	exit $$status
+
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(PLACED_DEF)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl PLACED_DEF=$(PLACED_DEF) \
@@ -367,7 +390,7 @@ check-cases:
 
 # Sign-off: the level rebuilt to GDS from the committed files, the sign-off command, and the project's
 # own checks of what it does not measure. Each step runs even when an earlier one fails.
-SIGNOFF_STEPS := signoff-run reports scan-sim reset-check handoff check-handoff-cases
+SIGNOFF_STEPS := signoff-run reports scan-sim reset-check handoff check-handoff-cases check-pins check-pins-cases
 .PHONY: signoff signoff-run
 
 signoff: $(FINAL_GDS)
