@@ -11,6 +11,9 @@ SIM_EXE := poppy
 sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 --threads 4 --timescale 1ns/1ps
 sim_gate_run = $(call sim_run,$(1),$(2)) -nospecify
 
+# The same from a random two-state start of everything under the top $(2), drawn from seed $(3)
+sim_random_run = $(call sim_run,$(1),$(2)) --two-state=random:$(3) --two-state-scope $(2)
+
 # Synthesis: tools/synth.tcl OUT_DIR SDC RTL_FILES..., with its thread count pinned in the script
 SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
 
