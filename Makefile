@@ -388,6 +388,44 @@ check-cases:
 	done; \
 	exit $$status
 
+# The overflow assertions of the flit queue and the outbound credit count in a testbench of their
+# own. Each must fire on its overflow after reset, neither may fire before the first reset from a
+# random start, and the random start must trip them once their reset gate is patched out.
+ASSERTION_TB := tests/cases/overflow_assertions_tb.sv
+ASSERTION_RTL := rtl/ctb_clock_gate.sv rtl/ctb_flit_queue.sv rtl/ctb_chi_tx_channel.sv
+ASSERTION_SEEDS := 1 2 3 4 5 6 7 8
+ASSERTION_DIR := $(SIM_DIR)/assertions
+.PHONY: check-assertions
+check-assertions:
+	rm -rf $(ASSERTION_DIR) && mkdir -p $(ASSERTION_DIR)/ungated
+	printf '%s\n' $(abspath $(CELL_MODELS) $(ASSERTION_RTL) $(ASSERTION_TB)) > $(ASSERTION_DIR)/files.f
+	status=0; \
+	for name in queue_overflow credit_overflow; do \
+	  $(call sim_run,$(ASSERTION_DIR)/files.f,overflow_assertions_tb) +case=$$name > $(ASSERTION_DIR)/$$name.log 2>&1 \
+	    && result=passed || result=failed; \
+	  expect=$$(sed -n "s|^// Expect $$name: ||p" $(ASSERTION_TB)); \
+	  if [ $$result = failed ] && [ -n "$$expect" ] && grep -qF "$$expect" $(ASSERTION_DIR)/$$name.log; then \
+	    echo "$$name: failed as expected ($$expect)"; \
+	  else echo "$$name: $$result, expected to fail with '$$expect'"; status=1; fi; \
+	done; \
+	for seed in $(ASSERTION_SEEDS); do \
+	  log=$(ASSERTION_DIR)/random_start_$$seed.log; \
+	  $(call sim_random_run,$(ASSERTION_DIR)/files.f,overflow_assertions_tb,$$seed) +case=random_start > $$log 2>&1 \
+	    && grep -q '^ASSERTION CASE PASS' $$log && echo "random start, seed $$seed: passed" \
+	    || { echo "random start, seed $$seed: failed, see $$log"; status=1; }; \
+	done; \
+	change=tests/cases/overflow_assertions_ungated.patch; \
+	cp $(ASSERTION_RTL) $(ASSERTION_DIR)/ungated/ && patch -s -d $(ASSERTION_DIR)/ungated -p2 < $$change && \
+	printf '%s\n' $(abspath $(CELL_MODELS)) $(addprefix $(ASSERTION_DIR)/ungated/,$(notdir $(ASSERTION_RTL))) \
+	  $(abspath $(ASSERTION_TB)) > $(ASSERTION_DIR)/ungated/files.f && \
+	$(call sim_random_run,$(ASSERTION_DIR)/ungated/files.f,overflow_assertions_tb,1) +case=random_start \
+	  > $(ASSERTION_DIR)/ungated.log 2>&1 && result=passed || result=failed; \
+	expect=$$(sed -n 's|^Expect: ||p' $$change); \
+	if [ $$result = failed ] && [ -n "$$expect" ] && grep -qF "$$expect" $(ASSERTION_DIR)/ungated.log; then \
+	  echo "random start without the reset gate: failed as expected ($$expect)"; \
+	else echo "random start without the reset gate: $$result, expected to fail with '$$expect'"; status=1; fi; \
+	exit $$status
+
 # Sign-off: the level rebuilt to GDS from the committed files, the sign-off command, and the project's
 # own checks of what it does not measure. Each step runs even when an earlier one fails.
 SIGNOFF_STEPS := signoff-run reports scan-sim reset-check handoff check-handoff-cases check-pins check-pins-cases

@@ -81,8 +81,9 @@ GDS. `make signoff` rebuilds the level to GDS and runs the sign-off command and 
 that stand alone, with the port budgets resolved to delays on this layout). `make
 tracker-sizes` elaborates and runs the RTL at 24 and 48 tracker entries, `make check-cases` shows the two
 simulation checks failing on the bad inputs in `tests/cases`, and `make check-handoff-cases` does the same
-for the hand-off read-back and comparison once `make handoff` has run. `make unit-size` counts the
-synthesized cells by unit, `make cell-kinds` sorts the cells that layout added by kind, `make picture`
+for the hand-off read-back and comparison once `make handoff` has run. `make check-assertions` runs the
+RTL's overflow assertions in a testbench of their own (see the testbench notes). `make unit-size` counts
+the synthesized cells by unit, `make cell-kinds` sorts the cells that layout added by kind, `make picture`
 draws the layout and `make model` runs the protocol models (Debian package `rumur`, outside CI). Results
 go to `build/`.
 
