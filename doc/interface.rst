@@ -1269,13 +1269,15 @@ Requests against a live entry
      - Takes no entry, waits until the line has no live entry
    * - Any request to a line under eviction
      - Waits until the eviction completes
-   * - WriteBackFull or WriteNoSnpFull to a line with a live upstream snoop
+   * - Any request to a line with a live upstream snoop
      - Waits until that snoop's response has been sent upstream
 
 Only CPU requests join or merge, and only into an entry made by a CPU
-request. A read is not held back by a live upstream snoop to its line. Its
-READ goes upstream, and the accelerator holds it until it has the snoop's
-response, which the transmit lanes deliver after the READ.
+request. A request of any kind to a line with a live upstream snoop waits
+until the snoop's response has been sent upstream, so a READ for that line
+always follows the snoop's response on the transmit lanes. The accelerator
+still holds a READ that arrives while its own snoop for that line is
+outstanding, until the snoop's response arrives.
 
 For a merged write, both sectors' data flits may arrive in any order,
 interleaved, and the WRITE is launched when all sectors in the entry have

@@ -821,9 +821,12 @@ P6, R2, R3 and R5) makes a model fail when it is put back, and so do the two
 new cases below. To write the models we had to decide the following, and the
 Interface specification states each rule.
 
-* A read is not held back by a live upstream snoop to its line. The
-  accelerator holds a READ that arrives while its own snoop to the bridge for
-  that line is outstanding, until the snoop's response arrives.
+* The models let a read to a line with a live upstream snoop go upstream at
+  once, and the accelerator holds a READ that arrives while its own snoop to
+  the bridge for that line is outstanding, until the snoop's response
+  arrives. The design is stricter: every request to such a line waits in
+  the request pipeline until the snoop's response has been sent, as the
+  Interface specification states, so the READ follows the response.
 * WriteBackFull and WriteNoSnpFull wait while an upstream snoop to their line
   is live, until its response is sent (new case M1). A sector leaves the
   directory when its CopyBackWrData arrives, not when the CompDBIDResp is
