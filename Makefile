@@ -136,13 +136,20 @@ $(FINAL_GDS): $(FINAL_DEF)
 # Clock and lane targets on the final DEF with extracted parasitics, at both corners, one session a
 # corner; the parasitics are extracted in the first and read by the second
 REPORT_DIR := $(BUILD)/reports
+REPORT_THREADS ?= 8
+
+# $(1): corner, $(2): parasitics file, $(3): path of the table and log without their suffix, $(4): a
+# bad-input case or nothing
+define target_report
+DEF=$(FINAL_DEF) CORNER=$(1) PARASITICS=extract SPEF=$(2) REPORT=$(3).txt TARGET_CASE=$(4) PROJECT_DIR=$(PROJECT) \
+  openroad -exit -no_init -no_splash -threads $(REPORT_THREADS) scripts/target_report.tcl > $(3).log 2>&1
+endef
+
 reports: $(FINAL_DEF)
 	mkdir -p $(REPORT_DIR) && rm -f $(REPORT_DIR)/rushlight_ctb_final.spef $(REPORT_DIR)/targets_*.txt
 	status=0; \
 	for corner in SS FF; do \
-	  DEF=$(FINAL_DEF) CORNER=$$corner PARASITICS=extract SPEF=$(REPORT_DIR)/rushlight_ctb_final.spef \
-	    REPORT=$(REPORT_DIR)/targets_$$corner.txt PROJECT_DIR=$(PROJECT) \
-	    openroad -exit -no_init -no_splash -threads 8 scripts/target_report.tcl > $(REPORT_DIR)/targets_$$corner.log 2>&1 || \
+	  $(call target_report,$$corner,$(REPORT_DIR)/rushlight_ctb_final.spef,$(REPORT_DIR)/targets_$$corner,) || \
 	    { status=1; grep -E '^Error' $(REPORT_DIR)/targets_$$corner.log; }; \
 	  cat $(REPORT_DIR)/targets_$$corner.txt || status=1; \
 	done; \
@@ -275,7 +282,49 @@ check-pins-cases: $(FINAL_DEF)
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(PLACED_DEF)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl PLACED_DEF=$(PLACED_DEF) \
-	  SYNTH_STAT=$(SYNTH_DIR)/cell_usage.txt RUN_LOG_NAME_STEM=3_check_floorplan
+	  SYNTH_STAT=$(SYNTH_DIR)/cell_usage.txt RUN_LOG_NAME_STEM=3_check_floorplan FLOORPLAN_CASE=
+
+# The floorplan check and the target report on their bad inputs in tests/cases. Each case file is
+# sourced after the layout is read, changes the design or its timing in memory only, and must
+# make the check fail with the message in its Expect line. Floorplan cases read the placed DEF and take
+# seconds, so CI runs them; target cases need the routed DEF and a few minutes each at SS.
+LAYOUT_CASE_DIR := $(BUILD)/cases
+.PHONY: check-cases-layout check-cases-floorplan check-cases-targets
+check-cases-layout: check-cases-floorplan check-cases-targets
+
+# Shell lines that judge one case run from $$case, $$name, $$log and $$result
+define case_verdict
+expect=$$(sed -n 's|^# Expect: ||p' $$case); \
+if [ $$result = failed ] && [ -n "$$expect" ] && grep -qF "$$expect" $$log; then \
+  echo "$$name: failed as expected ($$expect)"; \
+else echo "$$name: $$result, expected to fail with '$$expect'"; status=1; fi
+endef
+
+check-cases-floorplan: $(PLACED_DEF)
+	$(if $(wildcard tests/cases/floorplan_*.tcl),,$(error No floorplan cases in tests/cases))
+	rm -rf $(LAYOUT_CASE_DIR)/floorplan && mkdir -p $(LAYOUT_CASE_DIR)/floorplan
+	status=0; \
+	for case in $(abspath $(wildcard tests/cases/floorplan_*.tcl)); do \
+	  name=$$(basename $$case .tcl); log=$(LAYOUT_CASE_DIR)/floorplan/$$name.log; \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl PLACED_DEF=$(PLACED_DEF) \
+	    SYNTH_STAT=$(SYNTH_DIR)/cell_usage.txt RUN_LOG_NAME_STEM=3_case_$$name FLOORPLAN_CASE=$$case \
+	    > $$log 2>&1 && result=passed || result=failed; \
+	  $(case_verdict); \
+	done; \
+	exit $$status
+
+# The first case extracts the parasitics and the others read them
+check-cases-targets: $(FINAL_DEF)
+	$(if $(wildcard tests/cases/targets_*.tcl),,$(error No target report cases in tests/cases))
+	rm -rf $(LAYOUT_CASE_DIR)/targets && mkdir -p $(LAYOUT_CASE_DIR)/targets
+	status=0; \
+	for case in $(abspath $(wildcard tests/cases/targets_*.tcl)); do \
+	  name=$$(basename $$case .tcl); log=$(LAYOUT_CASE_DIR)/targets/$$name.log; \
+	  $(call target_report,SS,$(LAYOUT_CASE_DIR)/targets/rushlight_ctb_final.spef,$(LAYOUT_CASE_DIR)/targets/$$name,$$case) \
+	    && result=passed || result=failed; \
+	  $(case_verdict); \
+	done; \
+	exit $$status
 
 # The flow's checks through placement, as CI runs them
 checks: check-floorplan early equivalence
@@ -287,16 +336,6 @@ early: $(PLACED_DEF)
 # The placed netlist proved equal to the RTL
 equivalence: $(PLACED_DEF)
 	$(call equiv_run,$(realpath $(BUILD))/equivalence,$(SYNTH_DIR)/hints,$(BUILD)/rushlight_ctb_placed.v,$(SYNTH_RTL))
-
-# $(1): corner, $(2): DEF, $(3): parasitics (extract or placement); one openroad session a corner
-define target_report
-	mkdir -p $(BUILD)/reports
-	DEF=$(2) CORNER=$(1) PARASITICS=$(3) SPEF=$(BUILD)/reports/rushlight_ctb_final.spef \
-	  REPORT=$(BUILD)/reports/targets_$(1).txt PROJECT_DIR=$(PROJECT) \
-	  openroad -exit -no_init -no_splash -threads 8 scripts/target_report.tcl > $(BUILD)/reports/targets_$(1).log 2>&1 || \
-	  (tail -40 $(BUILD)/reports/targets_$(1).log; exit 1)
-	cat $(BUILD)/reports/targets_$(1).txt
-endef
 
 # Scan shift simulation of the final netlist and the four-state reset check of the RTL and that netlist
 SIM_DIR := $(BUILD)/sim
@@ -428,7 +467,8 @@ check-assertions:
 
 # Sign-off: the level rebuilt to GDS from the committed files, the sign-off command, and the project's
 # own checks of what it does not measure. Each step runs even when an earlier one fails.
-SIGNOFF_STEPS := signoff-run reports scan-sim reset-check handoff check-handoff-cases check-pins check-pins-cases
+SIGNOFF_STEPS := signoff-run reports scan-sim reset-check handoff check-handoff-cases check-pins check-pins-cases \
+  check-cases check-assertions check-cases-layout
 .PHONY: signoff signoff-run
 
 signoff: $(FINAL_GDS)
@@ -452,10 +492,10 @@ clean:
 
 FORCE:
 
-# CI: the function checks of sign-off with coverage and mutants, the flow through placement with its gate, the floorplan and
-# scan check, the equivalence proof of the placed netlist and sign-off's early check of the placed DEF.
+# CI: the function checks of sign-off with coverage and mutants, the simulation checks' and assertions' bad-input
+# cases, the flow through placement with its gate, the floorplan and scan check with its bad-input cases, the equivalence proof of the placed netlist and sign-off's early check of the placed DEF.
 # Each step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := ci-function ci-place ci-floorplan ci-equivalence ci-early
+CI_STEPS := ci-function ci-cases ci-place ci-floorplan ci-equivalence ci-early
 .PHONY: ci $(CI_STEPS)
 
 ci:
@@ -472,9 +512,11 @@ ci:
 ci-function:
 	signoff run signoff/rushlight_ctb.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
+ci-cases: check-cases check-assertions
+
 ci-place: $(PLACED_DEF)
 
-ci-floorplan: check-floorplan
+ci-floorplan: check-floorplan check-cases-floorplan
 
 ci-equivalence: equivalence
 

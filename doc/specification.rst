@@ -781,6 +781,15 @@ Outside the testbench, short scripts cover a scan shift simulation through
 every chain and a four-state simulation in which no control output is unknown
 after reset.
 
+The clock targets are measured on the routed layout with extracted
+parasitics, at SS and at FF, by a target report that gives one row for each
+lane, FIFO pointer and clock. A transmit pin's data-to-clock skew is taken
+from the setup and hold checks of its pin window, with the clock uncertainty
+left out, and the report names the earliest and the latest pin of each lane.
+A floorplan check holds the placed design to the floorplan and scan targets.
+Both scripts are also run on deliberate bad inputs, on each of which they
+must fail with a given message.
+
 The coherence and link protocols were model-checked in Murphi before the RTL
 of the coherence core was written. The message model covers one line of two
 sectors with the CPU cluster, a non-caching requester, the bridge and the

@@ -47,3 +47,4 @@ signoff-3,sign-off (whole; make signoff from a clean checkout of 915d542),+38.4,
 signoff-4,sign-off (function checks on 6b8ffa1's bench; same layout),,,,,,,,signoff_first.rst
 synth-11,synthesis (cells grouped by unit for counting),+4,,,,,20290.3,81461,cell_growth.rst
 route-6,routed ECO (make final gds of ad0d982; cell kinds and picture),+16.6,0,+7.6,0,0,16515.2,99186,cell_growth.rst
+report-1,target report and layout check cases (route-6 layout),,,,,,,,target_report_lanes.rst

@@ -10,6 +10,12 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $def
 source $::env(PROJECT_DIR)/flow/scan_domains.tcl
 
+# Deliberate bad input from tests/cases, applied to the design as read, never to the DEF itself
+if {[info exists ::env(FLOORPLAN_CASE)] && $::env(FLOORPLAN_CASE) ne ""} {
+  puts "Bad-input case: $::env(FLOORPLAN_CASE)"
+  source $::env(FLOORPLAN_CASE)
+}
+
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]

@@ -3,7 +3,8 @@
 #
 # Environment: DEF (the layout), CORNER (SS or FF), SPEF (parasitics: read if the file exists, else
 # extracted from the DEF's wires and written there), PARASITICS (extract, or placement for a layout
-# without wires), REPORT (the table is also written there).
+# without wires), REPORT (the table is also written there), and TARGET_CASE (optional, a bad input from
+# tests/cases that must make the report fail).
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)
@@ -57,11 +58,23 @@ if {$::env(PARASITICS) eq "extract"} {
 } else {
   error "unknown parasitics '$::env(PARASITICS)', not extract or placement"
 }
+
+# Deliberate bad input, applied before the first timing update so that every figure sees it
+set case ""
+if {[info exists ::env(TARGET_CASE)] && $::env(TARGET_CASE) ne ""} {
+  set case $::env(TARGET_CASE)
+  puts "Bad-input case: $case"
+  source $case
+}
 report_worst_slack -max
 
 set period 1066.67
 set rows {}
 set missed {}
+
+proc limit_text {value} {
+  return [expr {$value == round($value) ? [format %.0f $value] : [format %.1f $value]}]
+}
 
 # One row of the table: target, figure, limit and the verdict
 proc row {target figure low high} {
@@ -74,7 +87,7 @@ proc row {target figure low high} {
     set verdict MISS
     lappend missed $target
   }
-  set limit [expr {$low eq "" ? "at most $high" : "$low to $high"}]
+  set limit [expr {$low eq "" ? "at most [limit_text $high]" : "[limit_text $low] to [limit_text $high]"}]
   lappend rows [list $target [expr {[string is double -strict $figure] ? [format %.1f $figure] : "-"}] $limit $verdict]
 }
 
@@ -96,40 +109,93 @@ proc clock_pins {pattern} {
   return $pins
 }
 
-# Insertion from the clock's pin and spread of a set of clock pins, from late arrivals. The delay of
-# the driving cell that the constraints put outside the pin is not counted.
+# Insertion from the clock's pin and spread of a set of clock pins, from late arrivals. Arrivals count
+# from the ideal edge at the pin, so the insertion includes the driving cell that the constraints put
+# outside the pin (about 5 ps at SS), which errs on the safe side.
 proc clock_figures {clock_port pins} {
   set start [arrival [sta::get_port_pin [get_ports $clock_port]] 1 rise]
   set late [lmap pin $pins {arrival $pin 1 rise}]
   return [list [expr {[tcl::mathfunc::max {*}$late] - $start}] [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]]
 }
 
-# Transmit lanes: each data pin against its lane's forwarded clock. The clock's rising edge at the pin
-# comes half a period after the launching core_clk edge, so the data-to-clock skew is the data arrival
-# less that edge's arrival moved back by half a period, from late and early arrivals alike.
-set fclk_rise {}
+# Transmit lanes: each data pin against its lane's forwarded clock, read from the timer's own checks of
+# the pin window, so that the derates apply and the tree that data and clock share counts only once.
+# Data leaves on a core_clk rising edge and tx_fclk rises half a period later. The latest data sets the
+# setup check at that edge and the earliest data the hold check at the edge before, so with the output
+# delay as margin:
+#   latest skew = period / 2 - margin - setup slack
+#   earliest skew = hold slack + margin - period / 2
+# The 130 ps limit already leaves room for the clock uncertainty, so the checks are read without it.
+set half_period [expr {$period / 2}]
 foreach lane {0 1 2 3} {
-  set clock [sta::get_port_pin [get_ports tx_fclk$lane]]
-  set skews {}
-  foreach late {1 0} {
-    set edge [expr {[arrival $clock $late rise] - $period / 2}]
-    if {$late} {
-      lappend fclk_rise [arrival $clock 1 rise]
+  set_clock_uncertainty 0 [get_clocks tx_fclk$lane]
+}
+
+# Skew of every pin in a set, from the setup (max) or hold (min) check against one clock. The timer
+# deletes its path ends at the next search, so each search is read out before the next one.
+proc pin_skews {ports clock delay} {
+  set half_period [expr {$::period / 2}]
+  set skews [dict create]
+  foreach path_end [find_timing_paths -to $ports -path_delay $delay -endpoint_path_count 1 \
+                      -group_path_count [llength $ports]] {
+    set pin [get_full_name [$path_end pin]]
+    if {![$path_end is_output_delay] || [get_name [$path_end target_clk]] ne $clock} {
+      error "$pin has no pin check against $clock"
     }
-    set data [get_ports [list tx_valid$lane tx_data$lane* tx_check$lane* tx_side$lane*]]
-    if {[llength $data] != 81} {
-      error "transmit lane $lane has [llength $data] data pins, not 81"
+    set edge [sta::time_sta_ui [[$path_end target_clk_edge] time]]
+    if {abs($edge - $half_period) > 0.1} {
+      error "$clock rises at $edge ps, not half a core_clk period after the launch edge"
     }
-    foreach port $data {
-      foreach data_edge {rise fall} {
-        lappend skews [expr {[arrival [sta::get_port_pin $port] $late $data_edge] - $edge}]
-      }
+    set slack [get_property $path_end slack]
+    set margin [sta::time_sta_ui [$path_end margin]]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      error "$pin has no $delay slack against $clock"
+    }
+    if {$delay eq "max"} {
+      dict set skews $pin [expr {$half_period - $margin - $slack}]
+    } else {
+      dict set skews $pin [expr {$slack + $margin - $half_period}]
     }
   }
-  row "tx$lane data-to-clock skew, least ps" [tcl::mathfunc::min {*}$skews] -130 130
-  row "tx$lane data-to-clock skew, most ps" [tcl::mathfunc::max {*}$skews] -130 130
+  if {[dict size $skews] != [llength $ports]} {
+    error "[llength $ports] pins clocked by $clock, but [dict size $skews] $delay checks found"
+  }
+  return $skews
 }
-row "tx_fclk pin spread ps" [expr {[tcl::mathfunc::max {*}$fclk_rise] - [tcl::mathfunc::min {*}$fclk_rise]}] "" 100
+
+# The pin with the least or the most figure in a dict
+proc extreme {figures which} {
+  set best ""
+  dict for {name figure} $figures {
+    if {$best eq "" || ($which eq "least" ? $figure < $value : $figure > $value)} {
+      set best $name
+      set value $figure
+    }
+  }
+  return [list $best $value]
+}
+
+foreach lane {0 1 2 3} {
+  set data [get_ports [list tx_valid$lane tx_data$lane* tx_check$lane* tx_side$lane*]]
+  if {[llength $data] != 81} {
+    error "transmit lane $lane has [llength $data] data pins, not 81"
+  }
+  lassign [extreme [pin_skews $data tx_fclk$lane min] least] pin figure
+  row "tx$lane data-to-clock skew, earliest ps ($pin)" $figure -130 130
+  lassign [extreme [pin_skews $data tx_fclk$lane max] most] pin figure
+  row "tx$lane data-to-clock skew, latest ps ($pin)" $figure -130 130
+}
+
+# Forwarded clock pins: the rising edge at each pin after core_clk's falling edge, by late arrivals.
+# Every pin must come within 100 ps of the earliest of the four.
+set fclk_arrivals [lmap lane {0 1 2 3} {
+  expr {[arrival [sta::get_port_pin [get_ports tx_fclk$lane]] 1 rise] - $half_period}
+}]
+set earliest_fclk [tcl::mathfunc::min {*}$fclk_arrivals]
+foreach lane {0 1 2 3} figure $fclk_arrivals {
+  row "tx_fclk$lane pin arrival ps" $figure "" [expr {$earliest_fclk + 100}]
+}
+row "tx_fclk pin spread ps" [expr {[tcl::mathfunc::max {*}$fclk_arrivals] - $earliest_fclk}] "" 100
 
 # Receive lanes: insertion from the pin and spread at the capture flops
 foreach lane {0 1 2 3} {
@@ -195,9 +261,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 row "SLVT share % ($cells cells)" [expr {$cells ? 100.0 * $slvt / $cells : ""}] "" 32
 
 # Table
-set lines [list [format "%-44s %10s %16s  %s" "target at $corner" figure limit verdict]]
+set title "target at $corner"
+if {$case ne ""} {
+  append title ", bad-input case [file tail $case]"
+}
+set lines [list $title [format "%-52s %10s %16s  %s" target figure limit verdict]]
 foreach line $rows {
-  lappend lines [format "%-44s %10s %16s  %s" {*}$line]
+  lappend lines [format "%-52s %10s %16s  %s" {*}$line]
 }
 set text [join $lines \n]
 puts $text

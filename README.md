@@ -54,7 +54,7 @@ The figures below come from signoff-3 unless a row says otherwise.
 | core_clk skew, SS / FF | 80 ps | 45.4 / 29.9 ps | route-5, `make reports` |
 | receive forwarded-clock insertion, worst lane, SS / FF | 120 ps | 67.4 / 39.7 ps | route-5, `make reports` |
 | receive capture-flop spread, worst lane, SS / FF | 20 ps | 4.9 / 5.1 ps | route-5, `make reports` |
-| transmit data-to-clock skew at the pins, SS / FF | within ±130 ps | +80.1 to +106.7 / +40.7 to +52.4 ps | route-5, `make reports` |
+| transmit data-to-clock skew at the pins, SS / FF | within ±130 ps | +74.1 to +112.4 / +36.2 to +57.0 ps | report-1 on route-6, `make reports` |
 | tx_fclk pin spread, SS / FF | 100 ps | 4.3 / 3.9 ps | route-5, `make reports` |
 | Gray pointer bit-to-bit skew, worst, SS | 500 ps | 59.6 ps | route-5, `make reports` |
 | SLVT share of cells | 32% | 5.0% | route-5, `make reports` |
@@ -64,7 +64,9 @@ The figures below come from signoff-3 unless a row says otherwise.
 | power on the workload, TT | none | 101.7 mW (SRAMs 74.0 mW as the specification estimates them) | signoff-3 |
 
 The clock and lane targets are measured by `scripts/target_report.tcl` on the final DEF with openroad's
-extraction; sign-off does not measure them. There is one level, so there is no flat timing across a
+extraction; sign-off does not measure them. The report gives one table a corner, with a row for every
+lane. Each transmit pin's skew is read from the timer's setup and hold checks of its pin window, so the
+5% derates apply and the clock path that data and forwarded clock share counts once. There is one level, so there is no flat timing across a
 hierarchy. The receive capture flops are clocked apart from their lane's other registers on purpose and
 are listed under `[[timing.offset]]` in the sign-off configuration. Runs, commits and records are in
 [runs/](runs/README.rst).
@@ -72,20 +74,34 @@ are listed under `[[timing.offset]]` in the sign-off configuration. Runs, commit
 ## Building and testing
 
 The test command, which CI runs, is `make ci`: sign-off's lock, design, bench, coverage and mutants checks,
-synthesis through global and detailed placement with the flow's gate, the floorplan and scan check, the
-equivalence proof of the placed netlist, and sign-off's early check of the placed DEF (about 15 minutes on
-8 threads). `make` builds through the clock tree; `make final gds` continues to the routed database and
-GDS. `make signoff` rebuilds the level to GDS and runs the sign-off command and the project's own checks
-(`make reports` for the clock and lane targets, `make scan-sim`, `make reset-check`) and the hand-off views
-(`make handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, and constraints of both modes at SS and FF
-that stand alone, with the port budgets resolved to delays on this layout). `make
-tracker-sizes` elaborates and runs the RTL at 24 and 48 tracker entries, `make check-cases` shows the two
-simulation checks failing on the bad inputs in `tests/cases`, and `make check-handoff-cases` does the same
-for the hand-off read-back and comparison once `make handoff` has run. `make check-assertions` runs the
-RTL's overflow assertions in a testbench of their own (see the testbench notes). `make unit-size` counts
-the synthesized cells by unit, `make cell-kinds` sorts the cells that layout added by kind, `make picture`
-draws the layout and `make model` runs the protocol models (Debian package `rumur`, outside CI). Results
-go to `build/`.
+the simulation checks and the overflow assertions on their bad inputs,
+synthesis through global and detailed placement with the flow's gate, the floorplan and scan check with
+its bad-input cases, the equivalence proof of the placed netlist, and sign-off's early check of the placed
+DEF (about 15 minutes on 8 threads). `make` builds through the clock tree; `make final gds` continues to
+the routed database and GDS. `make signoff` rebuilds the level to GDS and runs the sign-off command and
+the project's own checks (`make reports` for the clock and lane targets, `make scan-sim`, `make
+reset-check`) and the hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, and
+constraints of both modes at SS and FF that stand alone, with the port budgets resolved to delays on this
+layout). `make tracker-sizes` elaborates and runs the RTL at 24 and 48 tracker entries. `make unit-size`
+counts the synthesized cells by unit, `make cell-kinds` sorts the cells that layout added by kind, `make
+picture` draws the layout and `make model` runs the protocol models (Debian package `rumur`, outside CI).
+Results go to `build/`.
+
+The project's own checks are also run on deliberate bad inputs in `tests/cases`. Each bad input must make
+its check fail with the message on its `Expect` line, or with every one where it has several. The
+floorplan cases take seconds on the placed DEF and run in CI. The target report cases need the routed
+DEF and take about two minutes each, so they run outside CI like the other cases, and `make
+check-cases-layout` runs both kinds of layout case. `make signoff` runs every case after its check.
+
+| check | target | bad inputs in `tests/cases` | cases run by |
+|---|---|---|---|
+| clock and lane targets at SS and FF (`scripts/target_report.tcl`) | `make reports` | `targets_tx_data_late` (one transmit pin 200 ps late), `targets_tx_fclk_late` (one forwarded clock 150 ps late), `targets_rx_capture_spread` (one capture flop clocked 40 ps late), `targets_gray_pointer_skew` (one pointer bit 600 ps late) | `make check-cases-targets` |
+| floorplan and scan targets (`scripts/check_floorplan.tcl`) | `make check-floorplan` | `floorplan_chi_pin_east` (a CHI pin on the east edge), `floorplan_scan_chain_broken` (a scan input left open) | `make check-cases-floorplan` |
+| pin tables of the integration notes against the final DEF | `make check-pins` | `pins_core_clk_moved.sed` | `make check-pins-cases` |
+| hand-off constraints, read back and compared | `make handoff` | `handoff_misspelt_port.sdc`, `handoff_moved_delay.sdc`, `handoff_removed_delay.sdc` | `make check-handoff-cases`, after `make handoff` |
+| scan shift simulation | `make scan-sim` | `scan_chain_open.v`, `scan_chain_swapped.v` | `make check-cases` |
+| four-state reset check | `make reset-check` | `reset_check_credit_count.patch` (a credit counter without reset) | `make check-cases` |
+| overflow assertions in a testbench of their own (see the testbench notes) | `make check-assertions` | the overflow cases of `overflow_assertions_tb.sv`, `overflow_assertions_ungated.patch` | `make check-assertions` |
 
 The tools that the project needs are the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the OpenROAD flow scripts with the ASAP7 platform, OpenROAD, KLayout,
