@@ -193,3 +193,96 @@ runs named in the run records.
        again and waits for the eviction.
      - evict, pipeline model
      - Closed
+
+
+Findings on the landed design
+=============================
+
+A reading of the landed design after the first full sign-off pass (runs
+signoff-3 and signoff-4) found seven faults in the deliverables and checks,
+not in the function. The testbench work that followed found an eighth, in the
+documents. A row is closed when the named test or run exists and passes; the
+runs are in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - No.
+     - Fault
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - The hand-off constraints sourced the sign-off installation's SDC
+       helper, so an integrator could not read them.
+     - High
+     - ``make handoff`` writes stand-alone constraints for each mode at SS
+       and FF, with port budgets resolved to delays on the routed block,
+       timed against the project's constraints endpoint by endpoint and read
+       back from the hand-off views alone.
+     - ``make handoff``, ``make check-handoff-cases``
+     - Closed
+   * - F2
+     - Make targets and a run record named the equivalence tool outside the
+       tool notes.
+     - Low
+     - Targets ``equivalence`` and ``ci-equivalence``; the record speaks of
+       the equivalence proof. A search of the repository outside the tool
+       notes finds none of the four tool names.
+     - ``make ci`` (step ci-equivalence)
+     - Closed
+   * - F3
+     - The specification still gave the first plan's 52,000 placed cells.
+     - Medium
+     - The specification's section Size gives the plan against synthesized
+       cells and area by unit; the run record Cell growth from synthesis to
+       routing breaks layout's additions down by kind, with the causes of
+       the hold and setup repair buffers.
+     - ``make unit-size``, ``make cell-kinds``
+     - Closed
+   * - F4
+     - The testbench notes did not list the surviving mutants, and two kills
+       rested on a seed or a narrow window.
+     - Medium
+     - Tests kill mutants 8, 90, 95, 101, 107 and 109; mutants 5 and 10 are
+       argued equivalent in the testbench notes (not proved by a tool).
+       Mutants 2 and 102 are killed by directed cases on several seeds.
+     - sign-off's mutants check (28 of 30, 20 of 20)
+     - Closed; 5 and 10 stand as argued equivalents
+   * - F5
+     - The flit-queue overflow assertion could fire from a random initial
+       state before reset.
+     - Low
+     - Both overflow assertions wait for their domain's first reset
+       (simulation only; the netlist is unchanged).
+     - ``make check-assertions``
+     - Closed
+   * - F6
+     - The layout picture showed no unit apart from another.
+     - Low
+     - ``make picture`` colours the cells by top-level unit, outlines and
+       names the SRAMs and adds a legend.
+     - ``make picture``
+     - Closed
+   * - F7
+     - The target report and the floorplan and scan check had never been
+       seen to fail.
+     - Medium
+     - Bad layouts in ``tests/cases``: a late transmit pin, a late forwarded
+       clock, a late capture flop, a late pointer bit, a CHI pin on the east
+       edge and an open scan input. Each fails its check with the expected
+       message.
+     - ``make check-cases-targets``, ``make check-cases-floorplan``
+     - Closed
+   * - F8
+     - The Interface specification said that a read is not held back by a
+       live upstream snoop to its line; the match stage holds every request
+       to such a line until the snoop's response is sent.
+     - Low
+     - The documents state what the design does (the stricter order). The
+       RTL is unchanged.
+     - workload, snoop and races runs (the design as documented)
+     - Closed in the documents; the protocol models still let such a read
+       go ahead
