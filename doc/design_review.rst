@@ -231,7 +231,8 @@ runs are in the run records.
      - Targets ``equivalence`` and ``ci-equivalence``; the record speaks of
        the equivalence proof. A search of the repository outside the tool
        notes finds none of the four tool names.
-     - ``make ci`` (step ci-equivalence)
+     - A case-insensitive search of the tracked files and commit messages
+       outside the tool notes, at commit 50c3d80: none found
      - Closed
    * - F3
      - The specification still gave the first plan's 52,000 placed cells.
