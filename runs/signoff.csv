@@ -1,5 +1,5 @@
 name,figure,value
-rushlight_ctb,bench_mixed_cycles_per_line,8.104
+rushlight_ctb,bench_mixed_cycles_per_line,8.079
 rushlight_ctb,bench_read_cycles_per_line,4
 rushlight_ctb,bench_round_trip_cycles,128
 rushlight_ctb,bench_snoop_latency_cycles,7
@@ -12,7 +12,7 @@ rushlight_ctb,exceptions,25
 rushlight_ctb,hold_slack_ns,0.006838
 rushlight_ctb,max_delays_ns,16.1333
 rushlight_ctb,period_ns,1.06667
-rushlight_ctb,power_mw,101.666
+rushlight_ctb,power_mw,101.609
 rushlight_ctb,setup_slack_ns,0.038379
 rushlight_ctb,synth_cells,81448
 rushlight_ctb,timed_endpoints,101347
