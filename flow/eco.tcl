@@ -1,5 +1,5 @@
 # ECO on the routed database: timing at both corners from the extracted wires, then the setup and hold
-# misses that remain repaired in place. Fill comes out around the repair, and only the nets whose pins
+# misses that remain, and any port left without a buffer, repaired in place. Fill comes out around the repair, and only the nets whose pins
 # changed lose their wires and are routed again; the rest of the routing stays as it is.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -16,8 +16,61 @@ proc extract {name} {
   }
 }
 
+# Signal ports whose net meets logic with no buffer or inverter between: an input with another
+# load, or an output driven by another cell. Timing repair before the ECO may rebuild a port buffer
+# into the logic behind it, and sign-off's electrical check wants a buffer at every port. Clock
+# ports, ports with no load, and scan_mode and scan_en, which case analysis holds in the functional
+# mode, stay out.
+proc is_buffer {inst} {
+  return [regexp {^(BUFx|INVx|HB)} [[$inst getMaster] getName]]
+}
+
+proc unbuffered_ports {} {
+  set clock_ports {}
+  foreach port [get_ports -quiet {core_clk reg_clk rx_fclk* tx_fclk* scan_mode scan_en}] {
+    lappend clock_ports [get_full_name $port]
+  }
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set direction [$bterm getIoType]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {($direction eq "INPUT" && [$iterm isInputSignal] && ![is_buffer $inst])
+          || ($direction eq "OUTPUT" && [$iterm isOutputSignal] && ![is_buffer $inst])} {
+        lappend ports [$bterm getName]
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+# A buffer at each such port, next to the driver for an input and before the port for an output,
+# kept out of the timing repair that follows
+proc buffer_ports_again {ports} {
+  set index 0
+  foreach name $ports {
+    set port [get_ports $name]
+    set net [get_nets -of_objects $port]
+    if {[get_property $port direction] eq "input"} {
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net \
+                    -buffer_name eco_input$index -net_name eco_input_net$index]
+    } else {
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $port] \
+                    -buffer_name eco_output$index -net_name eco_output_net$index]
+    }
+    set_dont_touch $buffer
+    puts "ECO: buffer [get_full_name $buffer] at port $name"
+    incr index
+  }
+}
+
 # Repair in place, then route again only what changed
-proc repair {hold_margin} {
+proc repair {hold_margin ports} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -27,6 +80,7 @@ proc repair {hold_margin} {
   remove_fillers
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
+  buffer_ports_again $ports
   repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin -verbose
   detailed_placement
   check_placement -verbose
@@ -70,12 +124,18 @@ puts [format "ECO: before, worst setup %.1f ps, worst hold %.1f ps" $setup $hold
 # The repair keeps the flow's hold margin, which covers some of the difference between this
 # extraction and sign-off's
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-if {$setup >= 0 && $hold >= $hold_margin} {
+set ports [unbuffered_ports]
+puts "ECO: [llength $ports] ports without a buffer: $ports"
+if {$setup >= 0 && $hold >= $hold_margin && ![llength $ports]} {
   puts "ECO: nothing to repair"
 } else {
-  repair $hold_margin
+  repair $hold_margin $ports
   extract 5_4_eco_after
   puts [format "ECO: after, worst setup %.1f ps, worst hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+  set ports [unbuffered_ports]
+  if {[llength $ports]} {
+    error "ECO: ports still without a buffer: $ports"
+  }
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
