@@ -201,7 +201,7 @@ Findings on the landed design
 A reading of the landed design after the first full sign-off pass (runs
 signoff-3 and signoff-4) found seven faults in the deliverables and checks,
 not in the function. The testbench work that followed found an eighth, in the
-documents. A row is closed when the named test or run exists and passes; the
+documents, and the first release run found a ninth, in the RTL (F9). A row is closed when the named test or run exists and passes; the
 runs are in the run records.
 
 .. list-table::
@@ -287,3 +287,16 @@ runs are in the run records.
      - workload, snoop and races runs (the design as documented)
      - Closed in the documents; the protocol models still let such a read
        go ahead
+   * - F9
+     - A READ taken back at a link reset was requested again and loaded while
+       the link was down. When the entry's read data, still in the receive
+       pipeline at the reset, completed it and the entry was reallocated,
+       the stale READ went out at link up with that entry's ID, and its
+       answer could reach the wrong request. The bench's new check (no READ
+       while dirty data of its line is on its way) caught it in reset_link
+       from seed 2 (run signoff-6, gatesim, both netlists, and the RTL).
+     - High
+     - READs load into the upstream control register only while the link is
+       up (commit 5651736).
+     - reset_link, all 12 runs on seeds 1 to 6 from random starts; gatesim
+     - Closed
