@@ -175,7 +175,10 @@ figure. The block as built is far larger. With 33 tracker entries, synthesis
 gives 81,448 standard cells (24,075 of them registers) in 12,952 um2, and the
 routed block holds 99,186 cells besides taps and fill, in 16,515 um2 (run
 route-6). The planned size is therefore about 81,400 synthesized and 99,200
-placed cells, within the specification's ceiling of 104,000 placed cells.
+placed cells, within the specification's ceiling of 104,000 placed cells. The
+fix of the READ after a link reset (commit 5651736) moved the released block
+to 81,552 synthesized and 99,598 placed cells (run signoff-7); the tables
+below are those of route-6.
 
 Synthesis is flat, so the cells are counted by unit in a second run of the
 same synthesis (run synth-11, ``make unit-size``). It optimizes the whole

@@ -48,3 +48,8 @@ signoff-4,sign-off (function checks on 6b8ffa1's bench; same layout),,,,,,,,sign
 synth-11,synthesis (cells grouped by unit for counting),+4,,,,,20290.3,81461,cell_growth.rst
 route-6,routed ECO (make final gds of ad0d982; cell kinds and picture),+16.6,0,+7.6,0,0,16515.2,99186,cell_growth.rst
 report-1,target report and layout check cases (route-6 layout),,,,,,,,target_report_lanes.rst
+signoff-5,sign-off (bench and power with --record on fb7bb2f's layout; make signoff with --record --release refused),,,,,,16515.2,99186,signoff_release.rst
+signoff-6,sign-off (whole; release run from a clean clone of 2db4e13; gatesim failed),+38.4,0,+6.8,,0,16515.2,99186,signoff_release.rst
+signoff-7,sign-off (record on a clean clone of 5651736 after the READ fix),+40.1,0,+6.9,,,16561.8,99598,signoff_release.rst
+signoff-8,sign-off (release run from a clean clone of 7c7ffb6; electrical failed; stopped after 31 minutes),+40.1,0,+6.9,,0,16561.8,99598,signoff_release.rst
+route-7,routed ECO (release layout; 5651736 with the port-buffer ECO of f4b9784),+22.8,0,+7.6,0,0,16561.9,99599,signoff_release.rst

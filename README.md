@@ -9,67 +9,100 @@ and `TRACKER_ENTRIES` = 33.
 
 ![Routed layout with the cells coloured by unit: directory SRAMs D0 to D3 on the north edge, line-buffer SRAMs L0 to L7 on the south edge](doc/layout.png)
 
-The picture is the routed layout of run route-6 (commit ad0d982, the same layout as route-5), with each cell coloured by the unit whose registers it feeds (`make picture`).
+The picture is the routed layout of the release run signoff-9 (commit 23bfb75), with each cell coloured
+by the unit whose registers it feeds (`make picture`).
+
+## Release 1.0
+
+Release 1.0 is commit 23bfb75. From a clean clone of it, with an empty HOME, `make signoff
+SIGNOFF_ARGS=--release` rebuilt the block to GDS and gave **SIGNOFF PASS** under the sign-off command's
+release bars (run signoff-9, 71 minutes in all, 54 of them in the sign-off command), and every one of
+the project's own steps in that run passed: the per-lane target reports at SS and FF, the scan shift
+simulation, the four-state reset check, the hand-off views and their read-back, the pin tables, and
+every bad-input case. Nothing is open: there is no pending list. The commits after 23bfb75 change only
+documents, the picture and run records. The run and the two release runs that failed before it
+(signoff-6, signoff-8), with their diagnoses and fixes, are in the run record Release runs.
+
+Estimates and what is not signed off:
+
+- The SRAMs (`fakeram_256x128`, `fakeregfile_64x64`) have typical-corner timing views only, derated
+  by 10%, and their power is the specification's estimate (2.6 and 1.4 mW). Every path, power and
+  IR figure that touches them is an estimate.
+- DRC ran on the 89 of the die's 442 windows that sign-off's deck samples, and 67,392 markers in 15
+  rules that stock ASAP7 blocks break too are not judged. ASAP7 has no LVS deck: sign-off traced the
+  GDS's metal and vias to the cells' pins and extracted no device.
+- The static drop of 2.87% on VDD leaves 0.13 points of the 3% limit for the SoC's grid.
+- The block has 81,552 synthesized and 99,599 placed cells against the first plan's 52,000 (the
+  specification's section Size gives them by unit).
+- Mutants 5 and 10 survive; the testbench notes argue that both are equivalent to the design, which
+  no tool has proved.
+- The GDS holds the SRAMs as the kit's empty abstract cells; the chip's merge supplies their layout.
+
+Known weaknesses, listed and not fixed: hold repair adds about 8,000 buffers, a third of them on paths
+that would meet the margin anyway (run record Cell growth from synthesis to routing); 82 tie cells of
+the clock gates' SE pins are left without a load; the hand-off read-back reads the func SS setup slack
+of the stand-alone constraints as +22.8 ps against sign-off's +40.1 ps, since port budgets become plain
+numbers; the stale READ of F9 is reached by the bench only from seed 2; the aligner needs the receive
+lanes within about one core cycle of each other, derived and not simulated beyond 0.66 ns; the ECO's
+final check for unbuffered ports has not been seen to fail on a bad input.
 
 ## Status
 
-The block is not signed off yet: no single whole `signoff run` has given SIGNOFF PASS. The whole run
-signoff-3 (`make signoff` from a clean checkout of commit 915d542, 70 minutes) passed 27 checks and failed
-only mutants (25 of 30 and 13 of 20 against bars of 26 and 14). The bench of commit 6b8ffa1 raised that to
-27 of 30 and 15 of 20, and run signoff-4 (the same layout, 14 minutes) repeated every check that reads the bench on that
-commit's bench with the same layout. That layout is unchanged from 915d542, so a whole run on 6b8ffa1
-is expected to pass, but it has not been made. There is no pending list, since nothing is failing.
-
-The RTL is ready to freeze at commit 6b8ffa1; it has not changed since 5aac471. The outline that 52%
-starting utilization gave is a core of 250.72 x 156.33 um (39,195 um2) in a die of 254.80 x 160.75 um
-(40,959 um2).
-The figures below come from signoff-3 unless a row says otherwise.
+The RTL was frozen at commit 6b8ffa1. Two changes followed, each with its reason in its commit and in
+the run records: the overflow assertions judge only after their domain's first reset (1ec6786,
+simulation only, netlist unchanged), and a READ loads into the upstream control register only while
+the link is up (5651736, from the failing gate-level run of signoff-6). The outline is fixed by the
+specification's limits at a die of at most 41,000 um2; the 52% starting utilization gives a core of
+250.78 x 156.60 um (39,272 um2) in a die of 254.85 x 160.78 um (40,974 um2). The figures below come
+from signoff-9 unless a row says otherwise.
 
 | item | state |
 |---|---|
-| sign-off checks, signoff-3 (whole run, 915d542) | 27 pass (lock, design, bench, coverage, rtl, equiv, gatesim, size, structure, crossings, placement, macros, grid, routing, drc, lvs, parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions, power, ir, goals); mutants failed; record written |
-| mutants, coverage, bench, gatesim, power, ir, goals on 6b8ffa1 (signoff-4) | all pass: mutants 27 of 30 (90%) and 15 of 20 (75%), coverage 99.61% of lines and 98.83% of branches, gatesim 24 of 24, IR 2.88% / 2.54%, goals met; record renewed |
-| own checks, signoff-3 | target reports at SS and FF, scan shift simulation (40 chains, 23,796 flops), four-state reset check of the RTL and the final netlist, hand-off views: all pass |
-| CI (`make ci`, clean clone of 6b8ffa1, empty HOME) | 5 passed, 0 failed, 14.3 minutes |
+| sign-off checks, signoff-9 (whole release run, 23bfb75) | SIGNOFF PASS under `--release`: 29 checks pass (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals, record); frozen, antenna, rebuilt, levels and faults not applicable (nothing frozen, no antenna rules in the kit, no committed views, no hardened blocks, no faults listed); no pending list |
+| own checks in the same `make signoff` | all 11 steps pass: signoff-run, reports, scan-sim (40 chains, 23,959 scan flops), reset-check, handoff, check-handoff-cases, check-pins, check-pins-cases, check-cases, check-assertions, check-cases-layout |
+| mutants and coverage, signoff-9 | 28 of 30 (93%) and 20 of 20 (100%) caught; survivors 5 and 10, argued equivalent in the testbench notes. Coverage 99.61% of lines (1,532 of 1,538) and 98.98% of branches (681 of 688); gatesim 24 of 24 (12 runs on both netlists, seeds 1 to 3 and all-ones) |
+| CI (`make ci`, clean clone of 23bfb75, empty HOME) | 6 passed, 0 failed, 9.3 minutes (run beside the release run's timing audit) |
 | protocol models (`make model`) | pass: message model 3.2 M states, pipeline model 148 k states |
-| tracker sizes 24 and 48 (`make tracker-sizes`) | elaborate and pass the reset check |
-| design review rows R1 to R11, P1 to P6, M1, M2 | all closed (see the review table) |
-| DRC | 0 violations on the 89 of 442 windows that sign-off's deck samples; 67,052 markers in 15 rules that stock blocks break too, not judged |
+| tracker sizes 24 and 48 (`make tracker-sizes`) | elaborate and pass the reset check (on 5651736's RTL) |
+| design review | rows R1 to R11, P1 to P6, M1, M2 and F1 to F9 closed; F4 with mutants 5 and 10 argued equivalent, F8 closed in the documents only (see the review table) |
+| DRC | 0 violations on the 89 of 442 windows that sign-off's deck samples; 67,392 markers in 15 rules that stock blocks break too, not judged |
 | LVS | ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins (0 opens, 0 shorts), and extracted no device |
-| SRAM timing | rests on typical-only views with a 10% derate, so those paths are estimates |
-| size | 81,448 synthesized and 99,186 placed cells against the first plan's 52,000 (ceiling 104,000); 33 tracker entries. The specification's section Size gives them by unit, and the run record Cell growth from synthesis to routing gives layout's additions by kind |
+| SRAM timing and power | rest on typical-only views with a 10% derate and the specification's power estimates, so those figures are estimates |
+| size | 81,552 synthesized and 99,599 placed cells against the first plan's 52,000 (ceiling 104,000); 33 tracker entries. The specification's section Size gives them by unit (route-6), and the run record Cell growth from synthesis to routing gives layout's additions by kind |
 
 ## Targets against measured results
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| read throughput | 4.0 cycles per line | 4.000 | signoff-3 bench, workload |
+| read throughput | 4.0 cycles per line | 4.000 | signoff-9 bench, workload |
 | write throughput | 4.0 cycles per line | 4.000 | same |
 | upstream round trip | 128 cycles | 128 | same |
 | first sector snoop after the FIFO | 7 cycles | 7 | same, snoop |
-| setup slack, func, SS / TT / FF | 0 ps | +38.4 / +74.4 / +94.8 ps | signoff-3, extracted |
-| setup slack, shift, SS / TT / FF | 0 ps | +93.6 / +214.8 / +280.7 ps | signoff-3 |
-| hold slack, func and shift, SS / TT / FF | 0 ps | +19.4 / +14.2 / +6.8 ps | signoff-3 |
-| core_clk insertion from the corner pin, SS / FF | 350 ps | 307.4 / 199.2 ps | route-5, `make reports` |
-| core_clk skew, SS / FF | 80 ps | 45.4 / 29.9 ps | route-5, `make reports` |
-| receive forwarded-clock insertion, worst lane, SS / FF | 120 ps | 67.4 / 39.7 ps | route-5, `make reports` |
-| receive capture-flop spread, worst lane, SS / FF | 20 ps | 4.9 / 5.1 ps | route-5, `make reports` |
-| transmit data-to-clock skew at the pins, SS / FF | within ±130 ps | +74.1 to +112.4 / +36.2 to +57.0 ps | report-1 on route-6, `make reports` |
-| tx_fclk pin spread, SS / FF | 100 ps | 4.3 / 3.9 ps | route-5, `make reports` |
-| Gray pointer bit-to-bit skew, worst, SS | 500 ps | 59.6 ps | route-5, `make reports` |
-| SLVT share of cells | 32% | 5.0% | route-5, `make reports` |
-| aspect ratio, starting utilization | 1.6:1, 52% | 1.604:1 (core 250.72 x 156.33 um, 39,195 um2; die 254.80 x 160.75 um, 40,959 um2), 52.2% at the floorplan | route-5, signoff-3 |
-| routing layers | signals M2 to M7, power M8 and M9 | as set; sign-off's routing check passes | signoff-3 |
-| static IR drop, VDD / VSS | 3% | 2.88% / 2.54% | signoff-3 |
-| power on the workload, TT | none | 101.7 mW (SRAMs 74.0 mW as the specification estimates them) | signoff-3 |
+| setup slack, func, SS / TT / FF | 0 ps | +40.1 / +75.1 / +94.2 ps | signoff-9, extracted |
+| setup slack, shift, SS / TT / FF | 0 ps | +134.6 / +244.3 / +305.1 ps | signoff-9 |
+| hold slack, func and shift, SS / TT / FF | 0 ps | +20.4 / +12.8 / +6.9 ps | signoff-9 |
+| core_clk insertion from the corner pin, SS / FF | 350 ps | 311.6 / 197.5 ps | signoff-9, `make reports` |
+| core_clk skew, SS / FF | 80 ps | 51.5 / 35.2 ps | signoff-9, `make reports` |
+| receive forwarded-clock insertion, worst lane, SS / FF | 120 ps | 60.5 (rx2) / 35.0 ps (rx2) | signoff-9, `make reports` |
+| receive capture-flop spread, worst lane, SS / FF | 20 ps | 3.2 (rx0, rx1) / 3.6 ps (rx0) | signoff-9, `make reports` |
+| transmit data-to-clock skew at the pins, worst lane, SS / FF | within ±130 ps | +61.8 (tx3) to +112.6 (tx1) / +28.8 (tx3) to +56.3 ps (tx1) | signoff-9, `make reports` |
+| tx_fclk pin spread, SS / FF | 100 ps | 16.0 / 5.5 ps | signoff-9, `make reports` |
+| Gray pointer bit-to-bit skew, worst, SS / FF | 500 ps | 89.4 / 41.7 ps (rx2 read pointer) | signoff-9, `make reports` |
+| SLVT share of cells | 32% | 6.0% | signoff-9, `make reports` |
+| aspect ratio, starting utilization | 1.6:1, 52% | 1.601:1 (core 250.78 x 156.60 um, 39,272 um2; die 254.85 x 160.78 um, 40,974 um2) | signoff-9 |
+| die area (the outline's goal) | at most 41,000 um2 | 40,973.9 um2 | signoff-9 |
+| routing layers | signals M2 to M7, power M8 and M9 | as set; sign-off's routing check passes | signoff-9 |
+| static IR drop, VDD / VSS | 3% | 2.87% / 2.54% | signoff-9 |
+| power on the workload, TT | none | 102.0 mW (SRAMs 74.0 mW as the specification estimates them) | signoff-9 |
 
 The clock and lane targets are measured by `scripts/target_report.tcl` on the final DEF with openroad's
 extraction; sign-off does not measure them. The report gives one table a corner, with a row for every
-lane. Each transmit pin's skew is read from the timer's setup and hold checks of its pin window, so the
-5% derates apply and the clock path that data and forwarded clock share counts once. There is one level, so there is no flat timing across a
-hierarchy. The receive capture flops are clocked apart from their lane's other registers on purpose and
-are listed under `[[timing.offset]]` in the sign-off configuration. Runs, commits and records are in
-[runs/](runs/README.rst).
+lane: the run record of signoff-9 holds an excerpt of both tables. Each transmit pin's skew is read
+from the timer's setup and hold checks of its pin window, so the 5% derates apply and the clock path
+that data and forwarded clock share counts once. There is one level, so there is no flat timing across
+a hierarchy. The receive capture flops are clocked apart from their lane's other registers on purpose
+and are listed under `[[timing.offset]]` in the sign-off configuration. Runs, commits and records are
+in [runs/](runs/README.rst).
 
 ## Building and testing
 
@@ -90,8 +123,8 @@ Results go to `build/`.
 The project's own checks are also run on deliberate bad inputs in `tests/cases`. Each bad input must make
 its check fail with the message on its `Expect` line, or with every one where it has several. The
 floorplan cases take seconds on the placed DEF and run in CI. The target report cases need the routed
-DEF and take about two minutes each, so they run outside CI like the other cases, and `make
-check-cases-layout` runs both kinds of layout case. `make signoff` runs every case after its check.
+DEF and take about two minutes each, so they run outside CI, and `make check-cases-layout` runs both
+kinds of layout case. `make signoff` runs every case after its check.
 
 | check | target | bad inputs in `tests/cases` | cases run by |
 |---|---|---|---|
