@@ -53,3 +53,4 @@ signoff-6,sign-off (whole; release run from a clean clone of 2db4e13; gatesim fa
 signoff-7,sign-off (record on a clean clone of 5651736 after the READ fix),+40.1,0,+6.9,,,16561.8,99598,signoff_release.rst
 signoff-8,sign-off (release run from a clean clone of 7c7ffb6; electrical failed; stopped after 31 minutes),+40.1,0,+6.9,,0,16561.8,99598,signoff_release.rst
 route-7,routed ECO (release layout; 5651736 with the port-buffer ECO of f4b9784),+22.8,0,+7.6,0,0,16561.9,99599,signoff_release.rst
+signoff-9,sign-off (whole release run from a clean clone of 23bfb75; SIGNOFF PASS under --release),+40.1,0,+6.9,,0,16561.9,99599,signoff_release.rst
