@@ -116,13 +116,14 @@ set_false_path -hold -from [get_ports {core_rst_n link_rst_n reg_rst_n}]
 
 # Lane FIFO crossings. The Gray pointers, the write-reset handshake and the storage read by the core
 # all cross through two-flop synchronizers or as data qualified by them. The 500 ps bound keeps the
-# Gray pointer bits within 500 ps of each other, and hold is meaningless between unrelated clocks.
-foreach lane $lanes {
-  set_max_delay -ignore_clock_latency 500 -from [get_clocks rx_fclk$lane] -to [get_clocks core_clk]
-  set_max_delay -ignore_clock_latency 500 -from [get_clocks core_clk] -to [get_clocks rx_fclk$lane]
-  set_false_path -hold -from [get_clocks rx_fclk$lane] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_fclk$lane]
-}
+# Gray pointer bits within 500 ps of each other, and hold is meaningless between unrelated clocks. One
+# command each way covers the four lanes, so that every core_clk path carries one exception state
+# for them rather than one for each lane.
+set lane_clocks [get_clocks {rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3}]
+set_max_delay -ignore_clock_latency 500 -from $lane_clocks -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 500 -from [get_clocks core_clk] -to $lane_clocks
+set_false_path -hold -from $lane_clocks -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to $lane_clocks
 
 # Register port crossing. Request and acknowledge pass through synchronizers, and address, write data
 # and read data are held stable while they do, so one core period bounds every path both ways.
