@@ -86,13 +86,13 @@ set_max_delay -ignore_clock_latency 9000 -from [get_ports {core_rst_n link_rst_n
 # The pins change only while the clocks are stopped, so they have no hold relation to any clock
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n reg_rst_n}]
 
-# Functional crossings keep the bounds of the functional mode. Shift paths never cross clocks.
-foreach lane $lanes {
-  set_max_delay -ignore_clock_latency 500 -from [get_clocks rx_fclk$lane] -to [get_clocks core_clk]
-  set_max_delay -ignore_clock_latency 500 -from [get_clocks core_clk] -to [get_clocks rx_fclk$lane]
-  set_false_path -hold -from [get_clocks rx_fclk$lane] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_fclk$lane]
-}
+# Functional crossings keep the bounds of the functional mode, one command each way for the four
+# lanes as there. Shift paths never cross clocks.
+set lane_clocks [get_clocks {rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3}]
+set_max_delay -ignore_clock_latency 500 -from $lane_clocks -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 500 -from [get_clocks core_clk] -to $lane_clocks
+set_false_path -hold -from $lane_clocks -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to $lane_clocks
 set_max_delay -ignore_clock_latency 1066.67 -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 1066.67 -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
