@@ -2,10 +2,11 @@
 include = "signoff/rushlight_ctb.limits.toml"
 design = "design.json"
 
-# The timing audit of func at SS runs on one thread and is the slowest tool: 45.7 minutes in signoff-9
-# (shift at SS 39.7), against a time-out of 60. On another machine of the same kind it had not
-# finished after 60 minutes, with a fifth of its second port census done, which points to about 100
-# minutes there. Four times every time-out keeps that within half of it.
+# The timing audit of each mode at SS runs on one thread and is the slowest tool: func took 45.7 and
+# 46.1 minutes (signoff-9, signoff-10) and shift 39.7 and 43.5, against a time-out of 60. On another
+# machine of the same kind func had not finished after 60 minutes, with a fifth of its second port
+# census done, which points to about 100 minutes there. Four times every time-out keeps that within
+# half of it.
 patience = 4
 
 [files]
