@@ -201,8 +201,10 @@ Findings on the landed design
 A reading of the landed design after the first full sign-off pass (runs
 signoff-3 and signoff-4) found seven faults in the deliverables and checks,
 not in the function. The testbench work that followed found an eighth, in the
-documents, and the first release run found a ninth, in the RTL (F9). A row is closed when the named test or run exists and passes; the
-runs are in the run records.
+documents, and the first release run found a ninth, in the RTL (F9). A rerun of release 1.0 on
+another machine of the same kind found a tenth, in the sign-off configuration and the constraints
+(F10). A row is closed when the named test or run exists and passes; the runs are in the run
+records.
 
 .. list-table::
    :header-rows: 1
@@ -299,4 +301,23 @@ runs are in the run records.
      - READs load into the upstream control register only while the link is
        up (commit 5651736).
      - reset_link, all 12 runs on seeds 1 to 6 from random starts; gatesim
+     - Closed
+   * - F10
+     - Release 1.0's ``make signoff SIGNOFF_ARGS=--release``, from a clean
+       clone on another machine of the same kind, rebuilt the same layout
+       and figures, but the sign-off command's func SS timing audit had not
+       finished after its 60 minutes, so sdc, exceptions, constrained and
+       clocks failed and the record missed four figures. The audit already
+       took 45.7 of its 60 minutes in signoff-9.
+     - High
+     - The audit's two port censuses, one search a port over every timed
+       endpoint, are four fifths of its time. The per-lane crossing bounds
+       added five exception states to every core_clk path and made the
+       second census 1.55 times the first: one command each way for the four
+       lanes (25c1c8a, layout byte-identical) brought that to 1.07 to 1.20.
+       The sign-off configuration sets ``patience = 4`` (d675289, with the
+       measured times in 5912c27). The run record Timing audit time has the
+       phases and times.
+     - signoff-10 (audit 46.1 minutes of 240); release run signoff-11 on
+       5912c27, SIGNOFF PASS with the audits at 45.9 and 45.2 minutes
      - Closed

@@ -26,4 +26,5 @@ Runs on the RTL as it stood at the time; the RTL changed between many of them, w
 where it matters. The routed rows (route-*, eco-1, exp-*) rest on extracted wires, by the flow's own
 extraction, and the sign-off rows on sign-off's; those give the worst slack over both modes and all
 corners, and the cell area without the SRAMs. Runs exp-1 and exp-2 were built in a separate folder to
-judge a change before it was committed. Only signoff-9, the release run of release 1.0, is signed off.
+judge a change before it was committed. The release runs signoff-9 (release 1.0) and signoff-11
+(release 1.0.1, the same layout) are signed off; release 1.0.1 is the current one.

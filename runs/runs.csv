@@ -54,3 +54,8 @@ signoff-7,sign-off (record on a clean clone of 5651736 after the READ fix),+40.1
 signoff-8,sign-off (release run from a clean clone of 7c7ffb6; electrical failed; stopped after 31 minutes),+40.1,0,+6.9,,0,16561.8,99598,signoff_release.rst
 route-7,routed ECO (release layout; 5651736 with the port-buffer ECO of f4b9784),+22.8,0,+7.6,0,0,16561.9,99599,signoff_release.rst
 signoff-9,sign-off (whole release run from a clean clone of 23bfb75; SIGNOFF PASS under --release),+40.1,0,+6.9,,0,16561.9,99599,signoff_release.rst
+audit-1,timing audit of signoff-9's layout and constraints (func SS; the audit's script with a clock reading between phases),,,,,,,,signoff_audit_time.rst
+audit-2,timing audit with one crossing bound each way for the four lanes (func SS; as audit-1),,,,,,,,signoff_audit_time.rst
+audit-3,searches from 40 inputs before and after the exceptions in five constraint variants side by side,,,,,,,,signoff_audit_time.rst
+signoff-10,sign-off (--only slack clocks electrical sdc constrained exceptions --record; 25c1c8a; record unchanged),+40.1,0,+6.9,,,,,signoff_audit_time.rst
+signoff-11,sign-off (whole release run from a clean clone of 5912c27; SIGNOFF PASS under --release),+40.1,0,+6.9,,0,16561.9,99599,signoff_audit_time.rst

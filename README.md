@@ -9,19 +9,29 @@ and `TRACKER_ENTRIES` = 33.
 
 ![Routed layout with the cells coloured by unit: directory SRAMs D0 to D3 on the north edge, line-buffer SRAMs L0 to L7 on the south edge](doc/layout.png)
 
-The picture is the routed layout of the release run signoff-9 (commit 23bfb75), with each cell coloured
-by the unit whose registers it feeds (`make picture`).
+The picture is the routed layout of the release run signoff-9 (commit 23bfb75), which release 1.0.1
+rebuilt byte for byte, with each cell coloured by the unit whose registers it feeds (`make picture`).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 23bfb75. From a clean clone of it, with an empty HOME, `make signoff
-SIGNOFF_ARGS=--release` rebuilt the block to GDS and gave **SIGNOFF PASS** under the sign-off command's
-release bars (run signoff-9, 71 minutes in all, 54 of them in the sign-off command), and every one of
-the project's own steps in that run passed: the per-lane target reports at SS and FF, the scan shift
-simulation, the four-state reset check, the hand-off views and their read-back, the pin tables, and
-every bad-input case. Nothing is open: there is no pending list. The commits after 23bfb75 change only
-documents, the picture and run records. The run and the two release runs that failed before it
-(signoff-6, signoff-8), with their diagnoses and fixes, are in the run record Release runs.
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.0.1 | 5912c27 | signoff-11 | **SIGNOFF PASS** under `--release`, from a clean clone with an empty HOME; every own step passed. This is the signed-off release |
+| 1.0 | 23bfb75 | signoff-9 | SIGNOFF PASS under `--release`. Run again from a clean clone on another machine of the same kind, its sign-off timed out in its timing audit (60 minutes), so four checks failed, while its layout and every figure reproduced |
+
+Release 1.0.1 is commit 5912c27. It has exactly the layout, RTL and testbench of 1.0: synthesis, every
+stage and the final DEF are byte-identical. It changes two things that decide whether the sign-off
+finishes. The lane crossing bounds are one command each way for the four lanes instead of one for each
+lane, with the same bounds on the same paths, which takes about a quarter off the timing audit's second
+port census. The sign-off configuration sets `patience = 4`, so that the audit, which runs on one thread
+and took 46 of its 60 minutes here, finishes within half of its time-out on a loaded machine too. From a
+clean clone of 5912c27 with an empty HOME, `make signoff SIGNOFF_ARGS=--release` gave **SIGNOFF PASS**
+(run signoff-11): the sign-off command took 55 minutes, its timing audits 45.9 (func) and 45.2 (shift)
+of their 240. The clone stood outside the folder that holds the specification's lock, so the lock check
+was not applicable in that run; `signoff run signoff/rushlight_ctb.toml --only lock` on the same commit
+passed. The cause, the phases of the audit and the times are in the run record Timing audit time, and
+the review table has the row F10. Release 1.0 and the two release runs that failed before it
+(signoff-6, signoff-8) are in the run record Release runs.
 
 Estimates and what is not signed off:
 
@@ -54,11 +64,12 @@ simulation only, netlist unchanged), and a READ loads into the upstream control 
 the link is up (5651736, from the failing gate-level run of signoff-6). The outline is fixed by the
 specification's limits at a die of at most 41,000 um2; the 52% starting utilization gives a core of
 250.78 x 156.60 um (39,272 um2) in a die of 254.85 x 160.78 um (40,974 um2). The figures below come
-from signoff-9 unless a row says otherwise.
+from signoff-9 unless a row says otherwise; the release run of 1.0.1, signoff-11, gave every one of them again.
 
 | item | state |
 |---|---|
 | sign-off checks, signoff-9 (whole release run, 23bfb75) | SIGNOFF PASS under `--release`: 29 checks pass (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals, record); frozen, antenna, rebuilt, levels and faults not applicable (nothing frozen, no antenna rules in the kit, no committed views, no hardened blocks, no faults listed); no pending list |
+| sign-off checks, signoff-11 (whole release run of 1.0.1, 5912c27) | SIGNOFF PASS under `--release`: 28 checks pass; lock not applicable in that clone (no lock beside it) and passed in `signoff run --only lock` on the same commit; every own step passed; timing audits 45.9 and 45.2 minutes of 240 |
 | own checks in the same `make signoff` | all 11 steps pass: signoff-run, reports, scan-sim (40 chains, 23,959 scan flops), reset-check, handoff, check-handoff-cases, check-pins, check-pins-cases, check-cases, check-assertions, check-cases-layout |
 | mutants and coverage, signoff-9 | 28 of 30 (93%) and 20 of 20 (100%) caught; survivors 5 and 10, argued equivalent in the testbench notes. Coverage 99.61% of lines (1,532 of 1,538) and 98.98% of branches (681 of 688); gatesim 24 of 24 (12 runs on both netlists, seeds 1 to 3 and all-ones) |
 | CI (`make ci`, clean clone of 23bfb75, empty HOME) | 6 passed, 0 failed, 9.3 minutes (run beside the release run's timing audit) |
