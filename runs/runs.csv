@@ -59,3 +59,4 @@ audit-2,timing audit with one crossing bound each way for the four lanes (func S
 audit-3,searches from 40 inputs before and after the exceptions in five constraint variants side by side,,,,,,,,signoff_audit_time.rst
 signoff-10,sign-off (--only slack clocks electrical sdc constrained exceptions --record; 25c1c8a; record unchanged),+40.1,0,+6.9,,,,,signoff_audit_time.rst
 signoff-11,sign-off (whole release run from a clean clone of 5912c27; SIGNOFF PASS under --release),+40.1,0,+6.9,,0,16561.9,99599,signoff_audit_time.rst
+route-8,routed ECO (make final of 9b57187; release 1.0 layout; cell kinds baseline),+22.8,0,+7.6,0,0,16561.9,99599,cell_growth.rst

@@ -22,6 +22,7 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set added_kinds {
   {^input[0-9]}                                   port_buffer
   {^output[0-9]}                                  port_buffer
+  {^eco_(input|output)[0-9]}                      eco_port_buffer
   {^scan_(in_buffer|out_buffer|out_gate)_[0-9]}   scan
   {^clkbuf_(sram|tx_lane|rx_capture|rx_gate)[0-9]} clock_own
   {^clk(buf|load|inv)_}                           clock_tree
@@ -163,7 +164,7 @@ proc area {kind} {
 
 set kept_kinds {unchanged renamed scan_swap gate_sized vt_swap resized}
 set removed_kinds {removed_buffer removed_logic removed_tie}
-set new_kinds {port_buffer scan tie tie_unloaded clock_tree clock_own design_rule setup_buffer remap clone hold}
+set new_kinds {port_buffer eco_port_buffer scan tie tie_unloaded clock_tree clock_own design_rule setup_buffer remap clone hold}
 set kept 0
 foreach kind $kept_kinds {
   incr kept [cells $kind]
@@ -201,6 +202,7 @@ set labels {
   removed_logic  "Logic removed where repair rebuilt cones"
   removed_tie    "Shared tie cells replaced by one per load"
   port_buffer    "Port buffers (input*, output*)"
+  eco_port_buffer "Port buffers restored by the ECO (eco_*)"
   scan           "Scan port buffers and output gates (scan_*)"
   tie            "Tie cells, one per load"
   tie_unloaded   "Tie cells left without a load"
