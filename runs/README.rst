@@ -22,7 +22,9 @@ Two tables here are generated and must not be edited: ``unit_size.txt`` (``make 
 synth-11) counts the synthesized cells, registers and area by top-level unit, and ``cell_kinds.txt``
 (``make cell-kinds``, run route-6) sorts the cells that layout added, removed and changed by kind.
 ``cell_kinds_1_0.txt`` is the same count on the release 1.0 layout (run route-8, a rebuild of 1.0.1,
-whose final DEF is byte-identical to 1.0's), the baseline of release 1.1.
+whose final DEF is byte-identical to 1.0's), the baseline of release 1.1, and ``hold_reading_1_0.txt``
+(``make hold-reading``, the same run) sorts its hold buffers by the hold slack that their paths would
+have without them.
 
 Runs on the RTL as it stood at the time; the RTL changed between many of them, which the records say
 where it matters. The routed rows (route-*, eco-1, exp-*) rest on extracted wires, by the flow's own
