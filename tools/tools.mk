@@ -6,6 +6,11 @@ PNR_EXE := /usr/local/bin/laypnr
 EQUIV_EXE := eqcheck
 SIM_EXE := poppy
 
+# Hold repair: by default laypnr's repair also keeps slack in hand at endpoints that already meet the
+# hold margin, which put 330 buffers on transmit outputs with about 200 ps of hold slack. Every hold
+# repair of the layout scripts appends these arguments, and those scripts stop if the variable is unset.
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 # Simulation: $(1) file list, $(2) top module, 4 threads. Netlists run from X without their cells'
 # timing.
 sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 --threads 4 --timescale 1ns/1ps
