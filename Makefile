@@ -265,24 +265,40 @@ check-handoff-cases:
 	done; \
 	exit $$status
 
-# The integration notes' pin tables against the final DEF, and the same check on the bad inputs in
-# tests/cases (sed scripts applied to that DEF), each of which must fail with the message on its
-# Expect line
+# The integration notes' pin tables, which stay release 1.0's, against the final DEF and the LEF abstract
+# of make handoff, and the same check on the bad inputs in tests/cases (sed scripts applied to the view
+# on their View line, the DEF unless it says lef), each of which must fail with the message on its
+# Expect line. An abstract that is missing or older than the final DEF fails the check.
+HANDOFF_LEF := $(HANDOFF_DIR)/rushlight_ctb.lef
+define pin_abstract_ready
+if [ ! -s $(HANDOFF_LEF) ]; then echo "no LEF abstract $(HANDOFF_LEF), make handoff makes it"; false; \
+elif [ ! $(HANDOFF_LEF) -nt $(FINAL_DEF) ]; then echo "$(HANDOFF_LEF) is older than $(FINAL_DEF)"; false; fi
+endef
+
 .PHONY: check-pins check-pins-cases
 check-pins: $(FINAL_DEF)
-	python3 scripts/pin_table.py --check $(FINAL_DEF) doc/integration.rst
+	status=0; \
+	python3 scripts/pin_table.py --check $(FINAL_DEF) doc/integration.rst || status=1; \
+	{ $(pin_abstract_ready); } && python3 scripts/pin_table.py --check $(HANDOFF_LEF) doc/integration.rst || status=1; \
+	exit $$status
 
 check-pins-cases: $(FINAL_DEF)
 	rm -rf $(CASE_DIR)/pins && mkdir -p $(CASE_DIR)/pins
 	status=0; cases="$(wildcard tests/cases/pins_*.sed)"; test -n "$$cases" || { echo "no pin cases found"; exit 1; }; \
 	for case in $$cases; do \
 	  name=$$(basename $$case .sed); \
-	  sed -f $$case $(FINAL_DEF) > $(CASE_DIR)/pins/$$name.def; \
-	  if cmp -s $(FINAL_DEF) $(CASE_DIR)/pins/$$name.def; then echo "$$name: the case changed nothing"; status=1; continue; fi; \
-	  python3 scripts/pin_table.py --check $(CASE_DIR)/pins/$$name.def doc/integration.rst > $(CASE_DIR)/pins/$$name.log 2>&1 \
+	  view=$$(sed -n 's|^# View: ||p' $$case); \
+	  case "$$view" in \
+	    lef) source=$(HANDOFF_LEF); { $(pin_abstract_ready); } || { status=1; continue; } ;; \
+	    ""|def) view=def; source=$(FINAL_DEF) ;; \
+	    *) echo "$$name: view '$$view' is neither def nor lef"; status=1; continue ;; \
+	  esac; \
+	  sed -f $$case $$source > $(CASE_DIR)/pins/$$name.$$view; \
+	  if cmp -s $$source $(CASE_DIR)/pins/$$name.$$view; then echo "$$name: the case changed nothing"; status=1; continue; fi; \
+	  python3 scripts/pin_table.py --check $(CASE_DIR)/pins/$$name.$$view doc/integration.rst > $(CASE_DIR)/pins/$$name.log 2>&1 \
 	    && result=passed || result=failed; \
 	  expect=$$(sed -n 's|^# Expect: ||p' $$case); \
-	  if [ $$result = failed ] && [ -n "$$expect" ] && grep -qF "$$expect" $(CASE_DIR)/pins/$$name.log; then \
+	  if [ $$result = failed ] && [ -n "$$expect" ] && grep -qF -- "$$expect" $(CASE_DIR)/pins/$$name.log; then \
 	    echo "$$name: failed as expected ($$expect)"; \
 	  else echo "$$name: $$result, expected to fail with '$$expect'"; status=1; fi; \
 	done; \

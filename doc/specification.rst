@@ -534,6 +534,15 @@ sites, the floorplan made it 250.72 by 156.33 um (579 rows) at 52.2%, in a die
 of 254.80 by 160.75 um. The coordinates in Placement and Channels below are
 those of the first cut and have not been worked out again for this core.
 
+The READ fix gave 12,960 um2 of cells, and release 1.0 came out with a core
+of 250.78 by 156.60 um (580 rows, 39,271.5 um2, 52.1%) from (2.052, 2.160),
+in a die of 254.846 by 160.779 um. From release 1.1 on, that outline is fixed
+in the flow's settings (``DIE_AREA`` and ``CORE_AREA``) instead of being
+derived from the synthesized area, so that the block keeps its place and its
+pins in the chip while the layout changes. The 52% derivation above is how
+the outline was reached. ``make check-pins`` holds the outline and every pin
+of each new layout to the integration notes' tables of release 1.0.
+
 Placement
 ---------
 

@@ -24,10 +24,11 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
-# Floorplan: 1.6 to 1, long east-west, 52% of the core filled by the synthesized cells and the macros
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 2
+# Floorplan: the outline of release 1.0, fixed so that chip integration keeps its place and pins. It
+# was derived as a 1.6 to 1 core, long east-west, with 52% filled by the synthesized cells and the
+# macros, and a 2 um margin; the core's corner lies on the site and row grid.
+export DIE_AREA = 0 0 254.846 160.779
+export CORE_AREA = 2.052 2.160 252.828 158.760
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl

@@ -141,7 +141,7 @@ kinds of layout case. `make signoff` runs every case after its check.
 |---|---|---|---|
 | clock and lane targets at SS and FF (`scripts/target_report.tcl`) | `make reports` | `targets_tx_data_late` (one transmit pin 200 ps late), `targets_tx_fclk_late` (one forwarded clock 150 ps late), `targets_rx_capture_spread` (one capture flop clocked 40 ps late), `targets_gray_pointer_skew` (one pointer bit 600 ps late) | `make check-cases-targets` |
 | floorplan and scan targets (`scripts/check_floorplan.tcl`) | `make check-floorplan` | `floorplan_chi_pin_east` (a CHI pin on the east edge), `floorplan_scan_chain_broken` (a scan input left open) | `make check-cases-floorplan` |
-| pin tables of the integration notes against the final DEF | `make check-pins` | `pins_core_clk_moved.sed` | `make check-pins-cases` |
+| outline, pin names, layers and shapes against the integration notes' pin tables (release 1.0's), in the final DEF and the LEF abstract | `make check-pins`, after `make handoff` | DEF: `pins_core_clk_moved`, `pins_die_wider` (die 1 um wider), `pins_pin_moved_one_track` (one CHI pin moved one M4 track); LEF: `pins_abstract_die_wider`, `pins_abstract_pin_moved` | `make check-pins-cases`, after `make handoff` |
 | hand-off constraints, read back and compared | `make handoff` | `handoff_misspelt_port.sdc`, `handoff_moved_delay.sdc`, `handoff_removed_delay.sdc` | `make check-handoff-cases`, after `make handoff` |
 | scan shift simulation | `make scan-sim` | `scan_chain_open.v`, `scan_chain_swapped.v` | `make check-cases` |
 | four-state reset check | `make reset-check` | `reset_check_credit_count.patch` (a credit counter without reset) | `make check-cases` |
