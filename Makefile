@@ -10,7 +10,7 @@ FUNC_SDC := constraints/rushlight_ctb_func.sdc
 SHIFT_SDC := constraints/rushlight_ctb_shift.sdc
 FLOORPLAN_FILES := flow/config.mk $(addprefix flow/,pins.tcl macro_place.tcl regions.tcl tapcell.tcl pdn.tcl scan_swap.tcl scan_domains.tcl)
 PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/scan_domains.tcl
-CTS_FILES := flow/config.mk $(addprefix flow/,cts_setup.tcl cts_repair.tcl scan_reorder.tcl scan_domains.tcl)
+CTS_FILES := flow/config.mk tools/tools.mk $(addprefix flow/,cts_setup.tcl cts_repair.tcl scan_reorder.tcl scan_domains.tcl)
 
 include tools/tools.mk
 -include model/model.mk
@@ -91,7 +91,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(FLOW_MAKE) do-cts
 
 # Global route with repair on its parasitics; judged before the detailed router starts
-ROUTE_FILES := flow/config.mk flow/grt_setup.tcl
+ROUTE_FILES := flow/config.mk tools/tools.mk flow/grt_setup.tcl
 $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
 	$(call content_stamp,$(RESULTS)/4_cts.odb $(ROUTE_FILES) $(FUNC_SDC))
 
@@ -107,10 +107,10 @@ route: $(RESULTS)/5_3_fillcell.odb
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell
 
-# ECO on the routed database: timing read from extracted wires at both corners, the last misses
-# repaired, and only the nets that changed routed again
+# ECO on the routed database: timing read from extracted wires at both corners, hold buffers that
+# routing made needless taken out, the last misses repaired, and only the nets that changed routed again
 $(STAMPS)/eco.sha: $(RESULTS)/5_3_fillcell.odb FORCE
-	$(call content_stamp,$(RESULTS)/5_3_fillcell.odb flow/eco.tcl $(FUNC_SDC))
+	$(call content_stamp,$(RESULTS)/5_3_fillcell.odb flow/config.mk tools/tools.mk flow/eco.tcl flow/hold_trim.tcl $(FUNC_SDC))
 
 eco: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sha

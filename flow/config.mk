@@ -59,6 +59,8 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
+# The routed ECO removes a hold buffer only where hold then keeps this much beyond the margin, in ps
+export HOLD_TRIM_GUARD = 2
 
 # Routing: global routing with the project's layer reserves, repair on its parasitics, then the detailed
 # router. Antenna repair runs after each, and finds nothing on ASAP7, whose LEF has no antenna rules.

@@ -326,7 +326,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_FUNC)
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 

@@ -1,10 +1,12 @@
-# ECO on the routed database: timing at both corners from the extracted wires, then the setup and hold
-# misses that remain, and any port left without a buffer, repaired in place. Fill comes out around the repair, and only the nets whose pins
-# changed lose their wires and are routed again; the rest of the routing stays as it is.
+# ECO on the routed database: timing at both corners from the extracted wires, hold buffers that the
+# routed design no longer needs taken out, then the setup and hold misses that remain, and any port
+# left without a buffer, repaired in place. Fill comes out around the repair, and only the nets whose
+# pins changed lose their wires and are routed again; the rest of the routing stays as it is.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/hold_trim.tcl
 
 # Parasitics of the routed wires, for both corners
 proc extract {name} {
@@ -69,8 +71,8 @@ proc buffer_ports_again {ports} {
   }
 }
 
-# Repair in place, then route again only what changed
-proc repair {hold_margin ports} {
+# Trim and repair in place, then route again only what changed
+proc repair {hold_margin ports trim} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -80,14 +82,22 @@ proc repair {hold_margin ports} {
   remove_fillers
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
+  set trimmed [expr {$trim ? [trim_hold_buffers] : {}}]
   buffer_ports_again $ports
-  repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin -verbose
+  repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS) -verbose
   detailed_placement
   check_placement -verbose
 
-  # Nets of every cell that is new, resized or moved lose their wires
+  # Nets of every cell that is new, resized or moved lose their wires, and so do the nets that took
+  # the loads of a removed hold buffer
   set changed 0
   set nets [dict create]
+  foreach name $trimmed {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -122,20 +132,26 @@ set hold [worst_slack -min]
 puts [format "ECO: before, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
 
 # The repair keeps the flow's hold margin, which covers some of the difference between this
-# extraction and sign-off's
+# extraction and sign-off's. Hold buffers are trimmed in the first two rounds only, so that the
+# extraction after the last trim is always followed by a round that can repair what it missed.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-set ports [unbuffered_ports]
-puts "ECO: [llength $ports] ports without a buffer: $ports"
-if {$setup >= 0 && $hold >= $hold_margin && ![llength $ports]} {
-  puts "ECO: nothing to repair"
-} else {
-  repair $hold_margin $ports
-  extract 5_4_eco_after
-  puts [format "ECO: after, worst setup %.1f ps, worst hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+for {set round 1} {$round <= 3} {incr round} {
   set ports [unbuffered_ports]
-  if {[llength $ports]} {
-    error "ECO: ports still without a buffer: $ports"
+  set trim [expr {$round < 3 ? [llength [hold_trim_candidates]] : 0}]
+  puts "ECO: round $round, $trim hold buffers to try, [llength $ports] ports without a buffer: $ports"
+  if {$setup >= 0 && $hold >= $hold_margin && ![llength $ports] && !$trim} {
+    puts "ECO: nothing to repair"
+    break
   }
+  repair $hold_margin $ports $trim
+  extract 5_4_eco_round$round
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts [format "ECO: after round %d, worst setup %.1f ps, worst hold %.1f ps" $round $setup $hold]
+}
+set ports [unbuffered_ports]
+if {[llength $ports]} {
+  error "ECO: ports still without a buffer: $ports"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
