@@ -57,6 +57,7 @@ export CTS_CLUSTER_DIAMETER = 40
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export SCAN_ENABLE_SPAN = 60
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 # The routed ECO removes a hold buffer only where hold then keeps this much beyond the margin, in ps

@@ -320,6 +320,7 @@ foreach lane {0 1 2 3} {
 global_connect
 
 source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+source $::env(FLOW_SCRIPTS)/scan_enable_tree.tcl
 
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1

@@ -1,6 +1,7 @@
 # Scan chains reordered by clock leaf once the tree is built: each chain keeps its flops, but the flops
 # of one leaf follow each other in their placed order, so that neighbours on a chain share their clock
-# path and the shift paths need no hold buffers. Buffers that served the old SI connections go.
+# path and the shift paths need no hold buffers, and the leaves follow each other from the latest clock
+# to the earliest. Buffers that served the old SI connections go.
 
 set block [ord::get_db_block]
 
@@ -43,6 +44,10 @@ proc remove_dead_buffer {net} {
   }
 }
 
+# Clock arrivals through the built tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 set moved 0
 set chain_count 0
 foreach bterm [$block getBTerms] {
@@ -76,12 +81,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "chain $chain has no scan_out gate"
   }
 
-  # Leaves in the order in which the chain first meets them
+  # Leaves from the latest clock to the earliest, by their flops' mean early arrival (the fast
+  # corner's), so that a link from one leaf to the next runs into an earlier or equal clock and can't
+  # miss hold by the skew between them
   set leaves {}
   foreach inst $flops {
     dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set order [concat {*}[dict values $leaves]]
+  set ranked {}
+  dict for {leaf insts} $leaves {
+    set sum 0.0
+    foreach inst $insts {
+      set sum [expr {$sum + [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_min_rise]}]
+    }
+    lappend ranked [list [expr {$sum / [llength $insts]}] $insts]
+  }
+  set order {}
+  foreach item [lsort -real -decreasing -index 0 $ranked] {
+    lappend order {*}[lindex $item 1]
+  }
   if {$order eq $flops} {
     continue
   }

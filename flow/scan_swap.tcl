@@ -44,21 +44,51 @@ foreach inst $flops {
   incr swapped
 }
 
+# The flow gave every tied pin a tie cell of its own, so a tie whose one load now takes scan_en is
+# left driving nothing
+set ::ties_removed 0
+proc remove_unloaded_tie {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]]} {
+    return
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr ::ties_removed
+}
+
 # Inferred clock gates open while the chains shift
 set gates 0
 set joined 0
+set released {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   incr gates
   set test_enable [$inst findITerm SE]
-  if {[$test_enable getNet] ne $scan_enable} {
+  set old [$test_enable getNet]
+  if {$old ne $scan_enable} {
     $test_enable disconnect
     $test_enable connect $scan_enable
     incr joined
+    lappend released $old
   }
 }
-puts "Scan swap: $joined of $gates clock gates had SE tied and now take scan_en"
+foreach net $released {
+  remove_unloaded_tie $net
+}
+puts "Scan swap: $joined of $gates clock gates had SE tied and now take scan_en, $::ties_removed tie cells removed"
 
 puts "Scan swap: $swapped flip-flops to SDFH, [dict size $synchronizers] synchronizer stages left out"

@@ -24,6 +24,7 @@ set added_kinds {
   {^output[0-9]}                                  port_buffer
   {^eco_(input|output)[0-9]}                      eco_port_buffer
   {^scan_(in_buffer|out_buffer|out_gate)_[0-9]}   scan
+  {^scan_en_split_[0-9]}                          scan
   {^clkbuf_(sram|tx_lane|rx_capture|rx_gate)[0-9]} clock_own
   {^clk(buf|load|inv)_}                           clock_tree
   {^hold[0-9]}                                    hold
@@ -203,7 +204,7 @@ set labels {
   removed_tie    "Shared tie cells replaced by one per load"
   port_buffer    "Port buffers (input*, output*)"
   eco_port_buffer "Port buffers restored by the ECO (eco_*)"
-  scan           "Scan port buffers and output gates (scan_*)"
+  scan           "Scan port buffers, output gates, enable tree (scan_*)"
   tie            "Tie cells, one per load"
   tie_unloaded   "Tie cells left without a load"
   clock_tree     "Clock tree buffers (clkbuf_*)"

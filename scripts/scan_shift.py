@@ -97,8 +97,8 @@ def main():
             seen.add(current)
             for name, pin in loads.get(current, []):
                 cell, pins = cells[name]
-                if re.match(r"(BUF|HB|INV)", cell) and pin == "A" and "Y" in pins:
-                    stack.append((pins["Y"], inversions + cell.startswith("INV")))
+                if re.match(r"(BUF|HB|INV|CKINV)", cell) and pin == "A" and "Y" in pins:
+                    stack.append((pins["Y"], inversions + bool(re.match(r"(CK)?INV", cell))))
                 else:
                     found.append((name, pin, inversions))
         return found
@@ -111,7 +111,7 @@ def main():
     for chain in range(chains):
         tail_net = aliases.get(f"scan_out[{chain}]", f"scan_out[{chain}]")
         tail_gate = drivers.get(tail_net, ("", ""))[0]
-        while tail_gate and re.match(r"(BUF|HB|INV)", cells[tail_gate][0]):
+        while tail_gate and re.match(r"(BUF|HB|INV|CKINV)", cells[tail_gate][0]):
             tail_gate = drivers.get(cells[tail_gate][1].get("A", ""), ("", ""))[0]
         net = f"scan_in[{chain}]"
         on_chain = []
