@@ -43,6 +43,9 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Timing-driven placement keeps the buffers of its last virtual repair, most of them on small nets with
+# slack to spare; the repairs after the tree buffer what timing then needs
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/regions.tcl
 export TNS_END_PERCENT = 100
