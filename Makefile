@@ -10,7 +10,7 @@ FUNC_SDC := constraints/rushlight_ctb_func.sdc
 SHIFT_SDC := constraints/rushlight_ctb_shift.sdc
 FLOORPLAN_FILES := flow/config.mk $(addprefix flow/,pins.tcl macro_place.tcl regions.tcl tapcell.tcl pdn.tcl scan_swap.tcl scan_domains.tcl)
 PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/scan_domains.tcl
-CTS_FILES := flow/config.mk tools/tools.mk $(addprefix flow/,cts_setup.tcl cts_repair.tcl scan_reorder.tcl scan_enable_tree.tcl scan_domains.tcl)
+CTS_FILES := flow/config.mk tools/tools.mk $(addprefix flow/,cts_setup.tcl cts_repair.tcl lane_clocks.tcl scan_reorder.tcl scan_enable_tree.tcl scan_domains.tcl)
 
 include tools/tools.mk
 -include model/model.mk

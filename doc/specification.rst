@@ -418,9 +418,27 @@ The four ``rx_fclk`` are mesochronous with each other and asynchronous to
 clock pin runs at 100 MHz.
 
 Each transmit lane's launch flops and its forwarding inverter hang on one leaf
-of the ``core_clk`` tree. Data and clock therefore leave with the same
-insertion, and the rising edge of ``tx_fclk`` falls in the middle of the data
-eye, half a period after the launch edge.
+of the ``core_clk`` tree, so data and clock leave the leaf together. The data
+then passes the flop's clock-to-output and an inverter, and the clock only the
+forwarding inverter, so the clock passes four BUFx2 delay buffers after the
+inverter to make up the difference. Every transmit pin, data and clock, leaves
+through a BUFx6f port buffer. Timing repair keeps these buffers and the
+inverter as they are, because the delay is sized for them. The rising edge of
+``tx_fclk`` then falls in the middle of the data eye, half a period after the
+launch edge.
+
+Each receive lane's clock pin drives three branches. The lane's ten clock
+gates, one for each FIFO entry and each holding-queue entry, hang on one
+buffer, and each gate drives its flops through buffers of at most 20 flops.
+The 81 capture flops hang on one leaf buffer behind a BUFx2 delay buffer. The
+capture flops write straight into the FIFO storage behind the gates, so the
+delay brings their clock to about 20 ps ahead of the storage at FF, which
+their clock-to-output and wires nearly cover, so the FIFO entries take few
+hold buffers. The holding queue behind its multiplexer still takes about 230
+of them. The
+lane's other registers
+(pointers, synchronizers and control) stay on the tree that the tree builder
+made.
 
 The clock targets are those of the requirements.
 
@@ -666,6 +684,16 @@ hold, d - c must lie between -180 and +145 ps. The capture flops therefore sit
 at the pins on a short local tree (120 ps insertion at most), and the data
 wires are kept about as long as the clock path.
 
+The storage that the capture flops write is behind two cells more, a clock
+gate and its buffer. A capture-to-storage path meets hold without padding
+while the storage is clocked after the capture flops by less than the path's
+delay (a clock-to-output of about 35 ps at FF and its wire) less 10 ps of
+uncertainty, 5 to 7 ps of hold time and the 5 ps margin. In scan shift the lane's input budget counts from
+a storage register, and the capture flops must be clocked early enough for
+the input paths (about 20 ps at FF) to meet hold. One BUFx2 in front of the
+capture leaf serves both. A second was not tried, since it would add about
+30 ps at SS and leave the capture insertion at the 120 ps limit.
+
 Transmit lanes
 --------------
 
@@ -674,6 +702,14 @@ later, 533 ps. The accelerator needs 350 ps either side of that edge, which
 leaves 183 ps of margin each way. The requirement's 130 ps data-to-clock skew
 at the pins leaves 53 ps of that, which covers the 32 ps of setup uncertainty
 and 21 ps of duty-cycle error on ``core_clk`` (2% of the period).
+
+Without a matched delay the data is late at the pins by the launch flop's
+clock-to-output and its output inverter, about 75 ps at SS and 35 ps at FF
+in the middle of a lane, and the lane's data wires spread its pins by about
+60 ps at SS and 30 ps at FF. A BUFx2 in the forwarded clock adds about 17 ps
+at SS and 10 ps at FF. The delay scales by about 0.6 from SS to FF and the
+lateness by less than 0.5, so no count centres both corners. Four buffers
+leave the middle of each lane about 6 ps late at SS and 4 ps early at FF.
 
 Snoop latency
 -------------

@@ -112,9 +112,10 @@ names = ["chi_rxdat_flit[311]", "chi_rxdat_flit[312]", "chi_rxdat_flit[313]", "c
 reason = "inbound HomeNID, SrcID, TgtID and QoS, ignored inbound"
 
 # Receive capture flops are clocked apart from the rest of their lane's registers: each lane's pin
-# drives one buffer for its 81 capture flops, so that the forwarded clock reaches them within the
-# specification's 120 ps with 20 ps of spread, while the FIFO storage behind its clock gates arrives
-# later. Their input paths are timed against their own clock arrival.
+# drives a delay buffer and one leaf buffer for its 81 capture flops, so that the forwarded clock
+# reaches them within the specification's 120 ps with 20 ps of spread, while the FIFO storage behind
+# its clock gates arrives about 20 ps later. Their input paths are timed against their own clock
+# arrival.
 [[timing.offset]]
 name = ["g_rx_lane*.u_rx_lane.capture_*"]
 reason = "receive capture flops on a leaf of their own next to the lane's rx_fclk pin, for the specification's forwarded-clock insertion and capture spread targets"
