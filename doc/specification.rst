@@ -425,7 +425,15 @@ inverter to make up the difference. Every transmit pin, data and clock, leaves
 through a BUFx6f port buffer. Timing repair keeps these buffers and the
 inverter as they are, because the delay is sized for them. The rising edge of
 ``tx_fclk`` then falls in the middle of the data eye, half a period after the
-launch edge.
+launch edge. A launch flop's scan link leaves through a buffer beside the
+flop, because the next flop on its chain can sit far away on another leaf,
+and that wire would slow the flop's data at the pin.
+
+A buffer between the ``core_clk`` pin and the tree's root keeps the mean
+arrival at the block's registers where release 1.0 had it (279.4 ps at SS),
+since the SoC balances its clock against that mean and the port budgets
+count from it. The tree that the tree builder made on the 1.1 placement
+reached the registers 13 ps sooner without it.
 
 Each receive lane's clock pin drives three branches. The lane's ten clock
 gates, one for each FIFO entry and each holding-queue entry, hang on one

@@ -122,7 +122,60 @@ global_connect
 
 source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 
+# Transmit launch flops: the scan link leaves through a buffer beside the flop. The chain's next flop
+# can sit far away on another leaf, and that wire on the flop's output slowed the data at the pin by up
+# to 30 ps against its matched forwarded clock.
+set scan_buffers 0
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^tx_(valid|data|check|side)[0-3](\[|$)} [string map {\\ {}} [$bterm getName]]]} {
+    continue
+  }
+  set flop [lane_driver [$bterm getNet]]
+  set output [[$flop findITerm QN] getNet]
+  set links {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend links $iterm
+    }
+  }
+  if {![llength $links]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_link_tx_$scan_buffers"]
+  set net [odb::dbNet_create $block "scan_link_tx_net_$scan_buffers"]
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm Y] connect $net
+  foreach iterm $links {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [$flop getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr scan_buffers
+}
+puts "Scan: $scan_buffers transmit launch flops drive their scan link through a buffer"
+
 source $::env(FLOW_SCRIPTS)/scan_enable_tree.tcl
+
+# core_clk's tree on this placement reaches its registers about 13 ps sooner than release 1.0's did,
+# and the chip balances its clock against the block's mean arrival, so one buffer after the pin brings
+# every core_clk sink back by the same amount
+set root_net [[$block findBTerm core_clk] getNet]
+set root_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_loads $iterm
+  }
+}
+lassign [leaf_buffer BUFx6f_ASAP7_75t_SL core_root $root_net] root_buffer root_leaf
+foreach iterm $root_loads {
+  $iterm disconnect
+  $iterm connect $root_leaf
+}
+place_among $root_buffer [lmap iterm $root_loads {$iterm getInst}]
+puts "Clock tree: [llength $root_loads] loads of core_clk behind clkbuf_core_root"
 
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1

@@ -25,7 +25,8 @@ set added_kinds {
   {^eco_(input|output)[0-9]}                      eco_port_buffer
   {^scan_(in_buffer|out_buffer|out_gate)_[0-9]}   scan
   {^scan_en_split_[0-9]}                          scan
-  {^clkbuf_(sram|tx_lane|rx_capture|rx_gate|rx_root)[0-9]} clock_own
+  {^scan_link_tx_[0-9]}                           scan
+  {^clkbuf_(sram|tx_lane|rx_capture|rx_gate|rx_root|core_root)} clock_own
   {^clk(buf|load|inv)_}                           clock_tree
   {^hold[0-9]}                                    hold
   {^rebuffer[0-9]}                                setup_buffer
