@@ -492,7 +492,7 @@ check-assertions:
 
 # Sign-off: the level rebuilt to GDS from the committed files, the sign-off command, and the project's
 # own checks of what it does not measure. Each step runs even when an earlier one fails.
-SIGNOFF_STEPS := signoff-run reports scan-sim reset-check handoff check-handoff-cases check-pins check-pins-cases \
+SIGNOFF_STEPS := signoff-run reports cell-kinds scan-sim reset-check handoff check-handoff-cases check-pins check-pins-cases \
   check-cases check-assertions check-cases-layout
 .PHONY: signoff signoff-run
 

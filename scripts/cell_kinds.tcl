@@ -328,6 +328,7 @@ proc ends_of {net} {
 
 interp recursionlimit {} 100000
 set hold_rows [dict create]
+set transmit_hold 0
 foreach inst [$block getInsts] {
   if {![regexp {^hold[0-9]} [$inst getName]]} {
     continue
@@ -342,6 +343,12 @@ foreach inst [$block getInsts] {
     set unit "-"
   }
   dict incr hold_rows [list $kind $unit]
+  foreach end $ends {
+    if {[lindex $end 0] eq "output port" && [string match tx_* [lindex $end 1]]} {
+      incr transmit_hold
+      break
+    }
+  }
 }
 
 puts $report ""
@@ -359,6 +366,29 @@ foreach {key buffers} [lsort -stride 2 -index 1 -integer -decreasing $hold_rows]
 puts $report $hold_rule
 puts $report [format "%-28s  %-30s  %7d" Total "" $total]
 puts $report $hold_rule
+
+# Release 1.1 goals
+set goals [list \
+  [list "Placed cells" $placed 94500] \
+  [list "Hold buffers" $total 3000] \
+  [list "Hold buffers on transmit outputs" $transmit_hold 0]]
+set missed 0
+puts $report ""
+puts $report "Release 1.1 goals:"
+puts $report ""
+set goal_rule "[string repeat = 40]  =======  =======  ======="
+puts $report $goal_rule
+puts $report [format "%-40s  %7s  %7s  %7s" goal figure "at most" verdict]
+puts $report $goal_rule
+foreach goal $goals {
+  lassign $goal label figure limit
+  set verdict [expr {$figure <= $limit ? "pass" : "MISS"}]
+  if {$verdict ne "pass"} {
+    incr missed
+  }
+  puts $report [format "%-40s  %7d  %7d  %7s" $label $figure $limit $verdict]
+}
+puts $report $goal_rule
 close $report
 
 if {$total != [cells hold]} {
@@ -367,3 +397,6 @@ if {$total != [cells hold]} {
 set channel [open $::env(CELL_KINDS_REPORT)]
 puts [read $channel]
 close $channel
+if {$missed} {
+  error "cell kinds: $missed of [llength $goals] release goals missed"
+}

@@ -175,6 +175,8 @@ proc extreme {figures which} {
   return [list $best $value]
 }
 
+set earliest_skews {}
+set latest_skews {}
 foreach lane {0 1 2 3} {
   set data [get_ports [list tx_valid$lane tx_data$lane* tx_check$lane* tx_side$lane*]]
   if {[llength $data] != 81} {
@@ -182,9 +184,15 @@ foreach lane {0 1 2 3} {
   }
   lassign [extreme [pin_skews $data tx_fclk$lane min] least] pin figure
   row "tx$lane data-to-clock skew, earliest ps ($pin)" $figure -130 130
+  lappend earliest_skews $figure
   lassign [extreme [pin_skews $data tx_fclk$lane max] most] pin figure
   row "tx$lane data-to-clock skew, latest ps ($pin)" $figure -130 130
+  lappend latest_skews $figure
 }
+
+# Release 1.1 goal: every lane's window centred within 50 ps
+row "tx data-to-clock skew, earliest of all lanes, goal ps" [tcl::mathfunc::min {*}$earliest_skews] -50 50
+row "tx data-to-clock skew, latest of all lanes, goal ps" [tcl::mathfunc::max {*}$latest_skews] -50 50
 
 # Forwarded clock pins: the rising edge at each pin after core_clk's falling edge, by late arrivals.
 # Every pin must come within 100 ps of the earliest of the four.
@@ -212,6 +220,17 @@ if {![llength $core_pins]} {
 lassign [clock_figures core_clk $core_pins] insertion spread
 row "core_clk insertion ps ([llength $core_pins] sinks)" $insertion "" 350
 row "core_clk skew ps" $spread "" 80
+
+# Release 1.1 goal: the mean late arrival at the core_clk sinks within 10 ps of release 1.0's, by
+# this report on the 1.0 layout (run route-8), since the port budgets count from the mean arrival
+set start [arrival [sta::get_port_pin [get_ports core_clk]] 1 rise]
+set total 0.0
+foreach pin $core_pins {
+  set total [expr {$total + [arrival $pin 1 rise] - $start}]
+}
+set release_mean [dict get {SS 279.4 FF 175.6} $corner]
+row "core_clk mean arrival ps (1.0: [format %.1f $release_mean])" [expr {$total / [llength $core_pins]}] \
+  [expr {$release_mean - 10}] [expr {$release_mean + 10}]
 
 # Gray pointers: the bits of each pointer, from their launching flops to the first synchronizer stage,
 # by late arrivals. Hold is not timed across the crossing, so there are no early arrivals to take.

@@ -119,3 +119,21 @@ reason = "inbound HomeNID, SrcID, TgtID and QoS, ignored inbound"
 [[timing.offset]]
 name = ["g_rx_lane*.u_rx_lane.capture_*"]
 reason = "receive capture flops on a leaf of their own next to the lane's rx_fclk pin, for the specification's forwarded-clock insertion and capture spread targets"
+
+# Release 1.1 keeps every figure of release 1.0 that it set out to recover: setup slack, power and
+# static drop at or better than 1.0's (signoff-9), hold at or above zero
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0401
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "power_mw"
+max = 101.989
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.874
