@@ -321,3 +321,137 @@ records.
      - signoff-10 (audit 46.1 minutes of 240); release run signoff-11 on
        5912c27, SIGNOFF PASS with the audits at 45.9 and 45.2 minutes
      - Closed
+
+
+Review of release 1.1
+=====================
+
+Release 1.1 changes the layout only, on the outline and pins of release 1.0. Its plan was read
+before the work began, and five of that reading's findings were serious (G1 to G5). The change to
+the receive and transmit lane clocking and the scan chain order was then read by a reviewer with no
+part in it, given the requirements, the specification and the change, who worked the cases named in
+each row through it (V1 onward). A row is closed when the named test or run exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The per-kind figures that the plan started from were counted on
+       route-6 (99,186 placed cells), not on the release layout (99,599),
+       so every before-and-after figure would have compared against a
+       layout that was never released.
+     - High
+     - ``make cell-kinds`` and ``make hold-reading`` counted on a rebuild
+       of 1.0.1 whose final DEF is byte-identical to 1.0's (route-8);
+       those tables are the baseline (``runs/cell_kinds_1_0.txt``,
+       ``runs/hold_reading_1_0.txt``).
+     - route-8
+     - Closed
+   * - G2
+     - A pin check against tables renewed from the new layout's own DEF
+       passes whatever the layout did to the pins. The old tables also
+       held neither the die outline nor the pin shapes, and passed a pin
+       moved by one track.
+     - High
+     - The tables stay those of 1.0 and gain the outline and a digest of
+       every pin group's shapes. ``make check-pins`` holds both the final
+       DEF and the LEF abstract to them.
+     - ``make check-pins-cases`` (die 1 um wider and a pin moved one track,
+       in the DEF and in the LEF); check-pins in the release run
+     - Closed
+   * - G3
+     - Ordering the scan chains by clock leaf after the final tree is what
+       1.0 already did, so a plan that only did that again would leave the
+       3,062 hold buffers on scan inputs, most of them on links into a
+       later leaf.
+     - High
+     - Within each chain the leaves follow each other from the latest
+       early arrival to the earliest, so every link between leaves runs
+       into an earlier or equal clock.
+     - route-10 (scan-input hold buffers 1,495 to 304 against the hold
+       change alone), ``make scan-sim``
+     - Closed
+   * - G4
+     - Setup room read only in sign-off would hide a loss in the flow's own
+       timer and in the hand-off read-back, where 1.0 had only +22.8 ps
+       against sign-off's +40.1 ps.
+     - Medium
+     - The targets take all three figures: sign-off's setup slack as a
+       goal of the sign-off configuration, the flow ECO's last timing, and
+       the hand-off read-back of func SS.
+     - signoff-12 and int5 (setup/func/SS +61.4 ps, flow ECO +48.7 ps,
+       hand-off read-back +48.7 ps)
+     - Closed
+   * - G5
+     - A release step that replaces the signed-off release with whatever
+       the new run gives could make an open layout the release.
+     - High
+     - 1.1 replaces 1.0.1 only on SIGNOFF PASS under ``--release``, with
+       every own step of ``make signoff`` passing, the cell-kinds goals
+       among them, and every target met; otherwise the README names 1.0.1
+       as the release.
+     - the README's release table, which keeps 1.0.1 as the release
+       until 1.1's release run passes
+     - Closed
+   * - V1
+     - Transmit window at SS on int3: the latest pins of lanes 0 and 1
+       (``tx_side0[0]`` +65.5 ps, ``tx_side1[0]`` +51.3 ps) missed the
+       release's +-50 ps goal. The new scan order left long scan links of
+       up to 57 um on those launch flops' outputs (7.3 to 8.5 fF), and their
+       clock-to-output read 115 ps against 79 ps beside them.
+     - High
+     - Each transmit launch flop drives its scan link through a buffer
+       beside it (3337af1), and the target report gained the +-50 ps goal
+       rows.
+     - ``make reports`` on int5 (SS -24.8 to +25.5 ps, FF -18.8 to +8.5 ps),
+       ``targets_tx_data_late`` fails the rows
+     - Closed
+   * - V2
+     - The integration notes and the specification gave the transmit window
+       and receive insertion of lanes-2, a build that was not the layout of
+       the change: on int3 the SS window before the edge was 29.5 ps smaller
+       than stated.
+     - Medium
+     - Every figure renewed from the 1.1 layout and named after its run.
+     - the integration notes' lane sections against int5's
+       ``make reports``
+     - Closed
+   * - V3
+     - The repair with its new option puts 953 buffers on SRAM inputs where
+       1.0 had 1,618 (int3). Their hold rests on typical-only views, and two
+       SRAM inputs held at under 5 ps at FF (worst +4.78 ps), 56 at under
+       10 ps.
+     - Medium
+     - None in the layout: the job leaves the SRAM input buffers as the
+       repair places them, and sign-off's hold passes on those views. The
+       smaller margin at the SRAMs is listed as a weakness in the README and
+       the run record.
+     - signoff-12 (hold +3.1 ps); listed
+     - Open
+   * - V4
+     - The specification said that the capture flops' clock-to-output
+       covers the storage without hold buffers, but 258 remain on receive
+       D pins (int3), 233 of them on the holding queue, and its hold
+       arithmetic did not add up.
+     - Low
+     - The text gives the remaining buffers and the condition as a
+       comparison of clock offset and path delay.
+     - the specification's section on the receive lanes against
+       ``make cell-kinds`` of int5
+     - Closed
+   * - V5
+     - Latest-first ordering puts each chain's head on its latest leaf. In
+       rx lane 2 the head ``write_pointer[2]`` came 41.6 ps after the
+       ``rx_fclk2`` mean at SS, against the 50 ps bar of sign-off's
+       port-register check, which had not been run on the change.
+     - Low
+     - The check ran in the record run.
+     - signoff-12 (clocks, 28 of 28 items)
+     - Closed

@@ -178,7 +178,9 @@ route-6). The planned size is therefore about 81,400 synthesized and 99,200
 placed cells, within the specification's ceiling of 104,000 placed cells. The
 fix of the READ after a link reset (commit 5651736) moved the released block
 to 81,552 synthesized and 99,598 placed cells (run signoff-7); the tables
-below are those of route-6.
+below are those of route-6. Release 1.1 keeps the synthesis and takes the
+layout's additions from 18,047 to 10,985 cells, mostly hold and setup repair
+buffers, for 92,537 placed cells in 16,042 um2 (build int5).
 
 Synthesis is flat, so the cells are counted by unit in a second run of the
 same synthesis (run synth-11, ``make unit-size``). It optimizes the whole

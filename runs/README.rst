@@ -24,11 +24,13 @@ synth-11) counts the synthesized cells, registers and area by top-level unit, an
 ``cell_kinds_1_0.txt`` is the same count on the release 1.0 layout (run route-8, a rebuild of 1.0.1,
 whose final DEF is byte-identical to 1.0's), the baseline of release 1.1, and ``hold_reading_1_0.txt``
 (``make hold-reading``, the same run) sorts its hold buffers by the hold slack that their paths would
-have without them.
+have without them. ``cell_kinds_1_1.txt`` and ``hold_reading_1_1.txt`` are the same two tables on the
+release 1.1 layout (build int5).
 
 Runs on the RTL as it stood at the time; the RTL changed between many of them, which the records say
 where it matters. The routed rows (route-*, eco-1, exp-*) rest on extracted wires, by the flow's own
 extraction, and the sign-off rows on sign-off's; those give the worst slack over both modes and all
 corners, and the cell area without the SRAMs. Runs exp-1 and exp-2 were built in a separate folder to
-judge a change before it was committed. The release runs signoff-9 (release 1.0) and signoff-11
+judge a change before it was committed, and so were hold-1, route-9, lanes-1, lanes-2 and int3 to
+int5 of release 1.1 (int5 is the 1.1 layout). The release runs signoff-9 (release 1.0) and signoff-11
 (release 1.0.1, the same layout) are signed off; release 1.0.1 is the current one.

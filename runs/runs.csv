@@ -60,3 +60,13 @@ audit-3,searches from 40 inputs before and after the exceptions in five constrai
 signoff-10,sign-off (--only slack clocks electrical sdc constrained exceptions --record; 25c1c8a; record unchanged),+40.1,0,+6.9,,,,,signoff_audit_time.rst
 signoff-11,sign-off (whole release run from a clean clone of 5912c27; SIGNOFF PASS under --release),+40.1,0,+6.9,,0,16561.9,99599,signoff_audit_time.rst
 route-8,routed ECO (make final of 9b57187; release 1.0 layout; cell kinds baseline),+22.8,0,+7.6,0,0,16561.9,99599,cell_growth.rst
+hold-1,routed ECO (9b57187 with the hold repair option alone),+46.3,,-2.2,,,,96792,release_1_1.rst
+route-9,routed ECO (9b57187 with the hold repair option and the ECO trim),+46.3,,+5.1,,,,95642,release_1_1.rst
+route-10,routed ECO (b518f47: hold change and scan order),+37.9,,+4.7,,,16064.6,93924,release_1_1.rst
+route-11,routed ECO (37b6454: placement buffering discarded),+17.1,,+5.1,,,16042.4,92718,release_1_1.rst
+lanes-1,routed ECO (9b57187 with the lane clocks alone),+28.8,,+5.9,,,,98123,release_1_1.rst
+lanes-2,routed ECO (9b57187 with the hold change and the lane clocks),+52.2,,+5.1,,,,94649,release_1_1.rst
+int3,routed ECO (37b6454 with the lane clocks),+44.2,,+5.1,,,16007.7,92219,release_1_1.rst
+int4,routed ECO (int3 with the transmit scan link buffers),+44.4,,+5.1,,,16055.4,92894,release_1_1.rst
+int5,routed ECO (3337af1; the release 1.1 layout),+48.7,,+5.1,0,0,16041.6,92537,release_1_1.rst
+signoff-12,sign-off (--record on the int5 layout; every check but goals passed),+39.5,0,+3.1,,0,16041.6,92537,release_1_1.rst

@@ -4,16 +4,16 @@ rushlight_ctb,bench_read_cycles_per_line,4
 rushlight_ctb,bench_round_trip_cycles,128
 rushlight_ctb,bench_snoop_latency_cycles,7
 rushlight_ctb,bench_write_cycles_per_line,4
-rushlight_ctb,cell_area_um2,16561.8
+rushlight_ctb,cell_area_um2,16041.6
 rushlight_ctb,core_area_um2,39271.5
 rushlight_ctb,die_area_um2,40973.9
 rushlight_ctb,excepted_endpoints,10642
 rushlight_ctb,exceptions,25
-rushlight_ctb,hold_slack_ns,0.006866
+rushlight_ctb,hold_slack_ns,0.003078
 rushlight_ctb,max_delays_ns,16.1333
 rushlight_ctb,period_ns,1.06667
-rushlight_ctb,power_mw,101.989
-rushlight_ctb,setup_slack_ns,0.040099
+rushlight_ctb,power_mw,101.25
+rushlight_ctb,setup_slack_ns,0.03945
 rushlight_ctb,synth_cells,81552
 rushlight_ctb,timed_endpoints,101347
-rushlight_ctb,wire_length_um,1.02999e+06
+rushlight_ctb,wire_length_um,1.13353e+06

@@ -9,13 +9,15 @@ and `TRACKER_ENTRIES` = 33.
 
 ![Routed layout with the cells coloured by unit: directory SRAMs D0 to D3 on the north edge, line-buffer SRAMs L0 to L7 on the south edge](doc/layout.png)
 
-The picture is the routed layout of the release run signoff-9 (commit 23bfb75), which release 1.0.1
-rebuilt byte for byte, with each cell coloured by the unit whose registers it feeds (`make picture`).
+The picture is the routed layout of release 1.1 (build int5, the layout of this commit, not yet
+signed off), with each cell coloured by the unit whose registers it feeds (`make picture`). It keeps
+the outline, pins and macro places of release 1.0.
 
 ## Releases
 
 | release | commit | run | verdict |
 |---|---|---|---|
+| 1.1 (layout only, in progress) | db76f59 (layout), docs after it | signoff-12 (`--record`, not a release run) | not released: every check passed but goals, whose setup goal read the worst of both modes (shift SS +39.45 ps) where the target is func SS (+61.4 ps); that goal is corrected, and the release run has not been made |
 | 1.0.1 | 5912c27 | signoff-11 | **SIGNOFF PASS** under `--release`, from a clean clone with an empty HOME; every own step passed. This is the signed-off release |
 | 1.0 | 23bfb75 | signoff-9 | SIGNOFF PASS under `--release`. Run again from a clean clone on another machine of the same kind, its sign-off timed out in its timing audit (60 minutes), so four checks failed, while its layout and every figure reproduced |
 
@@ -33,6 +35,15 @@ passed. The cause, the phases of the audit and the times are in the run record T
 the review table has the row F10. Release 1.0 and the two release runs that failed before it
 (signoff-6, signoff-8) are in the run record Release runs.
 
+Release 1.1 rebuilds the layout on 1.0's outline and pins, with the same RTL, testbench and
+constraints: 92,537 placed cells against 99,599, 1,909 hold buffers against 8,481 (none on the
+transmit outputs), the transmit window within -24.8 to +25.5 ps at SS and -18.8 to +8.5 ps at FF
+against +28.8 to +112.6 ps, func SS setup +61.4 ps against +40.1 ps, 101.2 mW against 102.0 mW, and
+every lane, clock and own target met (build int5, record signoff-12). The changes, their causes, the
+before-and-after tables and what failed are in the run record Release 1.1, and the review rows G1 to
+G5 and V1 to V5. Until its release run passes under `--release`, release 1.0.1 stays the signed-off
+release, and the figures below are 1.0's.
+
 Estimates and what is not signed off:
 
 - The SRAMs (`fakeram_256x128`, `fakeregfile_64x64`) have typical-corner timing views only, derated
@@ -48,13 +59,18 @@ Estimates and what is not signed off:
   no tool has proved.
 - The GDS holds the SRAMs as the kit's empty abstract cells; the chip's merge supplies their layout.
 
-Known weaknesses, listed and not fixed: hold repair adds about 8,000 buffers, a third of them on paths
-that would meet the margin anyway (run record Cell growth from synthesis to routing); 82 tie cells of
-the clock gates' SE pins are left without a load; the hand-off read-back reads the func SS setup slack
+Known weaknesses of release 1.0.1, listed (the first two are fixed in the 1.1 layout): hold repair
+adds about 8,000 buffers, a third of them on paths that would meet the margin anyway (run record Cell
+growth from synthesis to routing); 82 tie cells of the clock gates' SE pins are left without a load;
+the hand-off read-back reads the func SS setup slack
 of the stand-alone constraints as +22.8 ps against sign-off's +40.1 ps, since port budgets become plain
 numbers; the stale READ of F9 is reached by the bench only from seed 2; the aligner needs the receive
 lanes within about one core cycle of each other, derived and not simulated beyond 0.66 ns; the ECO's
-final check for unbuffered ports has not been seen to fail on a bad input.
+final check for unbuffered ports has not been seen to fail on a bad input. Of the 1.1 layout: 952
+hold buffers at SRAM inputs where 1.0 had 1,618, with their hold resting on typical-only views; hold
++3.1 ps against 1.0's +6.9 ps; shift SS setup +39.45 ps against +134.6 ps on a lane reset crossing
+under its bound; reg_clk's hand-off reference register 67 ps later than 1.0's; 76,565 DRC markers in
+16 unjudged rules against 67,392 in 15.
 
 ## Status
 
@@ -70,6 +86,7 @@ from signoff-9 unless a row says otherwise; the release run of 1.0.1, signoff-11
 |---|---|
 | sign-off checks, signoff-9 (whole release run, 23bfb75) | SIGNOFF PASS under `--release`: 29 checks pass (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals, record); frozen, antenna, rebuilt, levels and faults not applicable (nothing frozen, no antenna rules in the kit, no committed views, no hardened blocks, no faults listed); no pending list |
 | sign-off checks, signoff-11 (whole release run of 1.0.1, 5912c27) | SIGNOFF PASS under `--release`: 28 checks pass; lock not applicable in that clone (no lock beside it) and passed in `signoff run --only lock` on the same commit; every own step passed; timing audits 45.9 and 45.2 minutes of 240 |
+| release 1.1 layout, signoff-12 (`--record` on int5's layout, db76f59) | every check passes but goals (setup goal on the worst of both modes, since corrected to func SS); lock not applicable in that folder; own steps run beside it pass but two layout target cases, whose Expect lines were renewed (see the run record); `make cell-kinds` goals pass (92,537 cells, 1,909 hold buffers, 0 on transmit outputs); release run not made |
 | own checks in the same `make signoff` | all 11 steps pass: signoff-run, reports, scan-sim (40 chains, 23,959 scan flops), reset-check, handoff, check-handoff-cases, check-pins, check-pins-cases, check-cases, check-assertions, check-cases-layout |
 | mutants and coverage, signoff-9 | 28 of 30 (93%) and 20 of 20 (100%) caught; survivors 5 and 10, argued equivalent in the testbench notes. Coverage 99.61% of lines (1,532 of 1,538) and 98.98% of branches (681 of 688); gatesim 24 of 24 (12 runs on both netlists, seeds 1 to 3 and all-ones) |
 | CI (`make ci`, clean clone of 23bfb75, empty HOME) | 6 passed, 0 failed, 9.3 minutes (run beside the release run's timing audit) |
@@ -141,6 +158,7 @@ kinds of layout case. `make signoff` runs every case after its check.
 |---|---|---|---|
 | clock and lane targets at SS and FF (`scripts/target_report.tcl`) | `make reports` | `targets_tx_data_late` (one transmit pin 200 ps late), `targets_tx_fclk_late` (one forwarded clock 150 ps late), `targets_rx_capture_spread` (one capture flop clocked 40 ps late), `targets_gray_pointer_skew` (one pointer bit 600 ps late) | `make check-cases-targets` |
 | floorplan and scan targets (`scripts/check_floorplan.tcl`) | `make check-floorplan` | `floorplan_chi_pin_east` (a CHI pin on the east edge), `floorplan_scan_chain_broken` (a scan input left open) | `make check-cases-floorplan` |
+| release 1.1 goals of cell counts (placed cells, hold buffers, none on transmit outputs) | `make cell-kinds` | the 1.0 layout (route-8) fails all three rows; no committed case, since it needs a build of 1.0 | by hand (run record Release 1.1) |
 | outline, pin names, layers and shapes against the integration notes' pin tables (release 1.0's), in the final DEF and the LEF abstract | `make check-pins`, after `make handoff` | DEF: `pins_core_clk_moved`, `pins_die_wider` (die 1 um wider), `pins_pin_moved_one_track` (one CHI pin moved one M4 track); LEF: `pins_abstract_die_wider`, `pins_abstract_pin_moved` | `make check-pins-cases`, after `make handoff` |
 | hand-off constraints, read back and compared | `make handoff` | `handoff_misspelt_port.sdc`, `handoff_moved_delay.sdc`, `handoff_removed_delay.sdc` | `make check-handoff-cases`, after `make handoff` |
 | scan shift simulation | `make scan-sim` | `scan_chain_open.v`, `scan_chain_swapped.v` | `make check-cases` |
