@@ -314,8 +314,8 @@ check-floorplan: $(PLACED_DEF)
 # make the check fail with the message in its Expect line. Floorplan cases read the placed DEF and take
 # seconds, so CI runs them; target cases need the routed DEF and a few minutes each at SS.
 LAYOUT_CASE_DIR := $(BUILD)/cases
-.PHONY: check-cases-layout check-cases-floorplan check-cases-targets
-check-cases-layout: check-cases-floorplan check-cases-targets
+.PHONY: check-cases-layout check-cases-floorplan check-cases-targets check-cases-cell-kinds
+check-cases-layout: check-cases-floorplan check-cases-targets check-cases-cell-kinds
 
 # Shell lines that judge one case run from $$case, $$name, $$log and $$result
 define case_verdict
@@ -346,6 +346,22 @@ check-cases-targets: $(FINAL_DEF)
 	for case in $(abspath $(wildcard tests/cases/targets_*.tcl)); do \
 	  name=$$(basename $$case .tcl); log=$(LAYOUT_CASE_DIR)/targets/$$name.log; \
 	  $(call target_report,SS,$(LAYOUT_CASE_DIR)/targets/rushlight_ctb_final.spef,$(LAYOUT_CASE_DIR)/targets/$$name,$$case) \
+	    && result=passed || result=failed; \
+	  $(case_verdict); \
+	done; \
+	exit $$status
+
+# The release goals of make cell-kinds on their bad inputs, each of which changes the routed database
+# in memory
+check-cases-cell-kinds: $(FINAL_DEF)
+	$(if $(wildcard tests/cases/cell_kinds_*.tcl),,$(error No cell kinds cases in tests/cases))
+	rm -rf $(LAYOUT_CASE_DIR)/cell_kinds && mkdir -p $(LAYOUT_CASE_DIR)/cell_kinds
+	status=0; \
+	for case in $(abspath $(wildcard tests/cases/cell_kinds_*.tcl)); do \
+	  name=$$(basename $$case .tcl); log=$(LAYOUT_CASE_DIR)/cell_kinds/$$name.log; \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT)/scripts/cell_kinds.tcl CELL_KINDS_DB=$(CELL_KINDS_DB) \
+	    SYNTH_NETLIST=$(NETLIST) CELL_KINDS_REPORT=$(LAYOUT_CASE_DIR)/cell_kinds/$$name.txt \
+	    CELL_KINDS_CASE=$$case RUN_LOG_NAME_STEM=cell_kinds_case_$$name > $$log 2>&1 \
 	    && result=passed || result=failed; \
 	  $(case_verdict); \
 	done; \

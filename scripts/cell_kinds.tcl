@@ -16,6 +16,11 @@ close $channel
 
 read_db $::env(CELL_KINDS_DB)
 set block [ord::get_db_block]
+
+# A bad input from tests/cases, which changes the database in memory only (make check-cases-cell-kinds)
+if {[info exists ::env(CELL_KINDS_CASE)] && $::env(CELL_KINDS_CASE) ne ""} {
+  source $::env(CELL_KINDS_CASE)
+}
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # New cells by name: the flow's prefixes and the project's own (flow/scan_stitch.tcl, flow/cts_repair.tcl)
