@@ -387,7 +387,8 @@ each row through it (V1 onward). A row is closed when the named test or run exis
        goal of the sign-off configuration, the flow ECO's last timing, and
        the hand-off read-back of func SS.
      - signoff-12 and int5 (setup/func/SS +61.4 ps, flow ECO +48.7 ps,
-       hand-off read-back +48.7 ps)
+       hand-off read-back +48.7 ps), given again by the release run
+       signoff-13
      - Closed
    * - G5
      - A release step that replaces the signed-off release with whatever
@@ -397,8 +398,10 @@ each row through it (V1 onward). A row is closed when the named test or run exis
        every own step of ``make signoff`` passing, the cell-kinds goals
        among them, and every target met; otherwise the README names 1.0.1
        as the release.
-     - the README's release table, which keeps 1.0.1 as the release
-       until 1.1's release run passes
+     - the README's release table, which kept 1.0.1 as the release until
+       1.1's release run signoff-13 passed under ``--release`` with every
+       own step and target; the cell-kinds goals fail on their bad input
+       ``cell_kinds_transmit_hold``
      - Closed
    * - V1
      - Transmit window at SS on int3: the latest pins of lanes 0 and 1

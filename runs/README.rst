@@ -32,5 +32,6 @@ where it matters. The routed rows (route-*, eco-1, exp-*) rest on extracted wire
 extraction, and the sign-off rows on sign-off's; those give the worst slack over both modes and all
 corners, and the cell area without the SRAMs. Runs exp-1 and exp-2 were built in a separate folder to
 judge a change before it was committed, and so were hold-1, route-9, lanes-1, lanes-2 and int3 to
-int5 of release 1.1 (int5 is the 1.1 layout). The release runs signoff-9 (release 1.0) and signoff-11
-(release 1.0.1, the same layout) are signed off; release 1.0.1 is the current one.
+int5 of release 1.1 (int5 is the 1.1 layout). The release runs signoff-9 (release 1.0), signoff-11
+(release 1.0.1, the same layout) and signoff-13 (release 1.1, int5's layout rebuilt byte for byte
+from a clean clone of 8ee5851) are signed off; release 1.1 is the current one.

@@ -9,8 +9,9 @@ synthesis to routing. The 1.1 layout is build int5 (commit 3337af1, unchanged by
 The sign-off command renewed the record on it (signoff-12, ``--record``, 1 hour 46 minutes with the
 own steps running beside it). Every check passed but goals, whose setup goal then read the worst
 setup of both modes (+39.45 ps, shift SS) where the target is func SS (+61.4 ps); the goal now leaves
-that figure out. The release run of 1.1 has not been made, so release 1.0.1 stays the signed-off
-release.
+that figure out. The release run signoff-13, from a clean clone of commit 8ee5851, rebuilt int5's
+final DEF byte for byte and gave SIGNOFF PASS under ``--release`` with every own step passing (see
+Release run below), so 8ee5851 is release 1.1.
 
 Before and after
 ----------------
@@ -66,10 +67,11 @@ hold, sign-off, at least 0 (5 ps margin in layout)              +6.9            
 workload power at TT, at most 1.0's                             102.0 mW                101.2 mW                pass
 static drop VDD / VSS, at most 1.0's                            2.874% / 2.542%         2.872% / 2.542%         pass
 mean core_clk arrival at its sinks, SS / FF, within 10 ps       279.4 / 175.6           278.4 / 179.0           pass
-every mission target, per-lane report, own checks               pass                    see below               open
+every mission target, per-lane report, own checks               pass                    pass (signoff-13)       pass
 =============================================================  ======================  ======================  =======
 
-The sign-off figures are signoff-12's, on the layout of int5. Setup at shift SS fell from 1.0's
+The sign-off figures are signoff-12's, on the layout of int5, and signoff-13 gave every one of them
+again on the same DEF. Setup at shift SS fell from 1.0's
 +134.6 to +39.45 ps, on the crossing path from ``u_link_ctrl.lane_reset_n[0]`` to lane 0's
 ``write_gray[1]`` under its 500 ps bound. Every check of the sign-off command but goals passed in
 signoff-12, and the own steps run beside it passed but the layout target cases: two of them,
@@ -145,6 +147,63 @@ block's mean arrival and the port budgets count from it, so one BUFx6f after the
 Unloaded ties. The scan swap removes the tie cell of each clock gate enable that it moves to
 scan_en (82).
 
+Release run
+-----------
+
+signoff-13: ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of 8ee5851 under the project's
+folder (so that the sign-off command compares the specification's lock) with an empty HOME, started
+at 13:12 and ended at 15:17 (2 hours 5 minutes): layout 4 minutes, the sign-off command 94 minutes
+(13:16 to 14:50), of which the timing audits took 74.5 (func) and 72.7 (shift) minutes of their 240,
+the project's own steps 27 minutes. ``make ci`` on another clean clone of the same commit ran beside
+it from 13:17 to 13:37 (6 passed, 0 failed, its equivalence proof of the placed netlist among them).
+The final DEF is byte-identical to int5's, and the target tables and the cell kinds report are
+identical to int5's. The sign-off command's verdict::
+
+  PASS  lock, placement, size, structure, grid, design, crossings, macros, equiv, lvs, electrical,
+        parasitics, corners, slack, bench, coverage, rtl, power, ir, routing, gatesim, drc, mutants,
+        exceptions, clocks, constrained, sdc, goals, record
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 2889 s
+  PASS  sdc          25 of 25 items passed, 5618 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS rushlight_ctb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Main figures: setup func SS / TT / FF +61.4 / +137.1 / +142.5 ps, shift +39.45 / +180.4 / +258.0 ps;
+hold func +20.1 / +11.1 / +3.1 ps, shift +13.7 / +8.2 / +3.1 ps; 101.2 mW on the workload at TT
+(SRAMs 73.9 mW); static drop 2.87% (VDD) and 2.54% (VSS); 92,537 placed cells in 16,041.6 um2;
+0 router and 0 DRC violations on the 89 of 442 windows that the deck samples (76,565 markers in the
+16 rules that stock blocks break too); mutants 28 of 30 and 20 of 20; coverage 99.61% of lines and
+98.98% of branches; gatesim 24 of 24.
+
+The project's own steps of the same ``make signoff``, all passed: signoff-run, reports, cell-kinds,
+scan-sim, reset-check, handoff (func SS read-back setup +48.69 ps), check-handoff-cases, check-pins,
+check-pins-cases, check-cases, check-assertions, check-cases-layout (every target case failed as
+expected). The flow's ECO ended at setup +48.7 ps and hold +5.1 ps.
+
+Excerpt of ``make reports`` in signoff-13 (both corners, goal rows and worst lanes)::
+
+  target at SS                                             figure            limit  verdict
+  tx data-to-clock skew, earliest of all lanes, goal ps      -24.8        -50 to 50  pass
+  tx data-to-clock skew, latest of all lanes, goal ps        25.5        -50 to 50  pass
+  tx_fclk pin spread ps                                       9.4      at most 100  pass
+  rx3 capture insertion ps                                   91.9      at most 120  pass
+  core_clk insertion ps (20383 sinks)                       303.7      at most 350  pass
+  core_clk mean arrival ps (1.0: 279.4)                     278.4   269.4 to 289.4  pass
+  rx2 read pointer bit skew ps                               81.7      at most 500  pass
+  target at FF                                             figure            limit  verdict
+  tx data-to-clock skew, earliest of all lanes, goal ps      -18.8        -50 to 50  pass
+  tx data-to-clock skew, latest of all lanes, goal ps         8.5        -50 to 50  pass
+  rx3 capture insertion ps                                   50.8      at most 120  pass
+  core_clk insertion ps (20383 sinks)                       193.5      at most 350  pass
+  core_clk mean arrival ps (1.0: 175.6)                     179.0   165.6 to 185.6  pass
+
+After the release commit, cfc26fe added a bad input for the goals of ``make cell-kinds``
+(``tests/cases/cell_kinds_transmit_hold.tcl``: 2,500 hold buffers strung in memory on four transmit
+outputs). ``make check-cases-cell-kinds`` on signoff-13's layout failed as expected with all three
+goal rows missed (95,037 placed cells, 4,409 hold buffers, 2,500 on transmit outputs). It joins
+``make check-cases-layout`` from that commit on; the release commit's own steps did not run it.
+
 Tried and failed, or not kept
 -----------------------------
 
@@ -177,7 +236,6 @@ Not done and weaknesses
 * Setup at shift SS is +39.45 ps against 1.0's +134.6 ps, on a lane reset crossing under its bound.
 * The hand-off reference register of reg_clk arrives at 132.5 ps (late, SS) against 1.0's 65.3 ps, and
   the register port budgets count from it; no target covers reg_clk's arrival.
-* The release run has not been made: 1.1 is not signed off.
 * The transmit delay was sized for int5's cells and not swept; three buffers were not tried.
 * Hold buffers on the receive holding queue (about 230) remain.
 * The core_clk root buffer restores the mean arrival by adding insertion (303.7 ps at SS against

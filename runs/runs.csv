@@ -70,3 +70,4 @@ int3,routed ECO (37b6454 with the lane clocks),+44.2,,+5.1,,,16007.7,92219,relea
 int4,routed ECO (int3 with the transmit scan link buffers),+44.4,,+5.1,,,16055.4,92894,release_1_1.rst
 int5,routed ECO (3337af1; the release 1.1 layout),+48.7,,+5.1,0,0,16041.6,92537,release_1_1.rst
 signoff-12,sign-off (--record on the int5 layout; every check but goals passed),+39.5,0,+3.1,,0,16041.6,92537,release_1_1.rst
+signoff-13,sign-off (whole release run from a clean clone of 8ee5851; SIGNOFF PASS under --release),+39.5,0,+3.1,,0,16041.6,92537,release_1_1.rst

@@ -9,125 +9,118 @@ and `TRACKER_ENTRIES` = 33.
 
 ![Routed layout with the cells coloured by unit: directory SRAMs D0 to D3 on the north edge, line-buffer SRAMs L0 to L7 on the south edge](doc/layout.png)
 
-The picture is the routed layout of release 1.1 (build int5, the layout of this commit, not yet
-signed off), with each cell coloured by the unit whose registers it feeds (`make picture`). It keeps
-the outline, pins and macro places of release 1.0.
+The picture is the routed layout of release 1.1 (build int5, whose final DEF the release run
+signoff-13 rebuilt byte for byte), with each cell coloured by the unit whose registers it feeds
+(`make picture`). It keeps the outline, pins and macro places of release 1.0.
 
 ## Releases
 
 | release | commit | run | verdict |
 |---|---|---|---|
-| 1.1 (layout only, in progress) | db76f59 (layout), docs after it | signoff-12 (`--record`, not a release run) | not released: every check passed but goals, whose setup goal read the worst of both modes (shift SS +39.45 ps) where the target is func SS (+61.4 ps); that goal is corrected, and the release run has not been made |
-| 1.0.1 | 5912c27 | signoff-11 | **SIGNOFF PASS** under `--release`, from a clean clone with an empty HOME; every own step passed. This is the signed-off release |
+| 1.1 | 8ee5851 | signoff-13 | **SIGNOFF PASS** under `--release`, from a clean clone with an empty HOME, nothing pending; every own step passed and every release target is met. This is the signed-off release |
+| 1.0.1 | 5912c27 | signoff-11 | SIGNOFF PASS under `--release`, from a clean clone with an empty HOME; every own step passed. The signed-off release until 1.1 |
 | 1.0 | 23bfb75 | signoff-9 | SIGNOFF PASS under `--release`. Run again from a clean clone on another machine of the same kind, its sign-off timed out in its timing audit (60 minutes), so four checks failed, while its layout and every figure reproduced |
 
-Release 1.0.1 is commit 5912c27. It has exactly the layout, RTL and testbench of 1.0: synthesis, every
-stage and the final DEF are byte-identical. It changes two things that decide whether the sign-off
-finishes. The lane crossing bounds are one command each way for the four lanes instead of one for each
-lane, with the same bounds on the same paths, which takes about a quarter off the timing audit's second
-port census. The sign-off configuration sets `patience = 4`, so that the audit, which runs on one thread
-and took 46 of its 60 minutes here, finishes within half of its time-out on a loaded machine too. From a
-clean clone of 5912c27 with an empty HOME, `make signoff SIGNOFF_ARGS=--release` gave **SIGNOFF PASS**
-(run signoff-11): the sign-off command took 55 minutes, its timing audits 45.9 (func) and 45.2 (shift)
-of their 240. The clone stood outside the folder that holds the specification's lock, so the lock check
-was not applicable in that run; `signoff run signoff/rushlight_ctb.toml --only lock` on the same commit
-passed. The cause, the phases of the audit and the times are in the run record Timing audit time, and
-the review table has the row F10. Release 1.0 and the two release runs that failed before it
-(signoff-6, signoff-8) are in the run record Release runs.
-
-Release 1.1 rebuilds the layout on 1.0's outline and pins, with the same RTL, testbench and
-constraints: 92,537 placed cells against 99,599, 1,909 hold buffers against 8,481 (none on the
-transmit outputs), the transmit window within -24.8 to +25.5 ps at SS and -18.8 to +8.5 ps at FF
-against +28.8 to +112.6 ps, func SS setup +61.4 ps against +40.1 ps, 101.2 mW against 102.0 mW, and
-every lane, clock and own target met (build int5, record signoff-12). The changes, their causes, the
-before-and-after tables and what failed are in the run record Release 1.1, and the review rows G1 to
-G5 and V1 to V5. Until its release run passes under `--release`, release 1.0.1 stays the signed-off
-release, and the figures below are 1.0's.
+Release 1.1 is commit 8ee5851 (tag `v1.1`). It rebuilds the layout on 1.0's outline and pins with the
+same RTL, testbench and constraints: 92,537 placed cells against 99,599, 1,909 hold buffers against
+8,481 (none on the transmit outputs), the transmit window within -24.8 to +25.5 ps at SS and -18.8 to
++8.5 ps at FF against +28.8 to +112.6 ps, func SS setup +61.4 ps against +40.1 ps, 101.2 mW against
+102.0 mW, and every lane, clock and own target met. From a clean clone of 8ee5851 under the project's
+folder with an empty HOME, `make signoff SIGNOFF_ARGS=--release` gave **SIGNOFF PASS** (run signoff-13,
+2 hours 5 minutes): 29 checks passed, the lock among them. The sign-off command took 94 minutes and its
+timing audits 74.5 (func) and 72.7 (shift) of their 240, with the CI run of the same commit beside them
+for its first 20; the project's own steps took the last 27 minutes. The final DEF is byte-identical to
+that of build int5, on which the record was renewed (signoff-12, `--record`), and the clock, lane and
+cell reports are identical to int5's. The changes, their causes, the before-and-after tables, what
+failed and the release run are in the run record Release 1.1, and the review rows G1 to G5 and V1 to
+V5. Release 1.0.1 (commit 5912c27) has exactly 1.0's layout; it made the timing audit finish within its
+time-out (run record Timing audit time, review row F10). Release 1.0 and the two release runs that
+failed before it (signoff-6, signoff-8) are in the run record Release runs. Each release builds from
+its own commit.
 
 Estimates and what is not signed off:
 
 - The SRAMs (`fakeram_256x128`, `fakeregfile_64x64`) have typical-corner timing views only, derated
   by 10%, and their power is the specification's estimate (2.6 and 1.4 mW). Every path, power and
   IR figure that touches them is an estimate.
-- DRC ran on the 89 of the die's 442 windows that sign-off's deck samples, and 67,392 markers in 15
-  rules that stock ASAP7 blocks break too are not judged. ASAP7 has no LVS deck: sign-off traced the
-  GDS's metal and vias to the cells' pins and extracted no device.
+- DRC ran on the 89 of the die's 442 windows that sign-off's deck samples, and 76,565 markers in 16
+  rules that stock ASAP7 blocks break too are not judged (1.0: 67,392 in 15). ASAP7 has no LVS deck:
+  sign-off traced the GDS's metal and vias to the cells' pins and extracted no device.
 - The static drop of 2.87% on VDD leaves 0.13 points of the 3% limit for the SoC's grid.
-- The block has 81,552 synthesized and 99,599 placed cells against the first plan's 52,000 (the
+- The block has 81,552 synthesized and 92,537 placed cells against the first plan's 52,000 (the
   specification's section Size gives them by unit).
 - Mutants 5 and 10 survive; the testbench notes argue that both are equivalent to the design, which
   no tool has proved.
 - The GDS holds the SRAMs as the kit's empty abstract cells; the chip's merge supplies their layout.
 
-Known weaknesses of release 1.0.1, listed (the first two are fixed in the 1.1 layout): hold repair
-adds about 8,000 buffers, a third of them on paths that would meet the margin anyway (run record Cell
-growth from synthesis to routing); 82 tie cells of the clock gates' SE pins are left without a load;
-the hand-off read-back reads the func SS setup slack
-of the stand-alone constraints as +22.8 ps against sign-off's +40.1 ps, since port budgets become plain
-numbers; the stale READ of F9 is reached by the bench only from seed 2; the aligner needs the receive
-lanes within about one core cycle of each other, derived and not simulated beyond 0.66 ns; the ECO's
-final check for unbuffered ports has not been seen to fail on a bad input. Of the 1.1 layout: 952
-hold buffers at SRAM inputs where 1.0 had 1,618, with their hold resting on typical-only views; hold
-+3.1 ps against 1.0's +6.9 ps; shift SS setup +39.45 ps against +134.6 ps on a lane reset crossing
-under its bound; reg_clk's hand-off reference register 67 ps later than 1.0's; 76,565 DRC markers in
-16 unjudged rules against 67,392 in 15.
+Known weaknesses of release 1.1: 952 hold buffers at SRAM inputs where 1.0 had 1,618, as the repair
+places them, with their hold resting on typical-only views (two SRAM inputs hold at under 5 ps at
+FF); hold +3.1 ps against 1.0's +6.9 ps; shift SS setup +39.45 ps against +134.6 ps, on a lane reset
+crossing under its bound; reg_clk's hand-off reference register 67 ps later than 1.0's, which no
+target covers; 76,565 DRC markers in 16 unjudged rules against 67,392 in 15; the transmit delay was
+sized once and not swept; about 230 hold buffers remain on the receive holding queue; the stale READ
+of F9 is reached by the bench only from seed 2; the aligner needs the receive lanes within about one
+core cycle of each other, derived and not simulated beyond 0.66 ns; the ECO's final check for
+unbuffered ports has not been seen to fail on a bad input.
 
 ## Status
 
 The RTL was frozen at commit 6b8ffa1. Two changes followed, each with its reason in its commit and in
 the run records: the overflow assertions judge only after their domain's first reset (1ec6786,
 simulation only, netlist unchanged), and a READ loads into the upstream control register only while
-the link is up (5651736, from the failing gate-level run of signoff-6). The outline is fixed by the
-specification's limits at a die of at most 41,000 um2; the 52% starting utilization gives a core of
-250.78 x 156.60 um (39,272 um2) in a die of 254.85 x 160.78 um (40,974 um2). The figures below come
-from signoff-9 unless a row says otherwise; the release run of 1.0.1, signoff-11, gave every one of them again.
+the link is up (5651736, from the failing gate-level run of signoff-6). Release 1.1 changed no RTL.
+The outline is fixed by the specification's limits at a die of at most 41,000 um2; the 52% starting
+utilization gives a core of 250.78 x 156.60 um (39,272 um2) in a die of 254.85 x 160.78 um
+(40,974 um2), which 1.1 keeps as fixed areas. The figures below come from signoff-13, the release run
+of 1.1, unless a row says otherwise.
 
 | item | state |
 |---|---|
-| sign-off checks, signoff-9 (whole release run, 23bfb75) | SIGNOFF PASS under `--release`: 29 checks pass (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals, record); frozen, antenna, rebuilt, levels and faults not applicable (nothing frozen, no antenna rules in the kit, no committed views, no hardened blocks, no faults listed); no pending list |
-| sign-off checks, signoff-11 (whole release run of 1.0.1, 5912c27) | SIGNOFF PASS under `--release`: 28 checks pass; lock not applicable in that clone (no lock beside it) and passed in `signoff run --only lock` on the same commit; every own step passed; timing audits 45.9 and 45.2 minutes of 240 |
-| release 1.1 layout, signoff-12 (`--record` on int5's layout, db76f59) | every check passes but goals (setup goal on the worst of both modes, since corrected to func SS); lock not applicable in that folder; own steps run beside it pass but two layout target cases, whose Expect lines were renewed (see the run record); `make cell-kinds` goals pass (92,537 cells, 1,909 hold buffers, 0 on transmit outputs); release run not made |
-| own checks in the same `make signoff` | all 11 steps pass: signoff-run, reports, scan-sim (40 chains, 23,959 scan flops), reset-check, handoff, check-handoff-cases, check-pins, check-pins-cases, check-cases, check-assertions, check-cases-layout |
-| mutants and coverage, signoff-9 | 28 of 30 (93%) and 20 of 20 (100%) caught; survivors 5 and 10, argued equivalent in the testbench notes. Coverage 99.61% of lines (1,532 of 1,538) and 98.98% of branches (681 of 688); gatesim 24 of 24 (12 runs on both netlists, seeds 1 to 3 and all-ones) |
-| CI (`make ci`, clean clone of 23bfb75, empty HOME) | 6 passed, 0 failed, 9.3 minutes (run beside the release run's timing audit) |
-| protocol models (`make model`) | pass: message model 3.2 M states, pipeline model 148 k states |
+| sign-off checks, signoff-13 (whole release run of 1.1, 8ee5851) | SIGNOFF PASS under `--release`: 29 checks pass (lock, placement, size, structure, grid, design, crossings, macros, equiv, lvs, electrical, parasitics, corners, slack, bench, coverage, rtl, power, ir, routing, gatesim, drc, mutants, exceptions, clocks, constrained, sdc, goals, record); frozen, antenna, rebuilt, levels and faults not applicable (nothing frozen, no antenna rules in the kit, no committed views, no hardened blocks, no faults listed); no pending list; timing audits 74.5 and 72.7 minutes of 240 |
+| own checks in the same `make signoff` | all 12 steps pass: signoff-run, reports, cell-kinds, scan-sim (40 chains), reset-check, handoff, check-handoff-cases, check-pins, check-pins-cases, check-cases, check-assertions, check-cases-layout |
+| release 1.1 goals | sign-off goals (7 items) pass; `make cell-kinds` goals pass (92,537 placed cells, 1,909 hold buffers, 0 on transmit outputs); `make reports` goal rows pass at SS and FF |
+| bad input for the cell-kinds goals (cfc26fe, after the release commit) | `make check-cases-cell-kinds` on the release layout: fails as expected, all three goal rows missed |
+| sign-off checks, signoff-11 (whole release run of 1.0.1, 5912c27) | SIGNOFF PASS under `--release`: 28 checks pass; lock not applicable in that clone and passed in `signoff run --only lock` on the same commit; every own step passed |
+| mutants and coverage, signoff-13 | 28 of 30 (93%) and 20 of 20 (100%) caught; survivors 5 and 10, argued equivalent in the testbench notes. Coverage 99.61% of lines and 98.98% of branches; gatesim 24 of 24 |
+| CI (`make ci`, clean clone of 8ee5851, empty HOME) | 6 passed, 0 failed, 20 minutes (run beside the release run's sign-off); its equivalence proof of the placed netlist passed |
+| protocol models (`make model`) | pass: message model 3.2 M states, pipeline model 148 k states (not run again for 1.1, whose RTL is unchanged) |
 | tracker sizes 24 and 48 (`make tracker-sizes`) | elaborate and pass the reset check (on 5651736's RTL) |
-| design review | rows R1 to R11, P1 to P6, M1, M2 and F1 to F9 closed; F4 with mutants 5 and 10 argued equivalent, F8 closed in the documents only (see the review table) |
-| DRC | 0 violations on the 89 of 442 windows that sign-off's deck samples; 67,392 markers in 15 rules that stock blocks break too, not judged |
+| design review | rows R1 to R11, P1 to P6, M1, M2 and F1 to F10 closed; F4 with mutants 5 and 10 argued equivalent, F8 closed in the documents only; release 1.1 rows G1 to G5 and V1 to V5, V3 open and listed (see the review table) |
+| DRC | 0 violations on the 89 of 442 windows that sign-off's deck samples; 76,565 markers in 16 rules that stock blocks break too, not judged |
 | LVS | ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins (0 opens, 0 shorts), and extracted no device |
 | SRAM timing and power | rest on typical-only views with a 10% derate and the specification's power estimates, so those figures are estimates |
-| size | 81,552 synthesized and 99,599 placed cells against the first plan's 52,000 (ceiling 104,000); 33 tracker entries. The specification's section Size gives them by unit (route-6), and the run record Cell growth from synthesis to routing gives layout's additions by kind |
+| size | 81,552 synthesized and 92,537 placed cells against the first plan's 52,000 (ceiling 104,000); 33 tracker entries. The run record Release 1.1 gives layout's additions by kind against 1.0's |
 
 ## Targets against measured results
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| read throughput | 4.0 cycles per line | 4.000 | signoff-9 bench, workload |
+| read throughput | 4.0 cycles per line | 4.000 | signoff-13 bench, workload |
 | write throughput | 4.0 cycles per line | 4.000 | same |
 | upstream round trip | 128 cycles | 128 | same |
 | first sector snoop after the FIFO | 7 cycles | 7 | same, snoop |
-| setup slack, func, SS / TT / FF | 0 ps | +40.1 / +75.1 / +94.2 ps | signoff-9, extracted |
-| setup slack, shift, SS / TT / FF | 0 ps | +134.6 / +244.3 / +305.1 ps | signoff-9 |
-| hold slack, func and shift, SS / TT / FF | 0 ps | +20.4 / +12.8 / +6.9 ps | signoff-9 |
-| core_clk insertion from the corner pin, SS / FF | 350 ps | 311.6 / 197.5 ps | signoff-9, `make reports` |
-| core_clk skew, SS / FF | 80 ps | 51.5 / 35.2 ps | signoff-9, `make reports` |
-| receive forwarded-clock insertion, worst lane, SS / FF | 120 ps | 60.5 (rx2) / 35.0 ps (rx2) | signoff-9, `make reports` |
-| receive capture-flop spread, worst lane, SS / FF | 20 ps | 3.2 (rx0, rx1) / 3.6 ps (rx0) | signoff-9, `make reports` |
-| transmit data-to-clock skew at the pins, worst lane, SS / FF | within ±130 ps | +61.8 (tx3) to +112.6 (tx1) / +28.8 (tx3) to +56.3 ps (tx1) | signoff-9, `make reports` |
-| tx_fclk pin spread, SS / FF | 100 ps | 16.0 / 5.5 ps | signoff-9, `make reports` |
-| Gray pointer bit-to-bit skew, worst, SS / FF | 500 ps | 89.4 / 41.7 ps (rx2 read pointer) | signoff-9, `make reports` |
-| SLVT share of cells | 32% | 6.0% | signoff-9, `make reports` |
-| aspect ratio, starting utilization | 1.6:1, 52% | 1.601:1 (core 250.78 x 156.60 um, 39,272 um2; die 254.85 x 160.78 um, 40,974 um2) | signoff-9 |
-| die area (the outline's goal) | at most 41,000 um2 | 40,973.9 um2 | signoff-9 |
-| routing layers | signals M2 to M7, power M8 and M9 | as set; sign-off's routing check passes | signoff-9 |
-| static IR drop, VDD / VSS | 3% | 2.87% / 2.54% | signoff-9 |
-| power on the workload, TT | none | 102.0 mW (SRAMs 74.0 mW as the specification estimates them) | signoff-9 |
+| setup slack, func, SS / TT / FF | 0 ps | +61.4 / +137.1 / +142.5 ps | signoff-13, extracted |
+| setup slack, shift, SS / TT / FF | 0 ps | +39.45 / +180.4 / +258.0 ps | signoff-13 |
+| hold slack, func and shift, SS / TT / FF | 0 ps | +13.7 / +8.2 / +3.1 ps | signoff-13 |
+| core_clk insertion from the corner pin, SS / FF | 350 ps | 303.7 / 193.5 ps | signoff-13, `make reports` |
+| core_clk skew, SS / FF | 80 ps | 41.8 / 26.0 ps | signoff-13, `make reports` |
+| receive forwarded-clock insertion, worst lane, SS / FF | 120 ps | 91.9 (rx3) / 50.8 ps (rx3) | signoff-13, `make reports` |
+| receive capture-flop spread, worst lane, SS / FF | 20 ps | 2.8 (rx0) / 3.1 ps (rx0) | signoff-13, `make reports` |
+| transmit data-to-clock skew at the pins, every lane, SS / FF | within ±130 ps (release 1.1 goal ±50 ps) | -24.8 (tx0) to +25.5 (tx0) / -18.8 (tx0) to +8.5 ps (tx0) | signoff-13, `make reports` |
+| tx_fclk pin spread, SS / FF | 100 ps | 9.4 / 7.2 ps | signoff-13, `make reports` |
+| Gray pointer bit-to-bit skew, worst, SS / FF | 500 ps | 81.7 / 37.9 ps (rx2 read pointer) | signoff-13, `make reports` |
+| SLVT share of cells | 32% | 4.8% | signoff-13, `make reports` |
+| aspect ratio, starting utilization | 1.6:1, 52% | 1.601:1 (core 250.78 x 156.60 um, 39,272 um2; die 254.85 x 160.78 um, 40,974 um2) | signoff-13 |
+| die area (the outline's goal) | at most 41,000 um2 | 40,973.9 um2 | signoff-13 |
+| routing layers | signals M2 to M7, power M8 and M9 | as set; sign-off's routing check passes | signoff-13 |
+| static IR drop, VDD / VSS | 3% | 2.87% / 2.54% | signoff-13 |
+| power on the workload, TT | none | 101.2 mW (SRAMs 73.9 mW as the specification estimates them) | signoff-13 |
 
 The clock and lane targets are measured by `scripts/target_report.tcl` on the final DEF with openroad's
 extraction; sign-off does not measure them. The report gives one table a corner, with a row for every
-lane: the run record of signoff-9 holds an excerpt of both tables. Each transmit pin's skew is read
-from the timer's setup and hold checks of its pin window, so the 5% derates apply and the clock path
-that data and forwarded clock share counts once. There is one level, so there is no flat timing across
+lane: the run record Release 1.1 holds an excerpt of both tables of signoff-13. Each transmit pin's
+skew is read from the timer's setup and hold checks of its pin window, so the 5% derates apply and
+the clock path that data and forwarded clock share counts once. There is one level, so there is no flat timing across
 a hierarchy. The receive capture flops are clocked apart from their lane's other registers on purpose
 and are listed under `[[timing.offset]]` in the sign-off configuration. Runs, commits and records are
 in [runs/](runs/README.rst).
@@ -151,14 +144,14 @@ Results go to `build/`.
 The project's own checks are also run on deliberate bad inputs in `tests/cases`. Each bad input must make
 its check fail with the message on its `Expect` line, or with every one where it has several. The
 floorplan cases take seconds on the placed DEF and run in CI. The target report cases need the routed
-DEF and take about two minutes each, so they run outside CI, and `make check-cases-layout` runs both
-kinds of layout case. `make signoff` runs every case after its check.
+DEF and take about two minutes each, and the cell-kinds case on the routed database about five, so they run
+outside CI, and `make check-cases-layout` runs all three kinds of layout case. `make signoff` runs every case after its check.
 
 | check | target | bad inputs in `tests/cases` | cases run by |
 |---|---|---|---|
 | clock and lane targets at SS and FF (`scripts/target_report.tcl`) | `make reports` | `targets_tx_data_late` (one transmit pin 200 ps late), `targets_tx_fclk_late` (one forwarded clock 150 ps late), `targets_rx_capture_spread` (one capture flop clocked 40 ps late), `targets_gray_pointer_skew` (one pointer bit 600 ps late) | `make check-cases-targets` |
 | floorplan and scan targets (`scripts/check_floorplan.tcl`) | `make check-floorplan` | `floorplan_chi_pin_east` (a CHI pin on the east edge), `floorplan_scan_chain_broken` (a scan input left open) | `make check-cases-floorplan` |
-| release 1.1 goals of cell counts (placed cells, hold buffers, none on transmit outputs) | `make cell-kinds` | the 1.0 layout (route-8) fails all three rows; no committed case, since it needs a build of 1.0 | by hand (run record Release 1.1) |
+| release 1.1 goals of cell counts (placed cells, hold buffers, none on transmit outputs) | `make cell-kinds` | `cell_kinds_transmit_hold` (2,500 hold buffers strung on four transmit outputs in memory); the 1.0 layout (route-8) also failed all three rows | `make check-cases-cell-kinds` (part of `make check-cases-layout`) |
 | outline, pin names, layers and shapes against the integration notes' pin tables (release 1.0's), in the final DEF and the LEF abstract | `make check-pins`, after `make handoff` | DEF: `pins_core_clk_moved`, `pins_die_wider` (die 1 um wider), `pins_pin_moved_one_track` (one CHI pin moved one M4 track); LEF: `pins_abstract_die_wider`, `pins_abstract_pin_moved` | `make check-pins-cases`, after `make handoff` |
 | hand-off constraints, read back and compared | `make handoff` | `handoff_misspelt_port.sdc`, `handoff_moved_delay.sdc`, `handoff_removed_delay.sdc` | `make check-handoff-cases`, after `make handoff` |
 | scan shift simulation | `make scan-sim` | `scan_chain_open.v`, `scan_chain_swapped.v` | `make check-cases` |
