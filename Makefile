@@ -562,3 +562,6 @@ ci-floorplan: check-floorplan check-cases-floorplan
 ci-equivalence: equivalence
 
 ci-early: early
+
+# Release 1.2 ECO
+include eco/lane_errors/lane_errors.mk
