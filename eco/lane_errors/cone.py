@@ -372,7 +372,8 @@ def main():
             master, pins = new.cells[new.registers[register]]
             kind = "new" if register in added else "changed"
             sibling = siblings[register][1] if register in siblings else ""
-            cones.write(f"register {{{register}}} {master} {kind} {{{pins['D']}}} {{{pins['QN']}}} {{{sibling}}}\n")
+            cones.write(f"register {{{register}}} {{{new.registers[register]}}} {master} {kind} {{{pins['D']}}} "
+                        f"{{{pins['QN']}}} {{{sibling}}}\n")
         for name in sorted(cone_cells):
             master, pins = new.cells[name]
             connections = " ".join(f"{pin} {{{net}}}" for pin, net in sorted(pins.items()))
