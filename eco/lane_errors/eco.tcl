@@ -63,6 +63,10 @@ proc timing_line {label} {
 extract lane_errors_before
 timing_line "Before"
 
+# Setup may fall by 10 ps from the start's worst slack, which release 1.2's targets allow against
+# 1.1's sign-off figure; endpoints below that are repaired
+set setup_goal [expr {[worst_slack -max] - 10.0}]
+
 # Start cells, fill aside
 remove_fillers
 set start [dict create]
@@ -440,6 +444,8 @@ set rerouted [touched_nets [lsort -unique $lost_loads]]
 route_touched $rerouted
 extract lane_errors_edit
 timing_line "After the edit"
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
 
 # Repair of the touched paths with new cells: start cells are dont_touch, so the repair buffers
 # around them and never resizes them
@@ -454,17 +460,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 for {set round 1} {$round <= 2} {incr round} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
-  if {$setup >= 0 && $hold >= $hold_margin} {
+  if {$setup >= $setup_goal && $hold >= $hold_margin} {
     break
   }
   global_route -start_incremental
-  repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS) -verbose
+  repair_timing -setup -hold -setup_margin $setup_goal -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS) -verbose
   place_new
   set touched [touched_nets {}]
   set rerouted [dict merge $rerouted $touched]
   route_touched $touched
   extract lane_errors_round$round
   timing_line "After repair round $round"
+  report_checks -path_delay max -group_path_count 10 -format end
 }
 dict for {name item} $start {
   set inst [$block findInst $name]
