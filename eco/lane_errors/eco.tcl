@@ -319,11 +319,18 @@ foreach item $new_flops {
   note "Flop [$flop getName]: clock leaf [[[$flop findITerm CLK] getNet] getName] of $sibling, after it on its chain"
 }
 
+# Each changed chain keeps one clock domain
+source $::env(FLOW_SCRIPTS)/scan_domains.tcl
 set chains_after [chains]
 dict for {chain flops} $chains_after {
   set before [dict get $chains_before $chain]
-  if {$flops ne $before} {
-    note "Chain $chain: [llength $before] flops, now [llength $flops]"
+  if {$flops eq $before} {
+    continue
+  }
+  set roots [lsort -unique [lmap name $flops {clock_root [[$block findInst $name] findITerm CLK]}]]
+  note "Chain $chain: [llength $before] flops, now [llength $flops], clocked from $roots"
+  if {[llength $roots] != 1} {
+    error "chain $chain mixes the clock domains $roots"
   }
 }
 set chained 0
