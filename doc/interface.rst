@@ -1068,7 +1068,8 @@ Link errors
    * - Event on a receive beat
      - Outcome
    * - Corrected error on any lane
-     - Data used as corrected, ERR_CORRECTED counts
+     - Data used as corrected, ERR_CORRECTED counts, and LANE_ERRORS sets
+       the bit of each lane that was corrected
    * - Uncorrectable beat 2 or 3 of a READ_DATA frame
      - The line is poisoned, ERR_UNCORRECTABLE counts, no link reset
    * - Any other uncorrectable beat
@@ -1081,8 +1082,10 @@ Link errors
    * - LINK_ERROR received
      - Fatal, see below
 
-These outcomes apply while the link is up. Beats discarded during a link
-reset or alignment are neither checked nor counted.
+An uncorrectable beat, poisoned or not, also sets the LANE_ERRORS bit of
+each lane whose word was uncorrectable. These outcomes apply while the link
+is up. Beats discarded during a link reset or alignment are neither checked
+nor counted.
 
 A poisoned line, whether poisoned by the accelerator (READ_DATA poison bit) or
 by an uncorrectable data beat, is returned on CHI as CompData with RespErr
@@ -1122,8 +1125,8 @@ zero and ignores writes. Bits not listed read as zero.
    * - 0x0000
      - ID
      - RO
-     - 0x4354_4201
-     - Identification
+     - 0x4354_4202
+     - Identification, [7:0] register map revision
    * - 0x0004
      - NODE_IDS
      - RW
@@ -1174,6 +1177,12 @@ zero and ignores writes. Bits not listed read as zero.
      - RW
      - 0
      - Scratch
+   * - 0x002C
+     - LANE_ERRORS
+     - RO, write 1 clears
+     - 0
+     - [3:0] corrected error on receive lane 0 to 3, [7:4] uncorrectable
+       error on receive lane 0 to 3. From release 1.2
 
 The counters count core-domain events, at most one a cycle, and saturate at
 0xFFFF_FFFF. A beat here means the four lane words read together, so a beat
@@ -1182,6 +1191,21 @@ restart of a link reset, but not the bring-up after ``core_rst_n``. A write of
 any data clears a counter, and an event in the clearing cycle is counted after
 the clear, so none is lost. Software changes NODE_IDS only while the CHI port
 is idle.
+
+LANE_ERRORS tells which receive lane fails, so that software can retrain it or
+map it out. It sees the beats that ERR_CORRECTED and ERR_UNCORRECTABLE count,
+lane by lane. Bit N is set by a beat whose lane N word had a corrected error,
+and bit 4+N by a beat whose lane N word was uncorrectable, so a beat with
+errors on several lanes sets each of their bits. A bit stays set until
+software writes a 1 to it. A write clears the bits whose write data is 1 and
+leaves the others, and a bit that is set in the cycle of its clear stays set,
+so no event is lost. Like every register, LANE_ERRORS is cleared by
+``core_rst_n`` and kept through ``link_rst_n`` and ``reg_rst_n``.
+
+The low byte of ID is the revision of the register map. It is 0x01 in releases
+1.0 and 1.1 and 0x02 from release 1.2, which adds LANE_ERRORS, so software
+reads ID before it uses LANE_ERRORS. In releases 1.0 and 1.1, 0x002C is
+unmapped, reads as zero and ignores writes.
 
 
 Resets
