@@ -1,0 +1,39 @@
+# Sign-off configuration of release 1.2: the ECO lane_errors on release 1.1's routed database
+include = ["signoff/rushlight_ctb.limits.toml", "signoff/rushlight_ctb.common.toml"]
+
+# The patched copy of the RTL and testbench that make writes, with its own design description
+design = "build/lane_errors/src/design.json"
+
+# As in release 1.1's configuration: four times every time-out for the single-threaded timing audits
+patience = 4
+
+[files]
+synth = "build/lane_errors/synth/rushlight_ctb.v"
+def = "build/lane_errors/flow/rushlight_ctb_final.def"
+gds = "build/lane_errors/flow/rushlight_ctb_final.gds"
+
+# The ECO keeps 1.1's ports, pins, outline and the place of every cell it does not remove
+[frozen]
+start = "build/flow/rushlight_ctb_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "a functional ECO on the routed database of release 1.1, whose pins chip integration has placed"
+
+# A set in the clearing cycle of LANE_ERRORS must win; with the clear given priority the bench's
+# clear under traffic must fail
+[[fault]]
+patch = "tests/faults/lane_errors_clear_priority.patch"
+fails = "bench"
+
+# Release 1.2 goals: func SS setup within 10 ps of 1.1's +61.4 ps (signoff-13), hold at or above zero,
+# workload power at or below 1.0's 102.0 mW
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0514
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "power_mw"
+max = 102.0
