@@ -517,6 +517,10 @@ foreach inst [$block getInsts] {
 note "Cells added: $added, removed: [llength $removed], resized: $resized, start cells moved: $moved"
 note "Nets rerouted: [dict size $rerouted]"
 timing_line "After"
+if {[worst_slack -max] < $setup_goal || [worst_slack -min] < $hold_margin} {
+  note [format "Unmet: worst setup %.1f ps against %.1f ps, worst hold %.1f ps against %.1f ps" \
+    [worst_slack -max] $setup_goal [worst_slack -min] $hold_margin]
+}
 close $report
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
