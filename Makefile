@@ -506,37 +506,60 @@ check-assertions:
 	else echo "random start without the reset gate: $$result, expected to fail with '$$expect'"; status=1; fi; \
 	exit $$status
 
-# Sign-off: the level rebuilt to GDS from the committed files, the sign-off command, and the project's
-# own checks of what it does not measure. Each step runs even when an earlier one fails.
-SIGNOFF_STEPS := signoff-run reports cell-kinds scan-sim reset-check handoff check-handoff-cases check-pins check-pins-cases \
+# Sign-off of both releases from the committed files: 1.1 rebuilt to GDS and release 1.2's ECO
+# lane_errors on 1.1's routed database. The sign-off command judges each configuration, the two side by
+# side in folders of their own, and then the project's own checks of what it does not measure run for
+# each. Each step runs even when an earlier one fails.
+SIGNOFF_RUNS := signoff-run lane-errors-signoff-run
+SIGNOFF_STEPS := reports cell-kinds scan-sim reset-check handoff check-handoff-cases check-pins check-pins-cases \
   check-cases check-assertions check-cases-layout
-.PHONY: signoff signoff-run
+LANE_ERRORS_SIGNOFF_STEPS := lane-errors-reports lane-errors-scan-sim lane-errors-reset-check lane-errors-handoff \
+  lane-errors-check-pins
+SIGNOFF_STATUS := $(PROJECT)/build/signoff-status
+# Threads of each sign-off run; the two together take 12 of the machine's 15 cores
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff signoff-run lane-errors-signoff-run
 
-signoff: $(FINAL_GDS)
-	@mkdir -p $(BUILD)/signoff-status
-	@rm -f $(BUILD)/signoff-status/*.status
-	@for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then echo pass > $(BUILD)/signoff-status/$$step.status; \
-	  else echo fail > $(BUILD)/signoff-status/$$step.status; fi; \
+# $(1): step, $(2): its settings; the result goes to $(SIGNOFF_STATUS)/STEP.status
+define signoff_step
+if $(MAKE) --no-print-directory $(1) $(2); then echo pass > $(SIGNOFF_STATUS)/$(1).status; \
+else echo fail > $(SIGNOFF_STATUS)/$(1).status; fi
+endef
+
+signoff: $(FINAL_GDS) lane-errors-gds
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/*.status $(SIGNOFF_STATUS)/*.log
+	@for step in $(SIGNOFF_RUNS); do \
+	  { $(call signoff_step,$$step,SIGNOFF_JOBS=6) > $(SIGNOFF_STATUS)/$$step.log 2>&1; } & \
+	done; wait
+	@for step in $(SIGNOFF_RUNS); do cat $(SIGNOFF_STATUS)/$$step.log; done
+	@for step in $(SIGNOFF_STEPS) $(LANE_ERRORS_SIGNOFF_STEPS); do \
+	  $(call signoff_step,$$step,); \
 	done
-	@failed=0; for step in $(SIGNOFF_STEPS); do \
-	  result=$$(cat $(BUILD)/signoff-status/$$step.status); echo "$$step: $$result"; \
+	@failed=0; for step in $(SIGNOFF_RUNS) $(SIGNOFF_STEPS) $(LANE_ERRORS_SIGNOFF_STEPS); do \
+	  result=$$(cat $(SIGNOFF_STATUS)/$$step.status); echo "$$step: $$result"; \
 	  test $$result = pass || failed=1; \
 	done; test $$failed -eq 0
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv, to be committed after a change that moves the figures
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, to be committed after a change that moves the figures.
+# LANE_ERRORS_SIGNOFF_ARGS, which defaults to it, gives the ECO's run its own.
 signoff-run: $(FINAL_GDS)
-	signoff run signoff/rushlight_ctb.toml -j 8 --out build/signoff/rushlight_ctb $(SIGNOFF_ARGS)
+	signoff run signoff/rushlight_ctb.toml -j $(SIGNOFF_JOBS) --out build/signoff/rushlight_ctb $(SIGNOFF_ARGS)
+
+LANE_ERRORS_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+lane-errors-signoff-run: lane-errors-gds
+	signoff run signoff/rushlight_ctb_lane_errors.toml -j $(SIGNOFF_JOBS) --out build/signoff/rushlight_ctb_lane_errors \
+	  $(LANE_ERRORS_SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
 
-# CI: the function checks of sign-off with coverage and mutants, the simulation checks' and assertions' bad-input
-# cases, the flow through placement with its gate, the floorplan and scan check with its bad-input cases, the equivalence proof of the placed netlist and sign-off's early check of the placed DEF.
+# CI: the function checks of sign-off with coverage and mutants, release 1.2's patched bench, the simulation
+# checks' and assertions' bad-input cases, the flow through placement with its gate, the floorplan and scan check with its bad-input cases, the equivalence proof of the placed netlist and sign-off's early check of the placed DEF.
 # Each step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := ci-function ci-cases ci-place ci-floorplan ci-equivalence ci-early
+CI_STEPS := ci-function ci-lane-errors ci-cases ci-place ci-floorplan ci-equivalence ci-early
 .PHONY: ci $(CI_STEPS)
 
 ci:
@@ -552,6 +575,10 @@ ci:
 
 ci-function:
 	signoff run signoff/rushlight_ctb.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+
+# Release 1.2's patched copy: the lock, its design description and its bench
+ci-lane-errors: lane-errors-source
+	signoff run signoff/rushlight_ctb_lane_errors.toml --only lock,design,bench -j 8 --out build/signoff/ci-lane-errors
 
 ci-cases: check-cases check-assertions
 

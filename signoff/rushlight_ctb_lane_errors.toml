@@ -16,7 +16,17 @@ gds = "build/lane_errors/flow/rushlight_ctb_final.gds"
 [frozen]
 start = "build/flow/rushlight_ctb_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a functional ECO on the routed database of release 1.1, whose pins chip integration has placed"
+# The 44 start cells that the patch leaves driving nothing, swept by the ECO: the gates of the old read
+# mux of done_rdata[7:0] and one repair inverter that fed only them, as the ECO's report lists them
+except = [
+  "_087740_", "_087741_", "_087800_", "_087801_", "_087802_", "_087803_", "_100242_", "_100446_",
+  "_100447_", "_100448_", "_100449_", "_100450_", "_100451_", "_100452_", "_100453_", "_100454_",
+  "_100455_", "_100456_", "_100457_", "_100458_", "_100459_", "_100460_", "_100461_", "_100462_",
+  "_100463_", "_100464_", "_100465_", "_100466_", "_100467_", "_100675_", "_100676_", "_107823_",
+  "_112472_", "_116506_", "_118482_", "_118640_", "_118641_", "_118642_", "_118643_", "_118644_",
+  "_118645_", "_118960_", "_120839_", "rebuffer36162"
+]
+reason = "a functional ECO on the routed database of release 1.1, whose pins chip integration has placed; the cells under except are the start cells that the patch makes dead, removed by the ECO"
 
 # A set in the clearing cycle of LANE_ERRORS must win; with the clear given priority the bench's
 # clear under traffic must fail
