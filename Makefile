@@ -510,46 +510,48 @@ check-assertions:
 # lane_errors on 1.1's routed database. The sign-off command judges each configuration, the two side by
 # side in folders of their own, and then the project's own checks of what it does not measure run for
 # each. Each step runs even when an earlier one fails.
-SIGNOFF_RUNS := signoff-run lane-errors-signoff-run
 SIGNOFF_STEPS := reports cell-kinds scan-sim reset-check handoff check-handoff-cases check-pins check-pins-cases \
   check-cases check-assertions check-cases-layout
 LANE_ERRORS_SIGNOFF_STEPS := lane-errors-reports lane-errors-scan-sim lane-errors-reset-check lane-errors-handoff \
   lane-errors-check-pins
 SIGNOFF_STATUS := $(PROJECT)/build/signoff-status
-# Threads of each sign-off run; the two together take 12 of the machine's 15 cores
-SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-run lane-errors-signoff-run
 
-# $(1): step, $(2): its settings; the result goes to $(SIGNOFF_STATUS)/STEP.status
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, to be committed after a change that moves the figures.
+# LANE_ERRORS_SIGNOFF_ARGS, which defaults to it, gives the ECO's run its own. $(1): threads.
+LANE_ERRORS_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+signoff_command = signoff run signoff/rushlight_ctb.toml -j $(1) --out build/signoff/rushlight_ctb $(SIGNOFF_ARGS)
+lane_errors_signoff_command = signoff run signoff/rushlight_ctb_lane_errors.toml -j $(1) \
+  --out build/signoff/rushlight_ctb_lane_errors $(LANE_ERRORS_SIGNOFF_ARGS)
+
+# $(1): step, $(2): the command that runs it; the result goes to $(SIGNOFF_STATUS)/STEP.status
 define signoff_step
-if $(MAKE) --no-print-directory $(1) $(2); then echo pass > $(SIGNOFF_STATUS)/$(1).status; \
-else echo fail > $(SIGNOFF_STATUS)/$(1).status; fi
+if $(2); then echo pass > $(SIGNOFF_STATUS)/$(1).status; else echo fail > $(SIGNOFF_STATUS)/$(1).status; fi
 endef
 
+# The two runs call the sign-off command directly, since two makes that both check the layout's
+# content stamps would write the same stamp files at once. Six threads each take 12 of 15 cores.
 signoff: $(FINAL_GDS) lane-errors-gds
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/*.status $(SIGNOFF_STATUS)/*.log
-	@for step in $(SIGNOFF_RUNS); do \
-	  { $(call signoff_step,$$step,SIGNOFF_JOBS=6) > $(SIGNOFF_STATUS)/$$step.log 2>&1; } & \
-	done; wait
-	@for step in $(SIGNOFF_RUNS); do cat $(SIGNOFF_STATUS)/$$step.log; done
+	@{ $(call signoff_step,signoff-run,$(call signoff_command,6)) > $(SIGNOFF_STATUS)/signoff-run.log 2>&1; } & \
+	{ $(call signoff_step,lane-errors-signoff-run,$(call lane_errors_signoff_command,6)) \
+	  > $(SIGNOFF_STATUS)/lane-errors-signoff-run.log 2>&1; } & \
+	wait
+	@cat $(SIGNOFF_STATUS)/signoff-run.log $(SIGNOFF_STATUS)/lane-errors-signoff-run.log
 	@for step in $(SIGNOFF_STEPS) $(LANE_ERRORS_SIGNOFF_STEPS); do \
-	  $(call signoff_step,$$step,); \
+	  $(call signoff_step,$$step,$(MAKE) --no-print-directory $$step); \
 	done
-	@failed=0; for step in $(SIGNOFF_RUNS) $(SIGNOFF_STEPS) $(LANE_ERRORS_SIGNOFF_STEPS); do \
+	@failed=0; for step in signoff-run lane-errors-signoff-run $(SIGNOFF_STEPS) $(LANE_ERRORS_SIGNOFF_STEPS); do \
 	  result=$$(cat $(SIGNOFF_STATUS)/$$step.status); echo "$$step: $$result"; \
 	  test $$result = pass || failed=1; \
 	done; test $$failed -eq 0
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv, to be committed after a change that moves the figures.
-# LANE_ERRORS_SIGNOFF_ARGS, which defaults to it, gives the ECO's run its own.
 signoff-run: $(FINAL_GDS)
-	signoff run signoff/rushlight_ctb.toml -j $(SIGNOFF_JOBS) --out build/signoff/rushlight_ctb $(SIGNOFF_ARGS)
+	$(call signoff_command,8)
 
-LANE_ERRORS_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 lane-errors-signoff-run: lane-errors-gds
-	signoff run signoff/rushlight_ctb_lane_errors.toml -j $(SIGNOFF_JOBS) --out build/signoff/rushlight_ctb_lane_errors \
-	  $(LANE_ERRORS_SIGNOFF_ARGS)
+	$(call lane_errors_signoff_command,8)
 
 clean:
 	rm -rf $(BUILD)
