@@ -24,6 +24,46 @@ reason = "a functional ECO on the routed database of release 1.1, whose pins chi
 patch = "tests/faults/lane_errors_clear_priority.patch"
 fails = "bench"
 
+# Corrected bits in reverse lane order
+[[fault]]
+patch = "tests/faults/lane_errors_lane_order.patch"
+fails = "bench"
+
+# Corrected and uncorrectable bits swapped
+[[fault]]
+patch = "tests/faults/lane_errors_swapped.patch"
+fails = "bench"
+
+# A write clears every bit, whatever its data
+[[fault]]
+patch = "tests/faults/lane_errors_clear_all.patch"
+fails = "bench"
+
+# LANE_ERRORS without its reset
+[[fault]]
+patch = "tests/faults/lane_errors_no_reset.patch"
+fails = "bench"
+
+# Bit 5 left out of the read path
+[[fault]]
+patch = "tests/faults/lane_errors_read_bit.patch"
+fails = "bench"
+
+# 0x002C decoded from the low address byte alone
+[[fault]]
+patch = "tests/faults/lane_errors_decode.patch"
+fails = "bench"
+
+# Per-lane corrected events without live
+[[fault]]
+patch = "tests/faults/lane_errors_live.patch"
+fails = "bench"
+
+# ID left at 0x4354_4201
+[[fault]]
+patch = "tests/faults/lane_errors_id.patch"
+fails = "bench"
+
 # Release 1.2 goals: func SS setup within 10 ps of 1.1's +61.4 ps (signoff-13), hold at or above zero,
 # workload power at or below 1.0's 102.0 mW
 [[goal]]
