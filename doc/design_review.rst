@@ -321,6 +321,27 @@ records.
      - signoff-10 (audit 46.1 minutes of 240); release run signoff-11 on
        5912c27, SIGNOFF PASS with the audits at 45.9 and 45.2 minutes
      - Closed
+   * - F11
+     - Found in release 1.2's testbench work, in the RTL of every release: a
+       lane reset with ``rx_fclk`` stopped, released before the clock
+       returns, leaves the write half's reset-done flag low for exactly one
+       ``rx_fclk`` period (1.000 ns) when the clock restarts, and the core
+       side samples it every 1.067 ns. In about one phase in 16 no
+       ``core_clk`` edge falls inside the pulse, the read half never sees the
+       write half's reset, and the link waits in LINK_WAIT_READY until the
+       next reset. In 1.1's reset_link run, 10 of 160 delays of 0 to 159 ns
+       before its third step fail (11, 27, 44, ... 157 ns); the committed run
+       keeps a passing phase. This contradicts the specification's lane
+       reset (review row R7).
+     - High
+     - Not fixed: release 1.2 changes only LANE_ERRORS and ID, and a fix
+       (holding the flag low until the core side has seen it, or stretching
+       it over two core periods) is an RTL change for a later release.
+       Until then, software that finds the link down after a lane clock
+       restart asserts ``link_rst_n`` again.
+     - the reset_link run with a delay sweep (not committed, since the
+       bench's run count and locked sources leave no room)
+     - Open
 
 
 Review of release 1.1
@@ -458,3 +479,145 @@ each row through it (V1 onward). A row is closed when the named test or run exis
      - The check ran in the record run.
      - signoff-12 (clocks, 28 of 28 items)
      - Closed
+
+Review of release 1.2
+=====================
+
+Release 1.2 is one functional change, made as an ECO on the routed database of release 1.1: the
+register LANE_ERRORS at 0x002C, which records corrected and uncorrectable errors for each receive
+lane, and the ID revision 0x02 (interface specification, section Register port). The plan of the job
+was read before the work began, and five of that reading's findings were taken into it (K1 to K5).
+Before the RTL patch was written, a reviewer with no part in it was given the requirements, the
+specification and the change, worked the cases named in each row through it, and reported three
+faults (L1 to L3). The job changed as each fix says. A row is closed when the named test or run
+exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - K1
+     - The testbench checks ID = 0x4354_4201 in six places across three
+       runs, so the patched RTL fails those runs, gate-level simulation of
+       both netlists, and leaves mutants unscored. The bench already has the
+       twelve runs that sign-off allows.
+     - High
+     - The expected ID is one constant of the testbench patch, which all six
+       checks read. The new tests go into the existing runs lane_errors,
+       registers and the three reset runs. Every changed line of the existing
+       tests is listed below.
+     - bench, gatesim and mutants of the ECO's configuration
+     - DEV1
+   * - K2
+     - The new register adds a ``reg_clk`` flop (the command's select bit),
+       but the plan clocked every new flop on ``core_clk`` and stitched by
+       distance. On ``core_clk`` it would sample ``reg_clk`` data, and by
+       distance it could join the wrong chain, while one more flop also flips
+       a chain's inversion.
+     - High
+     - Each new flop takes the clock leaf of a register that the new
+       netlist clocks from the same source and gate, and follows that
+       register on its scan chain. The chain table gives each changed
+       chain's length and inversion.
+     - equiv and rtl of the ECO's configuration; ``make lane-errors-scan-sim``
+     - DEV1
+   * - K3
+     - The same-cycle rule (a set wins over a clear) had no test that can
+       fail: the bench cannot see inside the block and a register write's
+       latency is not fixed, and the sign-off command draws its mutants
+       itself.
+     - Medium
+     - An assertion of the rule in the patched RTL; a bench step that clears
+       a lane's bit while that lane has a corrected error on every beat; a
+       planted fault that gives the clear priority, which the bench must fail.
+     - faults check of the ECO's configuration
+     - DEV1
+   * - K4
+     - Fill cells are not in the frozen check's placement comparison, so an
+       exception for fill matches nothing and fails, and a start cell that
+       the repair upsizes and the placer moves breaks "no start cell moved".
+     - Medium
+     - No fill under ``except``; the dead cells listed by the names that the
+       check prints; repair with new cells only, no start cell resized.
+     - frozen check of the ECO's configuration
+     - DEV1
+   * - K5
+     - Two whole sign-offs and a record run do not fit in a session: 1.1's
+       release run alone took 2 hours 5 minutes.
+     - High
+     - Both configurations run side by side in ``make signoff``, each in its
+       own folder; the ECO's record is renewed on its last development run;
+       the release run starts early in a session; 1.1 stays the release if
+       it fails.
+     - the development run DEV1 with each configuration's time and the
+       machine's memory
+     - DEV1
+   * - L1
+     - With the new select bit inserted in order, the write bit moves from
+       ``command[43]`` to ``command[44]``, so ``command[43]`` changes
+       function. The plan's cone list left it out: the ECO would keep
+       ``reg_write`` in ``command[43]``, and a write to SCRATCH would then
+       clear LANE_ERRORS.
+     - Medium
+     - LANE_ERRORS' select bit leads the command, so the write bit and the
+       older select bits keep their flops, and only ``command[44]`` and
+       ``access_select[11]`` are new.
+     - equiv of the ECO's configuration; the registers run writes every
+       other register with LANE_ERRORS set
+     - DEV1
+   * - L2
+     - The bench step for K3 meets no beat unless the accelerator model has
+       messages queued, and its read-back cannot fail: with the clear given
+       priority, the next beat with an error sets the bit again.
+     - Medium
+     - Clears are issued during a sustained stream with the lane's word
+       corrupted on every beat. The RTL assertion, not the read-back, is
+       what catches the fault.
+     - faults check of the ECO's configuration (the clear-priority fault)
+     - DEV1
+   * - L3
+     - An assertion "a lane event leaves its bit set in the next cycle"
+       fires when ``core_rst_n`` clears the register in the cycle after an
+       event, which the reset_core run with errors in flight produces.
+     - Low
+     - The assertion is disabled while the core reset is asserted.
+     - bench run reset_core on the patched RTL
+     - DEV1
+
+Changed lines of the existing tests
+-----------------------------------
+
+Every other line of the testbench patch is added. Line numbers are those of release 1.1's
+``tb/ctb_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Line
+     - Change
+     - Reason
+   * - 1860, 2018, 2121
+     - ``expect_register(REG_ID, 32'h4354_4201, "ID")`` reads ``ID_EXPECTED``
+     - The expected ID is set once, to 0x4354_4202
+   * - 2026, 2134
+     - The same in "ID after a write"
+     - As above
+   * - 2166
+     - The same in "ID with the request held after reg_ack"
+     - As above
+   * - 2106
+     - The mapped range of the unmapped-address test ends at
+       ``REG_LANE_ERRORS`` in place of ``REG_SCRATCH``
+     - 0x002C (SCRATCH's address with bit 2 flipped) is now mapped
+   * - 1740 (reset_link)
+     - ``cycles(500)`` becomes ``cycles(100)``, a LANE_ERRORS read, and
+       ``cycles(400)``
+     - A LANE_ERRORS check in mid-traffic before the link reset, with the
+       same total wait
