@@ -151,14 +151,17 @@ proc path_objects {pin_name} {
   set pin [dict get $::endpoint_pins $pin_name]
   set worst ""
   foreach path_end [find_timing_paths -to $pin -path_delay $::check -group_path_count 100 -endpoint_path_count 1] {
+    if {$path_end eq "NULL" || $path_end eq ""} {
+      continue
+    }
     if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
       set worst $path_end
     }
   }
   if {$worst eq ""} {
-    error "no $::check path to $pin_name"
+    return ""
   }
-  set pins [$worst path pins]
+  set pins [[$worst path] pins]
   set capture [$worst target_clk_path]
   if {$capture ne "NULL" && $capture ne ""} {
     lappend pins {*}[$capture pins]
@@ -231,7 +234,11 @@ proc net_routes {def_file names} {
 # Cause of a move, by the first rule that holds on the ECO's worst path. Cells and connections are
 # judged here; a path left without a cause waits for its nets' routing.
 proc cause {pin_name} {
-  lassign [path_objects $pin_name] cells nets
+  set objects [path_objects $pin_name]
+  if {$objects eq ""} {
+    return [list "not found" "the timer reports no $::check path to it"]
+  }
+  lassign $objects cells nets
   foreach cell $cells {
     if {![dict exists $::base_cells $cell]} {
       return [list "added cell" $cell]
