@@ -168,13 +168,18 @@ proc path_objects {pin_name} {
   }
   set cells {}
   set nets {}
+  # The timer gives a top-level port's pin no net and hands back NULL rather than an empty list (the
+  # clock port starts every propagated path), so the port's net is looked up by the port's name
   foreach path_pin $pins {
     set cell [get_cells -quiet -of_objects $path_pin]
-    if {[llength $cell] && [get_full_name $cell] ne ""} {
+    if {$cell ni {"" NULL} && [get_full_name $cell] ne ""} {
       lappend cells [get_full_name $cell]
     }
     set net [get_nets -quiet -of_objects $path_pin]
-    if {[llength $net]} {
+    if {$net in {"" NULL}} {
+      set net [get_nets -quiet [get_full_name $path_pin]]
+    }
+    if {$net ni {"" NULL}} {
       lappend nets [get_full_name $net]
     }
   }
