@@ -26,6 +26,11 @@ whose final DEF is byte-identical to 1.0's), the baseline of release 1.1, and ``
 (``make hold-reading``, the same run) sorts its hold buffers by the hold slack that their paths would
 have without them. ``cell_kinds_1_1.txt`` and ``hold_reading_1_1.txt`` are the same two tables on the
 release 1.1 layout (build int5).
+``slack_moves_1_2.txt`` (``make -j2 lane-errors-slack-moves``) lists every endpoint whose worst slack
+moved by more than 5 ps between the release 1.1 layout and the ECO lane_errors, in both modes, with
+the cause found on the ECO's worst path. Its sessions pick the lane inputs' reference register
+differently from sign-off (a capture flop, about 20 ps earlier at FF than sign-off's FIFO storage
+register), so their shift hold slacks at the receive inputs read about 16 ps lower than sign-off's.
 
 Runs on the RTL as it stood at the time; the RTL changed between many of them, which the records say
 where it matters. The routed rows (route-*, eco-1, exp-*) rest on extracted wires, by the flow's own
