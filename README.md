@@ -17,6 +17,7 @@ signoff-13 rebuilt byte for byte), with each cell coloured by the unit whose reg
 
 | release | commit | run | verdict |
 |---|---|---|---|
+| 1.2 (ECO lane_errors) | not released | signoff-14, signoff-15, signoff-16 (development) | Not signed off: no release run has been made. See Release 1.2 below |
 | 1.1 | 8ee5851 | signoff-13 | **SIGNOFF PASS** under `--release`, from a clean clone with an empty HOME, nothing pending; every own step passed and every release target is met. This is the signed-off release |
 | 1.0.1 | 5912c27 | signoff-11 | SIGNOFF PASS under `--release`, from a clean clone with an empty HOME; every own step passed. The signed-off release until 1.1 |
 | 1.0 | 23bfb75 | signoff-9 | SIGNOFF PASS under `--release`. Run again from a clean clone on another machine of the same kind, its sign-off timed out in its timing audit (60 minutes), so four checks failed, while its layout and every figure reproduced |
@@ -62,6 +63,48 @@ sized once and not swept; about 230 hold buffers remain on the receive holding q
 of F9 is reached by the bench only from seed 2; the aligner needs the receive lanes within about one
 core cycle of each other, derived and not simulated beyond 0.66 ns; the ECO's final check for
 unbuffered ports has not been seen to fail on a bad input.
+
+## Release 1.2
+
+Release 1.2 adds the register LANE_ERRORS at 0x002C, which records which receive lane had a corrected
+or an uncorrectable error (bits 0 to 3 and 4 to 7, write 1 to clear), and raises the register map
+revision in ID to 0x4354_4202. The [interface specification](doc/interface.rst) gives both in its
+section Register port, marked as from release 1.2. It is a functional ECO on release 1.1's routed
+database, so 1.1's RTL, testbench, constraints and layout scripts are unchanged and `make` still
+rebuilds 1.1's final DEF byte for byte. The change is in [eco/lane_errors/](eco/lane_errors):
+`rtl.patch` and `tb.patch`, which make applies to a copy of `rtl/` and `tb/` under
+`build/lane_errors/src`, and `eco.tcl`, which edits 1.1's routed database. Its sign-off configuration
+is `signoff/rushlight_ctb_lane_errors.toml`, with the same locked limits, a frozen table against 1.1's
+final DEF, nine planted faults in the changed logic and the 1.2 goals. The run record Release 1.2
+has the cone count, the ECO's figures and every endpoint that moved, and the review rows K1 to K5,
+L1 to L3 and F11 the review of the change.
+
+1.1 stays the release. The development run signoff-14 ran both configurations side by side in `make
+signoff`; the machine ran out of memory 56 minutes in (two helper jobs ran beside it) and the ECO's
+sign-off command was killed after 19 of its checks had passed, the frozen check, equiv, rtl, slack,
+bench and coverage among them. Every own step of both releases passed in that run. signoff-15 ran the
+function checks and the planted faults on the final testbench patch, and signoff-16 is the ECO's
+record run (see the table below for what each gave). No release run has been made, so nothing of
+1.2 is signed off.
+
+| item | 1.1 (signoff-13) | 1.2 target | 1.2 measured | run |
+|---|---|---|---|---|
+| frozen: ports, pins, pin order, outline, no start cell moved | nothing frozen | unchanged; cells_moved 0; removals only where dead, listed | pass: 0 start cells moved or resized, 44 removed (listed under `except`) | signoff-14 |
+| cells added | | at most twice the cone (486) | 491 | signoff-14, the ECO's report |
+| sign-off setup, func SS | +61.4 ps | at least +51.4 ps | SETUPFIG | SETUPRUN |
+| sign-off hold, every mode and corner | +3.1 ps | at least 0 | HOLDFIG | HOLDRUN |
+| mission targets, per-lane report, transmit goal of ±50 ps | pass | pass on the ECO's DEF | pass, every row; tx skew -24.8 to +25.5 ps (SS), core_clk insertion 303.7 / 193.5 ps, as 1.1 within 0.1 ps | signoff-14, `make lane-errors-reports` |
+| workload power, TT | 101.2 mW | at most 102.0 mW | POWERFIG | POWERRUN |
+| static drop VDD / VSS | 2.87% / 2.54% | at most 3% | IRFIG | IRRUN |
+| equiv and rtl | pass | pass against the patched RTL and its netlist | pass (rtl: 63 of 74,804 points on random cycles, as in 1.1) | signoff-14 |
+| scan | 40 chains | every chain passes `make scan-sim` on the ECO netlist, one domain each; chain table renewed | pass, 40 chains; chains 4, 7, 8 and 30 changed (integration notes, section Release 1.2) | signoff-14 |
+| check-pins | pass | the ECO's DEF and LEF held to 1.0's pin tables | pass | signoff-14 |
+| planted faults | none listed | each fails the bench | FAULTSFIG | signoff-15 |
+| hand-off read-back, func SS setup | +48.69 ps | | +48.65 ps | signoff-14 |
+
+What 1.2 misses: the release run, from a clean clone with `make signoff SIGNOFF_ARGS=--release`, which
+must give SIGNOFF PASS for both configurations with nothing pending. Both sign-off runs side by side
+need most of the machine's 47 GB: run nothing beside them.
 
 ## Status
 
@@ -128,13 +171,15 @@ in [runs/](runs/README.rst).
 ## Building and testing
 
 The test command, which CI runs, is `make ci`: sign-off's lock, design, bench, coverage and mutants checks,
-the simulation checks and the overflow assertions on their bad inputs,
+release 1.2's patched copy through the lock, design and bench checks of its configuration, the simulation checks and the overflow assertions on their bad inputs,
 synthesis through global and detailed placement with the flow's gate, the floorplan and scan check with
 its bad-input cases, the equivalence proof of the placed netlist, and sign-off's early check of the placed
 DEF (about 15 minutes on 8 threads). `make` builds through the clock tree; `make final gds` continues to
-the routed database and GDS. `make signoff` rebuilds the level to GDS and runs the sign-off command and
-the project's own checks (`make reports` for the clock and lane targets, `make scan-sim`, `make
-reset-check`) and the hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, and
+the routed database and GDS. `make signoff` rebuilds the level to GDS and release 1.2's ECO on it, runs the sign-off command on both
+configurations side by side, and then the project's own checks of each (for the ECO `make
+lane-errors-reports`, `lane-errors-scan-sim`, `lane-errors-reset-check`, `lane-errors-handoff` and
+`lane-errors-check-pins`). For 1.1 they are `make reports` for the clock and lane targets, `make scan-sim`, `make
+reset-check` and the hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, and
 constraints of both modes at SS and FF that stand alone, with the port budgets resolved to delays on this
 layout). `make tracker-sizes` elaborates and runs the RTL at 24 and 48 tracker entries. `make unit-size`
 counts the synthesized cells by unit, `make cell-kinds` sorts the cells that layout added by kind, `make
