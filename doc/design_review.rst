@@ -512,8 +512,8 @@ exists and passes.
        checks read. The new tests go into the existing runs lane_errors,
        registers and the three reset runs. Every changed line of the existing
        tests is listed below.
-     - bench, gatesim and mutants of the ECO's configuration
-     - DEV1
+     - signoff-15: bench 20 of 20, gatesim 24 of 24 on both netlists, mutants 28 of 30 and 20 of 20
+     - Closed
    * - K2
      - The new register adds a ``reg_clk`` flop (the command's select bit),
        but the plan clocked every new flop on ``core_clk`` and stitched by
@@ -525,8 +525,8 @@ exists and passes.
        netlist clocks from the same source and gate, and follows that
        register on its scan chain. The chain table gives each changed
        chain's length and inversion.
-     - equiv and rtl of the ECO's configuration; ``make lane-errors-scan-sim``
-     - DEV1
+     - signoff-14: equiv 6 of 6, rtl 7 of 7; ``make lane-errors-scan-sim`` passes all 40 chains
+     - Closed
    * - K3
      - The same-cycle rule (a set wins over a clear) had no test that can
        fail: the bench cannot see inside the block and a register write's
@@ -536,8 +536,8 @@ exists and passes.
      - An assertion of the rule in the patched RTL; a bench step that clears
        a lane's bit while that lane has a corrected error on every beat; a
        planted fault that gives the clear priority, which the bench must fail.
-     - faults check of the ECO's configuration
-     - DEV1
+     - signoff-15: faults 9 of 9; the clear-priority fault fails the lane_errors run on the assertion
+     - Closed
    * - K4
      - Fill cells are not in the frozen check's placement comparison, so an
        exception for fill matches nothing and fails, and a start cell that
@@ -545,8 +545,8 @@ exists and passes.
      - Medium
      - No fill under ``except``; the dead cells listed by the names that the
        check prints; repair with new cells only, no start cell resized.
-     - frozen check of the ECO's configuration
-     - DEV1
+     - signoff-14: frozen 6 of 6 (cells_moved 0, cells_resized 0, 44 removed as listed)
+     - Closed
    * - K5
      - Two whole sign-offs and a record run do not fit in a session: 1.1's
        release run alone took 2 hours 5 minutes.
@@ -555,9 +555,8 @@ exists and passes.
        own folder; the ECO's record is renewed on its last development run;
        the release run starts early in a session; 1.1 stays the release if
        it fails.
-     - the development run DEV1 with each configuration's time and the
-       machine's memory
-     - DEV1
+     - signoff-14 ran out of memory with other jobs beside it and the ECO's run was killed; no release run yet
+     - Open
    * - L1
      - With the new select bit inserted in order, the write bit moves from
        ``command[43]`` to ``command[44]``, so ``command[43]`` changes
@@ -568,9 +567,8 @@ exists and passes.
      - LANE_ERRORS' select bit leads the command, so the write bit and the
        older select bits keep their flops, and only ``command[44]`` and
        ``access_select[11]`` are new.
-     - equiv of the ECO's configuration; the registers run writes every
-       other register with LANE_ERRORS set
-     - DEV1
+     - signoff-14: equiv 6 of 6; signoff-15: the planted decode fault fails the registers run
+     - Closed
    * - L2
      - The bench step for K3 meets no beat unless the accelerator model has
        messages queued, and its read-back cannot fail: with the clear given
@@ -579,16 +577,16 @@ exists and passes.
      - Clears are issued during a sustained stream with the lane's word
        corrupted on every beat. The RTL assertion, not the read-back, is
        what catches the fault.
-     - faults check of the ECO's configuration (the clear-priority fault)
-     - DEV1
+     - signoff-15: the clear-priority fault fails the bench (lane_errors run, assertion)
+     - Closed
    * - L3
      - An assertion "a lane event leaves its bit set in the next cycle"
        fires when ``core_rst_n`` clears the register in the cycle after an
        event, which the reset_core run with errors in flight produces.
      - Low
      - The assertion is disabled while the core reset is asserted.
-     - bench run reset_core on the patched RTL
-     - DEV1
+     - signoff-14 and signoff-15: reset_core passes on the patched RTL
+     - Closed
 
 Changed lines of the existing tests
 -----------------------------------
@@ -619,5 +617,5 @@ Every other line of the testbench patch is added. Line numbers are those of rele
    * - 1740 (reset_link)
      - ``cycles(500)`` becomes ``cycles(100)``, a LANE_ERRORS read, and
        ``cycles(400)``
-     - A LANE_ERRORS check in mid-traffic before the link reset, with the
-       same total wait
+     - A LANE_ERRORS check in mid-traffic before the link reset, with 500
+       cycles of waiting around it as before
