@@ -530,12 +530,15 @@ if $(2); then echo pass > $(SIGNOFF_STATUS)/$(1).status; else echo fail > $(SIGN
 endef
 
 # The two runs call the sign-off command directly, since two makes that both check the layout's
-# content stamps would write the same stamp files at once. Six threads each take 12 of 15 cores.
+# content stamps would write the same stamp files at once. Each takes four threads: at six each the two
+# runs used 46.6 GB of the machine's 47 in their first ten minutes and the kernel killed one of them,
+# where one run alone at six threads used at most 23 GB (run record Release 1.2, signoff-17).
+SIGNOFF_SIDE_JOBS := 4
 signoff: $(FINAL_GDS) lane-errors-gds
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/*.status $(SIGNOFF_STATUS)/*.log
-	@{ $(call signoff_step,signoff-run,$(call signoff_command,6)) > $(SIGNOFF_STATUS)/signoff-run.log 2>&1; } & \
-	{ $(call signoff_step,lane-errors-signoff-run,$(call lane_errors_signoff_command,6)) \
+	@{ $(call signoff_step,signoff-run,$(call signoff_command,$(SIGNOFF_SIDE_JOBS))) > $(SIGNOFF_STATUS)/signoff-run.log 2>&1; } & \
+	{ $(call signoff_step,lane-errors-signoff-run,$(call lane_errors_signoff_command,$(SIGNOFF_SIDE_JOBS))) \
 	  > $(SIGNOFF_STATUS)/lane-errors-signoff-run.log 2>&1; } & \
 	wait
 	@cat $(SIGNOFF_STATUS)/signoff-run.log $(SIGNOFF_STATUS)/lane-errors-signoff-run.log
