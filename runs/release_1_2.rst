@@ -196,8 +196,42 @@ at 0x4354_4201, and the clear given priority over a set. Each fails the bench; t
 through the RTL's assertion, since from the ports a clear that wins looks like a correct clear one
 cycle later. The twelve runs take 29.6 s together (1.1: about 23 s), within the 40 s budget.
 
-signoff-16 is the ECO configuration's whole run with ``--record`` on the final commit, alone on the
-machine but for signoff-15. RECORDLINE
+signoff-16 was the ECO configuration's whole run with ``--record``, started at 21:19 on the docs
+branch (commit 6b5920f or 8e08a3a, whose patches, configuration and scripts are those of 60df66b),
+``make lane-errors-signoff-run`` (eight threads) in a build of its own. It was stopped 79 minutes
+in, when the machine's session ended, with 23 checks passed and its timing audits, mutants and faults
+still running, so it renewed no record. Its figures so far matched signoff-14's: func SS setup
++61.5 ps, hold +19.7 ps (func SS) and +3.1 ps (func FF, shift FF), static drop 2.87% and 2.54%,
+workload power 0.101 W.
+
+signoff-17 is the last development run: ``make signoff LANE_ERRORS_SIGNOFF_ARGS=--record`` on commit
+60df66b, from an empty build folder, with nothing else running on the machine and its used memory
+logged every 30 seconds. The sign-off command of each configuration started at 02:56 with six threads. Ten minutes in, the two
+runs together used 46.6 GB of the machine's 47 (the python process of each sign-off run held 7 to 12 GB
+and each of its timing sessions 2.4 to 3 GB), and at 03:05 the kernel killed the 1.1 run, whose
+processes had been given the highest out-of-memory score so that the record run would survive. The
+ECO's run went on alone and used at most 23.3 GB from 03:12 on (its process tree, sampled every 20
+seconds). It ended at 05:01 (125 minutes) with::
+
+  PASS  lock, size, placement, structure, grid, design, crossings, frozen (6 of 6), lvs, parasitics,
+        electrical, slack (48 of 48), corners, macros, equiv, bench, rtl, coverage, power, routing, ir,
+        gatesim, drc, mutants, exceptions, clocks, constrained, sdc, goals (7 of 7), faults (9 of 9)
+  SIGNOFF PASS rushlight_ctb_lane_errors: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+and wrote the ECO's rows of ``runs/signoff.csv`` (18 figures). Its figures against signoff-13's 1.1:
+setup func SS / TT / FF +61.5 / +137.1 / +142.5 ps (1.1: +61.4 / +137.1 / +142.5), shift +39.45 /
++180.4 / +258.0 ps (the same); hold func +19.7 / +11.1 / +3.1 ps and shift +13.7 / +8.2 / +3.1 ps
+(1.1: +20.1 / +11.1 / +3.1 and +13.7 / +8.2 / +3.1); workload power at TT 101.28 mW (1.1: 101.25),
+SRAMs 73.9 mW; static drop 2.87% on VDD and 2.54% on VSS (the same); 92,984 placed cells in
+16,086.2 um2 (1.1: 92,537 in 16,041.6); 82,996 synthesized cells; coverage 99.61% of lines and 98.99%
+of branches; mutants 28 of 30 and 20 of 20 (survivors 5 and 10); gatesim 24 of 24; the nine planted
+faults each failed the bench, the clear priority through the assertion. The timing audit sessions
+started 18 (func) and 26 (shift) minutes in and each ran about 80 minutes, ending 108 minutes in;
+the planted faults took the last 17. The project's own
+steps of that ``make signoff`` were not run: the make was stopped once the record was written, and
+the release run runs them all. A test of one configuration's early checks alone at four threads
+(size, placement, structure, grid, design, crossings, lvs, electrical, parasitics and slack, 22
+minutes) used at most 9.8 GB, so ``make signoff`` now gives each of the two runs four threads.
 
 What failed or went unchecked
 -----------------------------

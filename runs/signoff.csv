@@ -17,3 +17,21 @@ rushlight_ctb,setup_slack_ns,0.03945
 rushlight_ctb,synth_cells,81552
 rushlight_ctb,timed_endpoints,101347
 rushlight_ctb,wire_length_um,1.13353e+06
+rushlight_ctb_lane_errors,bench_mixed_cycles_per_line,8.079
+rushlight_ctb_lane_errors,bench_read_cycles_per_line,4
+rushlight_ctb_lane_errors,bench_round_trip_cycles,128
+rushlight_ctb_lane_errors,bench_snoop_latency_cycles,7
+rushlight_ctb_lane_errors,bench_write_cycles_per_line,4
+rushlight_ctb_lane_errors,cell_area_um2,16086.2
+rushlight_ctb_lane_errors,core_area_um2,39271.5
+rushlight_ctb_lane_errors,die_area_um2,40973.9
+rushlight_ctb_lane_errors,excepted_endpoints,10678
+rushlight_ctb_lane_errors,exceptions,25
+rushlight_ctb_lane_errors,hold_slack_ns,0.003082
+rushlight_ctb_lane_errors,max_delays_ns,16.1333
+rushlight_ctb_lane_errors,period_ns,1.06667
+rushlight_ctb_lane_errors,power_mw,101.28
+rushlight_ctb_lane_errors,setup_slack_ns,0.03945
+rushlight_ctb_lane_errors,synth_cells,82996
+rushlight_ctb_lane_errors,timed_endpoints,101419
+rushlight_ctb_lane_errors,wire_length_um,1.13964e+06

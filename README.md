@@ -79,27 +79,32 @@ final DEF, nine planted faults in the changed logic and the 1.2 goals. The run r
 has the cone count, the ECO's figures and every endpoint that moved, and the review rows K1 to K5,
 L1 to L3 and F11 the review of the change.
 
-1.1 stays the release. The development run signoff-14 ran both configurations side by side in `make
-signoff`; the machine ran out of memory 56 minutes in (two helper jobs ran beside it) and the ECO's
-sign-off command was killed after 19 of its checks had passed, the frozen check, equiv, rtl, slack,
-bench and coverage among them. Every own step of both releases passed in that run. signoff-15 ran the
-function checks and the planted faults on the final testbench patch, and signoff-16 is the ECO's
-record run (see the table below for what each gave). No release run has been made, so nothing of
-1.2 is signed off.
+1.1 stays the release until a release run of 1.2, `make signoff SIGNOFF_ARGS=--release` from a clean clone, gives SIGNOFF PASS for both configurations with nothing pending.
+
+The development runs: signoff-14 ran both configurations side by side in `make signoff`; the machine
+ran out of memory 56 minutes in (two other layout jobs ran beside it) and the ECO's sign-off command
+was killed after 19 of its checks had passed, while 1.1 gave SIGNOFF PASS and every own step of both
+releases passed. signoff-15 ran the function checks and the planted faults on the final testbench
+patch. signoff-16, the ECO's first record run, was stopped 79 minutes in with 23 checks passed.
+signoff-17, the last development run, was `make signoff` with `--record` for the ECO from an empty
+build: at six threads each the two sign-off runs used 46.6 GB of the machine's 47 ten minutes in, and
+the kernel killed the 1.1 run, whose processes had been given the highest out-of-memory score so that the record run would survive; the ECO's run went on
+alone (SIGNOFF PASS, 30 checks, the record renewed, in 125 minutes; 23.3 GB at most from its twelfth minute on). `make signoff` now gives each run four threads. Run records: Release 1.2 in
+[runs/](runs/README.rst).
 
 | item | 1.1 (signoff-13) | 1.2 target | 1.2 measured | run |
 |---|---|---|---|---|
 | frozen: ports, pins, pin order, outline, no start cell moved | nothing frozen | unchanged; cells_moved 0; removals only where dead, listed | pass: 0 start cells moved or resized, 44 removed (listed under `except`) | signoff-14 |
 | cells added | | at most twice the cone (486) | 491 | signoff-14, the ECO's report |
-| sign-off setup, func SS | +61.4 ps | at least +51.4 ps | SETUPFIG | SETUPRUN |
-| sign-off hold, every mode and corner | +3.1 ps | at least 0 | HOLDFIG | HOLDRUN |
+| sign-off setup, func SS | +61.4 ps | at least +51.4 ps | +61.5 ps (TT +137.1, FF +142.5; shift SS +39.45 as 1.1) | signoff-17 |
+| sign-off hold, every mode and corner | +3.1 ps | at least 0 | +3.1 ps (func FF and shift FF; func SS +19.7, shift SS +13.7) | signoff-17 |
 | mission targets, per-lane report, transmit goal of ±50 ps | pass | pass on the ECO's DEF | pass, every row; tx skew -24.8 to +25.5 ps (SS), core_clk insertion 303.7 / 193.5 ps, as 1.1 within 0.1 ps | signoff-14, `make lane-errors-reports` |
-| workload power, TT | 101.2 mW | at most 102.0 mW | POWERFIG | POWERRUN |
-| static drop VDD / VSS | 2.87% / 2.54% | at most 3% | IRFIG | IRRUN |
+| workload power, TT | 101.2 mW | at most 102.0 mW | 101.3 mW (SRAMs 73.9 mW) | signoff-17 |
+| static drop VDD / VSS | 2.87% / 2.54% | at most 3% | 2.87% / 2.54% | signoff-17 |
 | equiv and rtl | pass | pass against the patched RTL and its netlist | pass (rtl: 63 of 74,804 points on random cycles, as in 1.1) | signoff-14 |
 | scan | 40 chains | every chain passes `make scan-sim` on the ECO netlist, one domain each; chain table renewed | pass, 40 chains; chains 4, 7, 8 and 30 changed (integration notes, section Release 1.2) | signoff-14 |
 | check-pins | pass | the ECO's DEF and LEF held to 1.0's pin tables | pass | signoff-14 |
-| planted faults | none listed | each fails the bench | FAULTSFIG | signoff-15 |
+| planted faults | none listed | each fails the bench | 9 of 9 fail the bench, the clear priority through the RTL's assertion | signoff-15, signoff-17 |
 | hand-off read-back, func SS setup | +48.69 ps | | +48.65 ps | signoff-14 |
 
 What 1.2 misses: the release run, from a clean clone with `make signoff SIGNOFF_ARGS=--release`, which
