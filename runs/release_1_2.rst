@@ -233,6 +233,14 @@ the release run runs them all. A test of one configuration's early checks alone 
 (size, placement, structure, grid, design, crossings, lvs, electrical, parasitics and slack, 22
 minutes) used at most 9.8 GB, so ``make signoff`` now gives each of the two runs four threads.
 
+Release run
+-----------
+
+signoff-18: ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of f7315aa under the project's
+folder with an empty HOME and nothing else running, started at 05:02; both final DEFs are
+byte-identical to signoff-17's, and the two sign-off commands run side by side with four threads each
+from 05:14. Its verdicts are not yet recorded here.
+
 What failed or went unchecked
 -----------------------------
 

@@ -74,5 +74,5 @@ signoff-13,sign-off (whole release run from a clean clone of 8ee5851; SIGNOFF PA
 eco-le-1,routed ECO lane_errors (eco.tcl on int5's routed database; flow extraction),+49.1,,+5.1,,,,,release_1_2.rst
 signoff-14,sign-off of both configurations side by side (634d4c1; 1.1 SIGNOFF PASS; the ECO's run killed out of memory after 19 checks),+39.5,0,+3.1,,0,16041.6,92537,release_1_2.rst
 signoff-15,"ECO configuration: design, bench, coverage, mutants, gatesim and faults (--only; all pass)",,,,,,,,release_1_2.rst
-signoff-16,ECO configuration with --record (stopped 79 minutes in; 23 checks passed),+61.5,,+3.1,,,,,release_1_2.rst
+signoff-16,ECO configuration with --record (stopped 79 minutes in; 23 checks passed; func SS setup +61.5),,,+3.1,,,,,release_1_2.rst
 signoff-17,"make signoff with --record for the ECO (60df66b; 1.1's run killed out of memory, the ECO SIGNOFF PASS and record renewed)",+39.5,0,+3.1,,0,16086.2,92984,release_1_2.rst

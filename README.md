@@ -107,9 +107,21 @@ alone (SIGNOFF PASS, 30 checks, the record renewed, in 125 minutes; 23.3 GB at m
 | planted faults | none listed | each fails the bench | 9 of 9 fail the bench, the clear priority through the RTL's assertion | signoff-15, signoff-17 |
 | hand-off read-back, func SS setup | +48.69 ps | | +48.65 ps | signoff-14 |
 
-What 1.2 misses: the release run, from a clean clone with `make signoff SIGNOFF_ARGS=--release`, which
-must give SIGNOFF PASS for both configurations with nothing pending. Both sign-off runs side by side
-need most of the machine's 47 GB: run nothing beside them.
+Known weaknesses of release 1.2, besides 1.1's: a lane reset with `rx_fclk` stopped and released
+before the clock returns can leave the link waiting, in about one phase in 16 (review row F11; in
+the RTL of every release, and not fixed by this ECO); a hand-made variant of the new logic that keeps
+the per-lane uncorrectable event flops through a core reset survives the bench; a clear that wins
+over a set in the same cycle is caught only by the RTL's assertion, since from the ports it looks
+like a correct clear one cycle later; the changed cones were found by random simulation, not by
+proof (sign-off's `equiv` and `rtl` decide); no start cell was resized; 47 new cells stand up to
+26.5 um from their first spot; chains 8 and 30 are eight flops longer than the other `core_clk`
+chains; `make cell-kinds` cannot sort the ECO's cells; and the two sign-off runs of `make signoff`
+fit the machine's 47 GB only at four threads each.
+
+What 1.2 misses: the verdicts of its release run. signoff-18, `make signoff SIGNOFF_ARGS=--release`
+from a clean clone of f7315aa, started at 05:02 and must give SIGNOFF PASS for both configurations
+with nothing pending, and every own step must pass. Both sign-off runs side by side need most of the
+machine's 47 GB: run nothing beside them.
 
 ## Status
 
