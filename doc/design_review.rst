@@ -555,8 +555,11 @@ exists and passes.
        own folder; the ECO's record is renewed on its last development run;
        the release run starts early in a session; 1.1 stays the release if
        it fails.
-     - signoff-14 ran out of memory with other jobs beside it and the ECO's run was killed; no release run yet
-     - Open
+     - signoff-17 renewed the ECO's record (its 1.1 run was killed out of
+       memory at six threads each); release run signoff-18 on f7315aa,
+       SIGNOFF PASS for both configurations at four threads each, 3 hours
+       52 minutes, past the six-hour mark of its session
+     - Closed
    * - L1
      - With the new select bit inserted in order, the write bit moves from
        ``command[43]`` to ``command[44]``, so ``command[43]`` changes

@@ -237,17 +237,58 @@ Release run
 -----------
 
 signoff-18: ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of f7315aa under the project's
-folder with an empty HOME and nothing else running, started at 05:02; both final DEFs are
-byte-identical to signoff-17's, and the two sign-off commands run side by side with four threads each
-from 05:14. Its verdicts are not yet recorded here.
+folder (so that the sign-off command compares the specification's lock) with an empty HOME and
+nothing else running, started at 05:02 and ended at 08:55 (3 hours 52 minutes). Synthesis, layout and the
+ECO took 12 minutes; both final DEFs are byte-identical to signoff-17's (1.1 sha256 e684504e...,
+the ECO 63b6e5b9...). The two sign-off commands ran side by side with four threads each from 05:14:
+1.1's until 07:29 (135 minutes), the ECO's until 08:07 (173 minutes), its planted faults in the last 22. Their
+timing audits started later than at six threads, once other checks had freed a thread: 1.1's at
+about 06:00, the ECO's at 06:18 (func) and 06:23 (shift), and with four audits at once each ran
+81 to 89 minutes, against about 80 alone. Used memory peaked at 41.6 GB
+(05:27, thirteen minutes into the sign-off commands), sampled every 20 seconds. The project's own steps took the last 48 minutes.
+The verdicts::
+
+  rushlight_ctb (1.1)
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  mutants      2 of 2 items passed, 8090 s
+  PASS  sdc          25 of 25 items passed, 8120 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS rushlight_ctb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  rushlight_ctb_lane_errors (1.2)
+  PASS  lock         2 of 2 items passed, 1 s
+  PASS  frozen       6 of 6 items passed, 748 s
+          note: placement: frozen.except allows 44 changes
+  PASS  mutants      2 of 2 items passed, 7500 s
+  PASS  sdc          25 of 25 items passed, 9034 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  faults       9 of 9 items passed, 1332 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS rushlight_ctb_lane_errors: 31 passed; not applicable: antenna, rebuilt, levels
+
+Both reports say release true, with no check left out and no pending list. The main figures of each
+equal its record run's: 1.1's signoff-13's, the ECO's signoff-17's (func SS setup +61.5 ps, hold
++3.1 ps at FF, 101.28 mW, drop 2.87% and 2.54%, 92,984 placed cells in 16,086.2 um2, coverage 99.61%
+and 98.99%, mutants 28 of 30 and 20 of 20, gatesim 24 of 24, faults 9 of 9).
+
+The project's own steps of the same ``make signoff``, all 18 passed: signoff-run,
+lane-errors-signoff-run, reports, cell-kinds, scan-sim (40 chains, 23,959 scan flops), reset-check,
+handoff (func SS read-back setup +48.69 ps), check-handoff-cases, check-pins, check-pins-cases,
+check-cases, check-assertions, check-cases-layout, lane-errors-reports, lane-errors-scan-sim (40
+chains, 23,977 scan flops, the 18 new ones among them), lane-errors-reset-check,
+lane-errors-handoff (func SS read-back setup +48.65 ps, 102,302 slacks compared, none differs) and
+lane-errors-check-pins. The run ended past the six-hour mark of its session: at four threads each
+the sign-off commands took 41 (1.1) and 48 (ECO) minutes longer than the release run of 1.1 and the
+record run of the ECO did alone.
 
 What failed or went unchecked
 -----------------------------
 
-- The side-by-side run ran out of memory with other jobs beside it (signoff-14): used memory reached
-  45 GB 13 minutes in and 48 GB at the kill, both times with testbench or layout jobs of other work
-  running. The two runs' own peak was not measured alone, so the release run must have the machine to
-  itself.
+- The two sign-off runs side by side do not fit the machine at six threads each: signoff-14 ran out of
+  memory with other jobs beside it, and signoff-17, alone on the machine, reached 46.6 GB of 47 and
+  one run was killed. At four threads each they peaked at 41.6 GB (signoff-18), which leaves about
+  6 GB, and took 3 hours 52 minutes with the build and the own steps.
 - A lane reset with ``rx_fclk`` stopped, released before the clock returns, can leave the link
   waiting in about one phase in 16 (review row F11). It was found while testing 1.2, is in every
   release, and is not fixed by this ECO.

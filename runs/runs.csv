@@ -76,3 +76,4 @@ signoff-14,sign-off of both configurations side by side (634d4c1; 1.1 SIGNOFF PA
 signoff-15,"ECO configuration: design, bench, coverage, mutants, gatesim and faults (--only; all pass)",,,,,,,,release_1_2.rst
 signoff-16,ECO configuration with --record (stopped 79 minutes in; 23 checks passed; func SS setup +61.5),,,+3.1,,,,,release_1_2.rst
 signoff-17,"make signoff with --record for the ECO (60df66b; 1.1's run killed out of memory, the ECO SIGNOFF PASS and record renewed)",+39.5,0,+3.1,,0,16086.2,92984,release_1_2.rst
+signoff-18,"release run of 1.2 from a clean clone of f7315aa; SIGNOFF PASS under --release for both configurations (the ECO's figures)",+39.5,0,+3.1,,0,16086.2,92984,release_1_2.rst

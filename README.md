@@ -17,8 +17,8 @@ signoff-13 rebuilt byte for byte), with each cell coloured by the unit whose reg
 
 | release | commit | run | verdict |
 |---|---|---|---|
-| 1.2 (ECO lane_errors) | not released | signoff-14, signoff-15, signoff-16 (development) | Not signed off: no release run has been made. See Release 1.2 below |
-| 1.1 | 8ee5851 | signoff-13 | **SIGNOFF PASS** under `--release`, from a clean clone with an empty HOME, nothing pending; every own step passed and every release target is met. This is the signed-off release |
+| 1.2 (ECO lane_errors) | f7315aa | signoff-18 | **SIGNOFF PASS** under `--release` for both configurations (1.1's and the ECO's) in one `make signoff`, from a clean clone with an empty HOME, nothing pending; every own step of both passed and every 1.2 target is met. This is the signed-off release |
+| 1.1 | 8ee5851 | signoff-13 | **SIGNOFF PASS** under `--release`, from a clean clone with an empty HOME, nothing pending; every own step passed and every release target is met. The signed-off release until 1.2; signed off again in 1.2's release run |
 | 1.0.1 | 5912c27 | signoff-11 | SIGNOFF PASS under `--release`, from a clean clone with an empty HOME; every own step passed. The signed-off release until 1.1 |
 | 1.0 | 23bfb75 | signoff-9 | SIGNOFF PASS under `--release`. Run again from a clean clone on another machine of the same kind, its sign-off timed out in its timing audit (60 minutes), so four checks failed, while its layout and every figure reproduced |
 
@@ -26,7 +26,7 @@ Release 1.1 is commit 8ee5851 (tag `v1.1`). It rebuilds the layout on 1.0's outl
 same RTL, testbench and constraints: 92,537 placed cells against 99,599, 1,909 hold buffers against
 8,481 (none on the transmit outputs), the transmit window within -24.8 to +25.5 ps at SS and -18.8 to
 +8.5 ps at FF against +28.8 to +112.6 ps, func SS setup +61.4 ps against +40.1 ps, 101.2 mW against
-102.0 mW, and every lane, clock and own target met. From a clean clone of 8ee5851 under the project's
+102.0 mW, and every lane, clock and own target met. It was the signed-off release until 1.2. From a clean clone of 8ee5851 under the project's
 folder with an empty HOME, `make signoff SIGNOFF_ARGS=--release` gave **SIGNOFF PASS** (run signoff-13,
 2 hours 5 minutes): 29 checks passed, the lock among them. The sign-off command took 94 minutes and its
 timing audits 74.5 (func) and 72.7 (shift) of their 240, with the CI run of the same commit beside them
@@ -79,7 +79,14 @@ final DEF, nine planted faults in the changed logic and the 1.2 goals. The run r
 has the cone count, the ECO's figures and every endpoint that moved, and the review rows K1 to K5,
 L1 to L3 and F11 the review of the change.
 
-1.1 stays the release until a release run of 1.2, `make signoff SIGNOFF_ARGS=--release` from a clean clone, gives SIGNOFF PASS for both configurations with nothing pending.
+Release 1.2 is commit f7315aa (tag `v1.2`). From a clean clone of it under the project's folder with
+an empty HOME, `make signoff SIGNOFF_ARGS=--release` (run signoff-18, 3 hours 52 minutes) gave
+**SIGNOFF PASS** for both configurations: 1.1's with 29 checks and its record of signoff-13, the
+ECO's with 31 checks (frozen, faults and record among them), nothing pending, and every own step of
+both passed. Both final DEFs were byte-identical to those of the record run signoff-17. The two
+sign-off commands ran side by side with four threads each, 1.1's for 135 minutes and the ECO's for
+173, and used at most 41.6 GB. The figures in the table below are signoff-18's unless a row says
+otherwise.
 
 The development runs: signoff-14 ran both configurations side by side in `make signoff`; the machine
 ran out of memory 56 minutes in (two other layout jobs ran beside it) and the ECO's sign-off command
@@ -94,18 +101,18 @@ alone (SIGNOFF PASS, 30 checks, the record renewed, in 125 minutes; 23.3 GB at m
 
 | item | 1.1 (signoff-13) | 1.2 target | 1.2 measured | run |
 |---|---|---|---|---|
-| frozen: ports, pins, pin order, outline, no start cell moved | nothing frozen | unchanged; cells_moved 0; removals only where dead, listed | pass: 0 start cells moved or resized, 44 removed (listed under `except`) | signoff-14 |
-| cells added | | at most twice the cone (486) | 491 | signoff-14, the ECO's report |
-| sign-off setup, func SS | +61.4 ps | at least +51.4 ps | +61.5 ps (TT +137.1, FF +142.5; shift SS +39.45 as 1.1) | signoff-17 |
-| sign-off hold, every mode and corner | +3.1 ps | at least 0 | +3.1 ps (func FF and shift FF; func SS +19.7, shift SS +13.7) | signoff-17 |
-| mission targets, per-lane report, transmit goal of ±50 ps | pass | pass on the ECO's DEF | pass, every row; tx skew -24.8 to +25.5 ps (SS), core_clk insertion 303.7 / 193.5 ps, as 1.1 within 0.1 ps | signoff-14, `make lane-errors-reports` |
-| workload power, TT | 101.2 mW | at most 102.0 mW | 101.3 mW (SRAMs 73.9 mW) | signoff-17 |
-| static drop VDD / VSS | 2.87% / 2.54% | at most 3% | 2.87% / 2.54% | signoff-17 |
-| equiv and rtl | pass | pass against the patched RTL and its netlist | pass (rtl: 63 of 74,804 points on random cycles, as in 1.1) | signoff-14 |
-| scan | 40 chains | every chain passes `make scan-sim` on the ECO netlist, one domain each; chain table renewed | pass, 40 chains; chains 4, 7, 8 and 30 changed (integration notes, section Release 1.2) | signoff-14 |
-| check-pins | pass | the ECO's DEF and LEF held to 1.0's pin tables | pass | signoff-14 |
-| planted faults | none listed | each fails the bench | 9 of 9 fail the bench, the clear priority through the RTL's assertion | signoff-15, signoff-17 |
-| hand-off read-back, func SS setup | +48.69 ps | | +48.65 ps | signoff-14 |
+| frozen: ports, pins, pin order, outline, no start cell moved | nothing frozen | unchanged; cells_moved 0; removals only where dead, listed | pass: 0 start cells moved or resized, 44 removed (listed under `except`) | signoff-18 |
+| cells added | | at most twice the cone (486) | 491 | the ECO's report (signoff-18's build) |
+| sign-off setup, func SS | +61.4 ps | at least +51.4 ps | +61.5 ps (TT +137.1, FF +142.5; shift SS +39.45 as 1.1) | signoff-18 (and signoff-17) |
+| sign-off hold, every mode and corner | +3.1 ps | at least 0 | +3.1 ps (func FF and shift FF; func SS +19.7, shift SS +13.7) | signoff-18 (and signoff-17) |
+| mission targets, per-lane report, transmit goal of ±50 ps | pass | pass on the ECO's DEF | pass, every row; tx skew -24.8 to +25.5 ps (SS), core_clk insertion 303.7 / 193.5 ps, as 1.1 within 0.1 ps | signoff-18, `make lane-errors-reports` |
+| workload power, TT | 101.2 mW | at most 102.0 mW | 101.3 mW (SRAMs 73.9 mW) | signoff-18 (and signoff-17) |
+| static drop VDD / VSS | 2.87% / 2.54% | at most 3% | 2.87% / 2.54% | signoff-18 (and signoff-17) |
+| equiv and rtl | pass | pass against the patched RTL and its netlist | pass (rtl: 63 of 74,804 points on random cycles, as in 1.1) | signoff-18 |
+| scan | 40 chains | every chain passes `make scan-sim` on the ECO netlist, one domain each; chain table renewed | pass, 40 chains; chains 4, 7, 8 and 30 changed (integration notes, section Release 1.2) | signoff-18 |
+| check-pins | pass | the ECO's DEF and LEF held to 1.0's pin tables | pass | signoff-18 |
+| planted faults | none listed | each fails the bench | 9 of 9 fail the bench, the clear priority through the RTL's assertion | signoff-18 (and signoff-15, signoff-17) |
+| hand-off read-back, func SS setup | +48.69 ps | | +48.65 ps | signoff-18 |
 
 Known weaknesses of release 1.2, besides 1.1's: a lane reset with `rx_fclk` stopped and released
 before the clock returns can leave the link waiting, in about one phase in 16 (review row F11; in
@@ -118,10 +125,9 @@ proof (sign-off's `equiv` and `rtl` decide); no start cell was resized; 47 new c
 chains; `make cell-kinds` cannot sort the ECO's cells; and the two sign-off runs of `make signoff`
 fit the machine's 47 GB only at four threads each.
 
-What 1.2 misses: the verdicts of its release run. signoff-18, `make signoff SIGNOFF_ARGS=--release`
-from a clean clone of f7315aa, started at 05:02 and must give SIGNOFF PASS for both configurations
-with nothing pending, and every own step must pass. Both sign-off runs side by side need most of the
-machine's 47 GB: run nothing beside them.
+The picture at the top is 1.1's layout; 1.2 adds 491 cells to it and moves none, so no picture of
+its own was drawn. Both sign-off runs side by side need most of the machine's 47 GB: run nothing
+beside them.
 
 ## Status
 
@@ -132,10 +138,12 @@ the link is up (5651736, from the failing gate-level run of signoff-6). Release 
 The outline is fixed by the specification's limits at a die of at most 41,000 um2; the 52% starting
 utilization gives a core of 250.78 x 156.60 um (39,272 um2) in a die of 254.85 x 160.78 um
 (40,974 um2), which 1.1 keeps as fixed areas. The figures below come from signoff-13, the release run
-of 1.1, unless a row says otherwise.
+of 1.1 (signoff-18 gave each of them again), unless a row says otherwise.
 
 | item | state |
 |---|---|
+| sign-off checks, signoff-18 (whole release run of 1.2, f7315aa) | SIGNOFF PASS under `--release` for both configurations in one `make signoff`: 1.1's 29 checks (record 20 of 20) and the ECO's 31 (frozen 6 of 6, faults 9 of 9, goals 7 of 7, record 20 of 20); antenna, rebuilt and levels not applicable to either, frozen and faults not to 1.1; no pending list |
+| own checks in the same `make signoff` | all 18 steps pass: both sign-off runs, 1.1's eleven (reports, cell-kinds, scan-sim, reset-check, handoff, check-handoff-cases, check-pins, check-pins-cases, check-cases, check-assertions, check-cases-layout) and the ECO's five (lane-errors-reports, -scan-sim, -reset-check, -handoff, -check-pins) |
 | sign-off checks, signoff-13 (whole release run of 1.1, 8ee5851) | SIGNOFF PASS under `--release`: 29 checks pass (lock, placement, size, structure, grid, design, crossings, macros, equiv, lvs, electrical, parasitics, corners, slack, bench, coverage, rtl, power, ir, routing, gatesim, drc, mutants, exceptions, clocks, constrained, sdc, goals, record); frozen, antenna, rebuilt, levels and faults not applicable (nothing frozen, no antenna rules in the kit, no committed views, no hardened blocks, no faults listed); no pending list; timing audits 74.5 and 72.7 minutes of 240 |
 | own checks in the same `make signoff` | all 12 steps pass: signoff-run, reports, cell-kinds, scan-sim (40 chains), reset-check, handoff, check-handoff-cases, check-pins, check-pins-cases, check-cases, check-assertions, check-cases-layout |
 | release 1.1 goals | sign-off goals (7 items) pass; `make cell-kinds` goals pass (92,537 placed cells, 1,909 hold buffers, 0 on transmit outputs); `make reports` goal rows pass at SS and FF |
