@@ -1,5 +1,6 @@
 # Cells that layout added to, removed from and changed in the synthesized netlist, by kind, from the
-# routed database; and the hold buffers by the pins that they pad. A new cell whose name fits no kind
+# routed database; and the hold buffers by the pins that they pad. An ECO layout is sorted against its
+# start layout instead, with the ECO's netlist for its new flops. A new cell whose name fits no kind
 # stops the script, so the table always adds up.
 
 source $::env(PROJECT_DIR)/scripts/units.tcl
@@ -22,6 +23,44 @@ if {[info exists ::env(CELL_KINDS_CASE)] && $::env(CELL_KINDS_CASE) ne ""} {
   source $::env(CELL_KINDS_CASE)
 }
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# ECO layouts: the start layout's cells by name, with master and place, from its DEF
+set eco [expr {[info exists ::env(CELL_KINDS_START)] && $::env(CELL_KINDS_START) ne ""}]
+if {$eco} {
+  if {![info exists ::env(CELL_KINDS_PREFIX)] || $::env(CELL_KINDS_PREFIX) eq ""} {
+    error "an ECO layout needs CELL_KINDS_PREFIX, the prefix of the ECO's own cell names"
+  }
+  set prefix $::env(CELL_KINDS_PREFIX)
+  set start [dict create]
+  set start_units 0
+  set declared -1
+  set component ""
+  set channel [open $::env(CELL_KINDS_START)]
+  while {[gets $channel line] >= 0} {
+    if {$declared < 0} {
+      regexp {^UNITS DISTANCE MICRONS ([0-9]+) ;} $line -> start_units
+      regexp {^COMPONENTS ([0-9]+) ;} $line -> declared
+      continue
+    }
+    if {[string match "END COMPONENTS*" $line]} {
+      break
+    }
+    append component " " [string trim $line]
+    if {![string match "*;" $component]} {
+      continue
+    }
+    if {![regexp {^ - (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM) \( (-?[0-9]+) (-?[0-9]+) \)} $component -> name master x y]} {
+      error "start layout: unparsed component:$component"
+    }
+    set scale [expr {$dbu / $start_units}]
+    dict set start [string map {\\ {}} $name] [list $master [expr {round($x * $scale)}] [expr {round($y * $scale)}]]
+    set component ""
+  }
+  close $channel
+  if {$declared < 0 || $start_units == 0 || [dict size $start] != $declared} {
+    error "start layout: [dict size $start] components read, [expr {$declared < 0 ? "no" : $declared}] declared"
+  }
+}
 
 # New cells by name: the flow's prefixes and the project's own (flow/scan_stitch.tcl, flow/cts_repair.tcl)
 set added_kinds {
@@ -75,93 +114,6 @@ foreach inst [$block getInsts] {
   dict set names [plain_name $inst] 1
 }
 
-set counts [dict create]
-set present [dict create]
-set placed 0
-set synthesized_cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set type [$master getType]
-  set name [plain_name $inst]
-  if {$type eq "BLOCK"} {
-    dict set present $name 1
-    continue
-  }
-  if {$type eq "CORE_WELLTAP"} {
-    count tap $master
-    continue
-  }
-  if {$type eq "CORE_SPACER"} {
-    count [expr {[string match DECAP* [$master getName]] ? "decap" : "filler"}] $master
-    continue
-  }
-  incr placed
-
-  # Synthesized cells that layout kept, by what became of their master
-  if {[dict exists $synthesized $name]} {
-    dict set present $name 1
-    set before [dict get $synthesized $name]
-    set after [$master getName]
-    if {$before eq $after} {
-      count unchanged $master
-    } elseif {[string match DFF* $before] && [string match SDF* $after]} {
-      count scan_swap $master
-    } elseif {[string match ICG* $before]} {
-      count gate_sized $master
-    } elseif {[regsub {_ASAP7_75t_[A-Z]+$} $before {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $after {}]} {
-      count vt_swap $master
-    } else {
-      count resized $master
-    }
-    continue
-  }
-
-  # A synthesized cell that layout gave a number after its name (the forwarding inverters)
-  set base [regsub {_[0-9]+$} $name {}]
-  if {[dict exists $synthesized $base] && ![dict exists $names $base]
-      && [dict get $synthesized $base] eq [$master getName]} {
-    dict set present $base 1
-    count renamed $master
-    continue
-  }
-
-  # New cells; tie cells are named after their loads, so their master tells them
-  if {[string match TIE* [$master getName]]} {
-    count [expr {[has_load $inst] ? "tie" : "tie_unloaded"}] $master
-    continue
-  }
-  set kind ""
-  foreach {pattern candidate} $added_kinds {
-    if {[regexp $pattern $name]} {
-      set kind $candidate
-      break
-    }
-  }
-  if {$kind eq ""} {
-    error "new cell $name ([$master getName]) fits no kind"
-  }
-  count $kind $master
-}
-
-# Synthesized cells that layout removed
-set db [ord::get_db]
-dict for {name master_name} $synthesized {
-  if {[dict exists $present $name]} {
-    continue
-  }
-  set master [$db findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "no master $master_name for removed cell $name"
-  }
-  if {[string match TIE* $master_name]} {
-    count removed_tie $master
-  } elseif {[regexp {^(BUF|INV)} $master_name]} {
-    count removed_buffer $master
-  } else {
-    count removed_logic $master
-  }
-}
-
 proc cells {kind} {
   expr {[dict exists $::counts $kind] ? [lindex [dict get $::counts $kind] 0] : 0}
 }
@@ -169,39 +121,276 @@ proc area {kind} {
   expr {[dict exists $::counts $kind] ? [lindex [dict get $::counts $kind] 1] : 0.0}
 }
 
-set kept_kinds {unchanged renamed scan_swap gate_sized vt_swap resized}
-set removed_kinds {removed_buffer removed_logic removed_tie}
-set new_kinds {port_buffer eco_port_buffer scan tie tie_unloaded clock_tree clock_own design_rule setup_buffer remap clone hold}
-set kept 0
-foreach kind $kept_kinds {
-  incr kept [cells $kind]
-}
-set removed 0
-foreach kind $removed_kinds {
-  incr removed [cells $kind]
-}
-set added 0
-foreach kind $new_kinds {
-  incr added [cells $kind]
-}
-set before 0
-set before_area 0.0
-dict for {name master_name} $synthesized {
-  set master [$db findMaster $master_name]
-  if {[$master getType] ne "BLOCK"} {
+# Repair kinds that an ECO adds, with the names of the flow
+set eco_repair_kinds {hold setup_buffer design_rule remap clone}
+
+if {$eco} {
+  # Start cells by what became of them, and new cells by the ECO's names. A new cell that keeps a name
+  # of the ECO's netlist is one of its flops, which the ECO names as synthesis named them.
+  set counts [dict create]
+  set present [dict create]
+  set placed 0
+  set moved 0
+  set new_flops [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    set name [plain_name $inst]
+    if {$type eq "BLOCK"} {
+      dict set present $name 1
+      continue
+    }
+    if {$type eq "CORE_WELLTAP"} {
+      count tap $master
+      continue
+    }
+    if {$type eq "CORE_SPACER"} {
+      count [expr {[string match DECAP* [$master getName]] ? "decap" : "filler"}] $master
+      continue
+    }
+    incr placed
+
+    # Start cells that the ECO kept
+    if {[dict exists $start $name]} {
+      dict set present $name 1
+      lassign [dict get $start $name] before x y
+      count [expr {$before eq [$master getName] ? "start_unchanged" : "start_resized"}] $master
+      if {[$inst getLocation] ne [list $x $y]} {
+        incr moved
+      }
+      continue
+    }
+
+    # New cells
+    if {[string first $prefix $name] == 0} {
+      count cone $master
+      continue
+    }
+    if {[dict exists $synthesized $name]} {
+      set before [dict get $synthesized $name]
+      set after [$master getName]
+      if {$before eq $after && [regexp {^(DFF|SDF)} $after]} {
+        count new_flop $master
+      } elseif {[string match DFF* $before] && [string match SDF* $after]} {
+        count new_scan_flop $master
+      } else {
+        error "new cell $name is a $after, and the ECO's netlist has it as a $before, not a flop"
+      }
+      dict incr new_flops $after
+      continue
+    }
+    set kind ""
+    foreach {pattern candidate} $added_kinds {
+      if {[regexp $pattern $name] && $candidate in $eco_repair_kinds} {
+        set kind $candidate
+        break
+      }
+    }
+    if {$kind eq ""} {
+      error "new cell $name ([$master getName]) fits no kind of an ECO"
+    }
+    count $kind $master
+  }
+
+  # Start cells that the ECO removed
+  set db [ord::get_db]
+  set before 0
+  set before_area 0.0
+  dict for {name item} $start {
+    set master_name [lindex $item 0]
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "no master $master_name for start cell $name"
+    }
+    if {[$master getType] in {BLOCK CORE_WELLTAP CORE_SPACER}} {
+      if {[$master getType] eq "BLOCK" && ![dict exists $present $name]} {
+        error "SRAM $name of the start layout is missing"
+      }
+      continue
+    }
     incr before
     set before_area [expr {$before_area + [area_of $master]}]
+    if {[dict exists $present $name]} {
+      continue
+    }
+    if {[regexp {^(DFF|SDF)} $master_name]} {
+      count dead_flop $master
+    } elseif {[string match TIE* $master_name]} {
+      count dead_tie $master
+    } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
+      count dead_buffer $master
+    } else {
+      count dead_logic $master
+    }
   }
-}
-set placed_area 0.0
-foreach kind [concat $kept_kinds $new_kinds] {
-  set placed_area [expr {$placed_area + [area $kind]}]
-}
-if {$kept + $removed != $before} {
-  error "synthesized cells do not add up: $kept kept and $removed removed against $before"
-}
-if {$kept + $added != $placed} {
-  error "placed cells do not add up: $kept kept and $added added against $placed"
+
+  # Registers of the ECO's netlist that the layout lacks, by name without the suffix of synthesis
+  set layout_registers [dict create]
+  foreach name [dict keys $names] {
+    dict set layout_registers [lindex [split $name \$] 0] 1
+  }
+  set registers 0
+  set missing {}
+  dict for {name master_name} $synthesized {
+    if {[regexp {^(DFF|SDF)} $master_name]} {
+      incr registers
+      if {![dict exists $layout_registers [lindex [split $name \$] 0]]} {
+        lappend missing $name
+      }
+    }
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] registers of the ECO's netlist are not in the layout, first [lindex $missing 0]"
+  }
+
+  set kept_kinds {start_unchanged start_resized}
+  set removed_kinds {dead_flop dead_buffer dead_logic dead_tie}
+  set new_kinds [concat {cone new_scan_flop new_flop} $eco_repair_kinds]
+  set kept 0
+  foreach kind $kept_kinds {
+    incr kept [cells $kind]
+  }
+  set removed 0
+  foreach kind $removed_kinds {
+    incr removed [cells $kind]
+  }
+  set added 0
+  foreach kind $new_kinds {
+    incr added [cells $kind]
+  }
+  set placed_area 0.0
+  foreach kind [concat $kept_kinds $new_kinds] {
+    set placed_area [expr {$placed_area + [area $kind]}]
+  }
+  if {$kept + $removed != $before} {
+    error "start cells do not add up: $kept kept and $removed removed against $before"
+  }
+  if {$kept + $added != $placed} {
+    error "placed cells do not add up: $kept kept and $added added against $placed"
+  }
+} else {
+  set counts [dict create]
+  set present [dict create]
+  set placed 0
+  set synthesized_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    set name [plain_name $inst]
+    if {$type eq "BLOCK"} {
+      dict set present $name 1
+      continue
+    }
+    if {$type eq "CORE_WELLTAP"} {
+      count tap $master
+      continue
+    }
+    if {$type eq "CORE_SPACER"} {
+      count [expr {[string match DECAP* [$master getName]] ? "decap" : "filler"}] $master
+      continue
+    }
+    incr placed
+
+    # Synthesized cells that layout kept, by what became of their master
+    if {[dict exists $synthesized $name]} {
+      dict set present $name 1
+      set before [dict get $synthesized $name]
+      set after [$master getName]
+      if {$before eq $after} {
+        count unchanged $master
+      } elseif {[string match DFF* $before] && [string match SDF* $after]} {
+        count scan_swap $master
+      } elseif {[string match ICG* $before]} {
+        count gate_sized $master
+      } elseif {[regsub {_ASAP7_75t_[A-Z]+$} $before {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $after {}]} {
+        count vt_swap $master
+      } else {
+        count resized $master
+      }
+      continue
+    }
+
+    # A synthesized cell that layout gave a number after its name (the forwarding inverters)
+    set base [regsub {_[0-9]+$} $name {}]
+    if {[dict exists $synthesized $base] && ![dict exists $names $base]
+        && [dict get $synthesized $base] eq [$master getName]} {
+      dict set present $base 1
+      count renamed $master
+      continue
+    }
+
+    # New cells; tie cells are named after their loads, so their master tells them
+    if {[string match TIE* [$master getName]]} {
+      count [expr {[has_load $inst] ? "tie" : "tie_unloaded"}] $master
+      continue
+    }
+    set kind ""
+    foreach {pattern candidate} $added_kinds {
+      if {[regexp $pattern $name]} {
+        set kind $candidate
+        break
+      }
+    }
+    if {$kind eq ""} {
+      error "new cell $name ([$master getName]) fits no kind"
+    }
+    count $kind $master
+  }
+
+  # Synthesized cells that layout removed
+  set db [ord::get_db]
+  dict for {name master_name} $synthesized {
+    if {[dict exists $present $name]} {
+      continue
+    }
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "no master $master_name for removed cell $name"
+    }
+    if {[string match TIE* $master_name]} {
+      count removed_tie $master
+    } elseif {[regexp {^(BUF|INV)} $master_name]} {
+      count removed_buffer $master
+    } else {
+      count removed_logic $master
+    }
+  }
+
+  set kept_kinds {unchanged renamed scan_swap gate_sized vt_swap resized}
+  set removed_kinds {removed_buffer removed_logic removed_tie}
+  set new_kinds {port_buffer eco_port_buffer scan tie tie_unloaded clock_tree clock_own design_rule setup_buffer remap clone hold}
+  set kept 0
+  foreach kind $kept_kinds {
+    incr kept [cells $kind]
+  }
+  set removed 0
+  foreach kind $removed_kinds {
+    incr removed [cells $kind]
+  }
+  set added 0
+  foreach kind $new_kinds {
+    incr added [cells $kind]
+  }
+  set before 0
+  set before_area 0.0
+  dict for {name master_name} $synthesized {
+    set master [$db findMaster $master_name]
+    if {[$master getType] ne "BLOCK"} {
+      incr before
+      set before_area [expr {$before_area + [area_of $master]}]
+    }
+  }
+  set placed_area 0.0
+  foreach kind [concat $kept_kinds $new_kinds] {
+    set placed_area [expr {$placed_area + [area $kind]}]
+  }
+  if {$kept + $removed != $before} {
+    error "synthesized cells do not add up: $kept kept and $removed removed against $before"
+  }
+  if {$kept + $added != $placed} {
+    error "placed cells do not add up: $kept kept and $added added against $placed"
+  }
+
 }
 
 set labels {
@@ -229,6 +418,17 @@ set labels {
   tap            "Taps and end caps"
   filler         "Filler cells"
   decap          "Decap cells"
+  start_unchanged "Unchanged"
+  start_resized  "Changed master"
+  dead_flop      "Flip-flops that new flops replaced"
+  dead_buffer    "Buffers and inverters left dead by the cones"
+  dead_logic     "Logic left dead by the cones"
+  dead_tie       "Tie cells left dead by the cones"
+  new_scan_flop  "New scan flip-flops, named as synthesized"
+  new_flop       "New flip-flops off the chains, named as synthesized"
+}
+if {$eco} {
+  dict set labels cone "Cone cells ($prefix*)"
 }
 
 set report [open $::env(CELL_KINDS_REPORT) w]
@@ -240,46 +440,103 @@ proc row {kind {sign ""}} {
 }
 set rule "[string repeat = 52]  =======  ========"
 
-puts $report "Cell kinds of [file tail $::env(CELL_KINDS_DB)] against [file tail $::env(SYNTH_NETLIST)],"
-puts $report "generated by scripts/cell_kinds.tcl (make cell-kinds). Do not edit."
-puts $report ""
-puts $report "Standard cells from synthesis to the routed database (taps and fill apart):"
-puts $report ""
-puts $report $rule
-line kind cells "area um2"
-puts $report $rule
-line "Synthesized" $before [format %.1f $before_area]
-foreach kind $removed_kinds {
-  row $kind -
-}
-foreach kind $new_kinds {
-  row $kind +
-}
-puts $report $rule
-line "Routed database" $placed [format %.1f $placed_area]
-line "Growth" [format %+d [expr {$placed - $before}]] [format %+.1f [expr {$placed_area - $before_area}]]
-puts $report $rule
-puts $report ""
-puts $report "Synthesized cells that layout kept, by what became of them:"
-puts $report ""
-puts $report $rule
-line kind cells "area um2"
-puts $report $rule
-foreach kind $kept_kinds {
-  row $kind
-}
-puts $report $rule
-puts $report ""
-puts $report "Not counted as placed cells:"
-puts $report ""
-puts $report $rule
-line kind cells "area um2"
-puts $report $rule
-foreach kind {tap filler decap} {
-  row $kind
-}
-puts $report $rule
+if {$eco} {
+  puts $report "Cell kinds of [file tail $::env(CELL_KINDS_DB)] against the start layout [file tail $::env(CELL_KINDS_START)]"
+  puts $report "and the ECO's netlist [file tail $::env(SYNTH_NETLIST)], generated by scripts/cell_kinds.tcl (make cell-kinds)."
+  puts $report "Do not edit."
+  puts $report ""
+  puts $report "Standard cells from the start layout to the ECO layout (taps and fill apart):"
+  puts $report ""
+  puts $report $rule
+  line kind cells "area um2"
+  puts $report $rule
+  line "Start layout" $before [format %.1f $before_area]
+  foreach kind $removed_kinds {
+    row $kind -
+  }
+  foreach kind $new_kinds {
+    row $kind +
+  }
+  puts $report $rule
+  line "ECO layout" $placed [format %.1f $placed_area]
+  line "Growth" [format %+d [expr {$placed - $before}]] [format %+.1f [expr {$placed_area - $before_area}]]
+  puts $report $rule
+  puts $report ""
+  puts $report "Start cells that the ECO kept:"
+  puts $report ""
+  puts $report $rule
+  line kind cells "area um2"
+  puts $report $rule
+  foreach kind $kept_kinds {
+    row $kind
+  }
+  puts $report $rule
+  line "Of these, at another place than in the start" $moved ""
+  puts $report $rule
+  puts $report ""
+  puts $report "New flops by master:"
+  puts $report ""
+  puts $report $rule
+  line master cells ""
+  puts $report $rule
+  foreach master_name [lsort [dict keys $new_flops]] {
+    line $master_name [dict get $new_flops $master_name] ""
+  }
+  puts $report $rule
+  line "Registers of the ECO's netlist, all in the layout" $registers ""
+  puts $report $rule
+  puts $report ""
+  puts $report "Not counted as placed cells:"
+  puts $report ""
+  puts $report $rule
+  line kind cells "area um2"
+  puts $report $rule
+  foreach kind {tap filler decap} {
+    row $kind
+  }
+  puts $report $rule
+} else {
+  puts $report "Cell kinds of [file tail $::env(CELL_KINDS_DB)] against [file tail $::env(SYNTH_NETLIST)],"
+  puts $report "generated by scripts/cell_kinds.tcl (make cell-kinds). Do not edit."
+  puts $report ""
+  puts $report "Standard cells from synthesis to the routed database (taps and fill apart):"
+  puts $report ""
+  puts $report $rule
+  line kind cells "area um2"
+  puts $report $rule
+  line "Synthesized" $before [format %.1f $before_area]
+  foreach kind $removed_kinds {
+    row $kind -
+  }
+  foreach kind $new_kinds {
+    row $kind +
+  }
+  puts $report $rule
+  line "Routed database" $placed [format %.1f $placed_area]
+  line "Growth" [format %+d [expr {$placed - $before}]] [format %+.1f [expr {$placed_area - $before_area}]]
+  puts $report $rule
+  puts $report ""
+  puts $report "Synthesized cells that layout kept, by what became of them:"
+  puts $report ""
+  puts $report $rule
+  line kind cells "area um2"
+  puts $report $rule
+  foreach kind $kept_kinds {
+    row $kind
+  }
+  puts $report $rule
+  puts $report ""
+  puts $report "Not counted as placed cells:"
+  puts $report ""
+  puts $report $rule
+  line kind cells "area um2"
+  puts $report $rule
+  foreach kind {tap filler decap} {
+    row $kind
+  }
+  puts $report $rule
 
+}
 # Hold buffers by the pins that they pad: each buffer is followed through other buffers and logic to
 # the registers, SRAMs and ports that it reaches, and counted by their pin and unit
 proc pin_kind {iterm} {
@@ -335,7 +592,7 @@ interp recursionlimit {} 100000
 set hold_rows [dict create]
 set transmit_hold 0
 foreach inst [$block getInsts] {
-  if {![regexp {^hold[0-9]} [$inst getName]]} {
+  if {![regexp {^hold[0-9]} [$inst getName]] || ($eco && [dict exists $start [plain_name $inst]])} {
     continue
   }
   set ends [ends_of [[$inst findITerm Y] getNet]]
@@ -357,7 +614,8 @@ foreach inst [$block getInsts] {
 }
 
 puts $report ""
-puts $report "Hold buffers by the pin that they pad and its unit:"
+puts $report [expr {$eco ? "Hold buffers that the ECO added, by the pin that they pad and its unit:" :
+  "Hold buffers by the pin that they pad and its unit:"}]
 puts $report ""
 set hold_rule "[string repeat = 28]  [string repeat = 30]  ======="
 puts $report $hold_rule
@@ -372,28 +630,30 @@ puts $report $hold_rule
 puts $report [format "%-28s  %-30s  %7d" Total "" $total]
 puts $report $hold_rule
 
-# Release 1.1 goals
-set goals [list \
-  [list "Placed cells" $placed 94500] \
-  [list "Hold buffers" $total 3000] \
-  [list "Hold buffers on transmit outputs" $transmit_hold 0]]
+# Release 1.1 goals, which hold for its own layout only
 set missed 0
-puts $report ""
-puts $report "Release 1.1 goals:"
-puts $report ""
-set goal_rule "[string repeat = 40]  =======  =======  ======="
-puts $report $goal_rule
-puts $report [format "%-40s  %7s  %7s  %7s" goal figure "at most" verdict]
-puts $report $goal_rule
-foreach goal $goals {
-  lassign $goal label figure limit
-  set verdict [expr {$figure <= $limit ? "pass" : "MISS"}]
-  if {$verdict ne "pass"} {
-    incr missed
+if {!$eco} {
+  set goals [list \
+    [list "Placed cells" $placed 94500] \
+    [list "Hold buffers" $total 3000] \
+    [list "Hold buffers on transmit outputs" $transmit_hold 0]]
+  puts $report ""
+  puts $report "Release 1.1 goals:"
+  puts $report ""
+  set goal_rule "[string repeat = 40]  =======  =======  ======="
+  puts $report $goal_rule
+  puts $report [format "%-40s  %7s  %7s  %7s" goal figure "at most" verdict]
+  puts $report $goal_rule
+  foreach goal $goals {
+    lassign $goal label figure limit
+    set verdict [expr {$figure <= $limit ? "pass" : "MISS"}]
+    if {$verdict ne "pass"} {
+      incr missed
+    }
+    puts $report [format "%-40s  %7d  %7d  %7s" $label $figure $limit $verdict]
   }
-  puts $report [format "%-40s  %7d  %7d  %7s" $label $figure $limit $verdict]
+  puts $report $goal_rule
 }
-puts $report $goal_rule
 close $report
 
 if {$total != [cells hold]} {

@@ -1,5 +1,6 @@
 # Picture of the layout from its DEF: standard cells coloured by top-level unit, SRAMs outlined and
-# named, and a legend. Wires, the power grid, taps and fill are left out, since they would cover
+# named, and a legend. Given START_DEF, the DEF that an ECO started from, the cells that the ECO added
+# are marked in white. Wires, the power grid, taps and fill are left out, since they would cover
 # everything at this scale.
 
 source $::env(PROJECT_DIR)/scripts/units.tcl
@@ -42,10 +43,63 @@ set groups {
   transmit    {7 "#4060ff"}
 }
 
+# Component names and masters of the start DEF, read as text, since one design is loaded at a time
+proc start_cells {path} {
+  set names [dict create]
+  set file [open $path]
+  set section 0
+  while {[gets $file line] >= 0} {
+    if {$section == 0} {
+      if {[string match "COMPONENTS *" $line]} {
+        set section 1
+      }
+      continue
+    }
+    if {[string match "END COMPONENTS*" $line]} {
+      set section 2
+      break
+    }
+    if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
+      dict set names [string map {\\ {}} $name] $master
+    }
+  }
+  close $file
+  if {$section != 2} {
+    error "Picture: no complete COMPONENTS section in $path"
+  }
+  return $names
+}
+
+# Cells that the ECO added: every standard cell of this DEF whose name the start DEF lacks. Names
+# are compared rather than the ECO's prefix, so that repair buffers and renamed cells count too.
+set added [dict create]
+if {[info exists ::env(START_DEF)] && $::env(START_DEF) ne ""} {
+  set start [start_cells $::env(START_DEF)]
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    dict set present $name 1
+    if {[[$inst getMaster] getType] eq "CORE" && ![dict exists $start $name]} {
+      dict set added [$inst getName] 1
+    }
+  }
+  set removed 0
+  dict for {name master} $start {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell ne "NULL" && [$cell getType] eq "CORE" && ![dict exists $present $name]} {
+      incr removed
+    }
+  }
+  puts "Picture: [dict size $added] cells added and $removed removed against $::env(START_DEF)"
+  if {[dict size $added] == 0} {
+    error "Picture: no cell of $::env(DEF) is missing from $::env(START_DEF)"
+  }
+}
+
 set members [dict create]
 set counts [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE" || [without_unit $inst]} {
+  if {[[$inst getMaster] getType] ne "CORE" || [without_unit $inst] || [dict exists $added [$inst getName]]} {
     continue
   }
   set unit [unit_by_name $inst]
@@ -79,7 +133,7 @@ set die_height [expr {[$die yMax] / $dbu}]
 
 # The viewer's display controls work only inside it, which runs offscreen for this one call
 proc draw_picture {} {
-  global groups members macros die_width die_height
+  global groups members added macros die_width die_height
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
@@ -94,6 +148,16 @@ proc draw_picture {} {
     foreach name $names {
       gui::highlight_inst $name $group
     }
+  }
+
+  # A cell is smaller than a pixel at this scale, so each added cell gets a square mark of about
+  # 2.5 um in place of its outline. Clusters of marks cover more area than their cells do.
+  set added_colour "#ffffff"
+  foreach name [dict keys $added] {
+    set box [[$::block findInst $name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    add_label -position [list $x $y] -anchor center -color $added_colour -size 6 "\u25a0"
   }
 
   foreach macro $macros {
@@ -113,6 +177,11 @@ proc draw_picture {} {
     set y [expr {$y - 10}]
   }
   add_label -position [list $x $y] -anchor "left center" -color "#a0a0a0" -size 9 "Clock tree and rest"
+  if {[dict size $added] > 0} {
+    set y [expr {$y - 10}]
+    add_label -position [list $x $y] -anchor "left center" -color $added_colour -size 9 \
+      "Added by the ECO ([dict size $added])"
+  }
   set y [expr {$y - 16}]
   add_label -position [list $x $y] -anchor "left center" -color white -size 9 "D0-D3 directory SRAMs"
   set y [expr {$y - 10}]
