@@ -518,46 +518,73 @@ check-assertions:
 	else echo "random start without the reset gate: $$result, expected to fail with '$$expect'"; status=1; fi; \
 	exit $$status
 
-# Sign-off of both releases from the committed files: 1.1 rebuilt to GDS and release 1.2's ECO
-# lane_errors on 1.1's routed database. The sign-off command judges each configuration, the two side by
-# side in folders of their own, and then the project's own checks of what it does not measure run for
-# each. Each step runs even when an earlier one fails.
+# Release 1.2's final DEF, held to the digest of its release run signoff-18. The bad-input case is a
+# digest file that names another content for the same DEF, which the step must refuse.
+LANE_ERRORS_DEF_DIGEST ?= eco/lane_errors/final_def.sha256
+.PHONY: lane-errors-digest check-cases-digest
+lane-errors-digest: lane-errors-final
+	sha256sum --check --strict $(LANE_ERRORS_DEF_DIGEST)
+
+check-cases-digest: lane-errors-final
+	@if $(MAKE) --no-print-directory lane-errors-digest LANE_ERRORS_DEF_DIGEST=tests/cases/digest_other_def.sha256 \
+	  > $(BUILD)/digest_case.log 2>&1; then echo "other digest: passed, expected to fail"; exit 1; \
+	else grep -q 'FAILED' $(BUILD)/digest_case.log && echo "other digest: failed as expected"; fi
+
+# Sign-off of the releases from the committed files: 1.1 rebuilt to GDS, release 1.2's ECO lane_errors
+# on 1.1's routed database, and release 1.3's ECO lane_restart on 1.2's. The sign-off command judges
+# 1.1's and 1.3's configurations side by side in folders of their own; 1.2's final DEF is held to its
+# release run's digest, and its verdict stays that run's. SIGNOFF_LANE_ERRORS=1 also runs 1.2's
+# configuration once the other two have ended, since three side by side do not fit the machine's
+# memory. Then the project's own checks of what the command does not measure run for 1.1 and 1.3.
+# Each step runs even when an earlier one fails.
 SIGNOFF_STEPS := reports cell-kinds scan-sim reset-check handoff check-handoff-cases check-pins check-pins-cases \
   check-cases check-assertions check-cases-layout
-LANE_ERRORS_SIGNOFF_STEPS := lane-errors-reports lane-errors-scan-sim lane-errors-reset-check lane-errors-handoff \
-  lane-errors-check-pins
+LANE_ERRORS_SIGNOFF_STEPS := lane-errors-digest check-cases-digest
+LANE_RESTART_SIGNOFF_STEPS := lane-restart-reports lane-restart-cell-kinds lane-restart-scan-sim \
+  lane-restart-reset-check lane-restart-handoff lane-restart-check-pins lane-restart-check-assertions \
+  lane-restart-model
 SIGNOFF_STATUS := $(PROJECT)/build/signoff-status
-.PHONY: signoff signoff-run lane-errors-signoff-run
+.PHONY: signoff signoff-run lane-errors-signoff-run lane-restart-signoff-run
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, to be committed after a change that moves the figures.
-# LANE_ERRORS_SIGNOFF_ARGS, which defaults to it, gives the ECO's run its own. $(1): threads.
+# LANE_ERRORS_SIGNOFF_ARGS and LANE_RESTART_SIGNOFF_ARGS, which default to it, give the ECOs' runs their
+# own. $(1): threads.
 LANE_ERRORS_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+LANE_RESTART_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 signoff_command = signoff run signoff/rushlight_ctb.toml -j $(1) --out build/signoff/rushlight_ctb $(SIGNOFF_ARGS)
 lane_errors_signoff_command = signoff run signoff/rushlight_ctb_lane_errors.toml -j $(1) \
   --out build/signoff/rushlight_ctb_lane_errors $(LANE_ERRORS_SIGNOFF_ARGS)
+lane_restart_signoff_command = signoff run signoff/rushlight_ctb_lane_restart.toml -j $(1) \
+  --out build/signoff/rushlight_ctb_lane_restart $(LANE_RESTART_SIGNOFF_ARGS)
 
 # $(1): step, $(2): the command that runs it; the result goes to $(SIGNOFF_STATUS)/STEP.status
 define signoff_step
 if $(2); then echo pass > $(SIGNOFF_STATUS)/$(1).status; else echo fail > $(SIGNOFF_STATUS)/$(1).status; fi
 endef
 
-# The two runs call the sign-off command directly, since two makes that both check the layout's
-# content stamps would write the same stamp files at once. Each takes four threads: at six each the two
-# runs used 46.6 GB of the machine's 47 in their first ten minutes and the kernel killed one of them,
-# where one run alone at six threads used at most 23 GB (run record Release 1.2, signoff-17).
+# The runs call the sign-off command directly, since two makes that both check the layout's content
+# stamps would write the same stamp files at once. Each takes four threads: at six each two runs used
+# 46.6 GB of the machine's 47 in their first ten minutes and the kernel killed one of them, where one
+# run alone at six threads used at most 23 GB (run record Release 1.2, signoff-17).
 SIGNOFF_SIDE_JOBS := 4
-signoff: $(FINAL_GDS) lane-errors-gds
+SIGNOFF_LANE_ERRORS ?=
+SIGNOFF_RUNS := signoff-run lane-restart-signoff-run $(if $(SIGNOFF_LANE_ERRORS),lane-errors-signoff-run)
+signoff: $(FINAL_GDS) lane-errors-gds lane-restart-gds
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/*.status $(SIGNOFF_STATUS)/*.log
 	@{ $(call signoff_step,signoff-run,$(call signoff_command,$(SIGNOFF_SIDE_JOBS))) > $(SIGNOFF_STATUS)/signoff-run.log 2>&1; } & \
-	{ $(call signoff_step,lane-errors-signoff-run,$(call lane_errors_signoff_command,$(SIGNOFF_SIDE_JOBS))) \
-	  > $(SIGNOFF_STATUS)/lane-errors-signoff-run.log 2>&1; } & \
+	{ $(call signoff_step,lane-restart-signoff-run,$(call lane_restart_signoff_command,$(SIGNOFF_SIDE_JOBS))) \
+	  > $(SIGNOFF_STATUS)/lane-restart-signoff-run.log 2>&1; } & \
 	wait
-	@cat $(SIGNOFF_STATUS)/signoff-run.log $(SIGNOFF_STATUS)/lane-errors-signoff-run.log
-	@for step in $(SIGNOFF_STEPS) $(LANE_ERRORS_SIGNOFF_STEPS); do \
+	@if [ -n "$(SIGNOFF_LANE_ERRORS)" ]; then \
+	  $(call signoff_step,lane-errors-signoff-run,$(call lane_errors_signoff_command,8)) \
+	    > $(SIGNOFF_STATUS)/lane-errors-signoff-run.log 2>&1; \
+	fi
+	@cat $(addprefix $(SIGNOFF_STATUS)/,$(addsuffix .log,$(SIGNOFF_RUNS)))
+	@for step in $(SIGNOFF_STEPS) $(LANE_ERRORS_SIGNOFF_STEPS) $(LANE_RESTART_SIGNOFF_STEPS); do \
 	  $(call signoff_step,$$step,$(MAKE) --no-print-directory $$step); \
 	done
-	@failed=0; for step in signoff-run lane-errors-signoff-run $(SIGNOFF_STEPS) $(LANE_ERRORS_SIGNOFF_STEPS); do \
+	@failed=0; for step in $(SIGNOFF_RUNS) $(SIGNOFF_STEPS) $(LANE_ERRORS_SIGNOFF_STEPS) $(LANE_RESTART_SIGNOFF_STEPS); do \
 	  result=$$(cat $(SIGNOFF_STATUS)/$$step.status); echo "$$step: $$result"; \
 	  test $$result = pass || failed=1; \
 	done; test $$failed -eq 0
@@ -568,15 +595,18 @@ signoff-run: $(FINAL_GDS)
 lane-errors-signoff-run: lane-errors-gds
 	$(call lane_errors_signoff_command,8)
 
+lane-restart-signoff-run: lane-restart-gds
+	$(call lane_restart_signoff_command,8)
+
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
 
-# CI: the function checks of sign-off with coverage and mutants, release 1.2's patched bench, the simulation
+# CI: the function checks of sign-off with coverage and mutants, release 1.3's patched bench, the simulation
 # checks' and assertions' bad-input cases, the flow through placement with its gate, the floorplan and scan check with its bad-input cases, the equivalence proof of the placed netlist and sign-off's early check of the placed DEF.
 # Each step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := ci-function ci-lane-errors ci-cases ci-place ci-floorplan ci-equivalence ci-early
+CI_STEPS := ci-function ci-lane-restart ci-cases ci-place ci-floorplan ci-equivalence ci-early
 .PHONY: ci $(CI_STEPS)
 
 ci:
@@ -593,9 +623,10 @@ ci:
 ci-function:
 	signoff run signoff/rushlight_ctb.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
-# Release 1.2's patched copy: the lock, its design description and its bench
-ci-lane-errors: lane-errors-source
-	signoff run signoff/rushlight_ctb_lane_errors.toml --only lock,design,bench -j 8 --out build/signoff/ci-lane-errors
+# Release 1.3's copy with both releases' patches: the lock, its design description and its bench, which
+# holds release 1.2's tests as well
+ci-lane-restart: lane-restart-source
+	signoff run signoff/rushlight_ctb_lane_restart.toml --only lock,design,bench -j 8 --out build/signoff/ci-lane-restart
 
 ci-cases: check-cases check-assertions
 
@@ -607,5 +638,8 @@ ci-equivalence: equivalence
 
 ci-early: early
 
-# Release 1.2 ECO
-include eco/lane_errors/lane_errors.mk
+# Functional ECOs: release 1.2's lane_errors on 1.1, release 1.3's lane_restart on 1.2
+include eco/eco.mk
+include eco/lane_errors/settings.mk
+include eco/lane_restart/settings.mk
+include eco/lane_restart/checks.mk

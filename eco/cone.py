@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Changed registers and their fan-in cones, from the patched RTL's synthesized netlist and 1.1's routed one.
+"""Changed registers and their fan-in cones, from the patched RTL's synthesized netlist and the start's routed one.
 
 Both netlists are simulated on the same random vectors, given to every register output, input port and
-macro output by name, with scan_en and scan_mode low. A register is changed when it is new, or when its
-next state (D behind its clock gate's enable) differs between the two. The cone of a changed register
-is the logic behind its D pin in the new netlist, cut at registers, ports and macro pins, and at every
-net whose values equal those of a net of the routed netlist, which the ECO then reads instead.
+macro output by name, with scan_en and scan_mode low. A register is new; replaced, when its kind, its
+clock port or the values on its asynchronous set and reset pins differ between the two; or changed,
+when its next state (D behind its clock gate's enable) differs. The cone of a register is the logic
+behind its D pin, and behind its set and reset pins where it is replaced, in the new netlist, cut at
+registers, ports and macro pins, and at every net whose values equal those of a net of the routed
+netlist, which the ECO then reads instead.
 """
 
 import argparse
@@ -23,6 +25,8 @@ CLOCK_PATH = re.compile(r"^(BUF|HB|INV|CKINV)")
 VECTORS = 3 * 4096
 MASK = (1 << VECTORS) - 1
 LOW_PORTS = ("scan_en", "scan_mode")
+REGISTER_PINS = ("CLK", "D", "QN", "Q", "SI", "SE")
+SIBLINGS = 8
 
 
 def read_lef_directions(paths):
@@ -90,6 +94,12 @@ def net_name(text):
 def base(name):
     """A register's name without the suffix that synthesis appends to it."""
     return name.split("$", 1)[0]
+
+
+def kind(master):
+    """A register's cell without size and threshold; the scan swap's SDFH stands for DFFHQN."""
+    family = re.sub(r"x\d.*$", "", master)
+    return "DFFHQN" if family == "SDFH" else family
 
 
 def pattern(key):
@@ -219,6 +229,12 @@ class Netlist:
         held = ~self.value(pins["QN"]) & MASK
         return (enable & data) | (~enable & held & MASK)
 
+    def asynchronous(self, register):
+        """Values on a register's pins other than clock, data, output and scan."""
+        master, pins = self.cells[self.registers[register]]
+        return {pin: self.value(net) for pin, net in pins.items()
+                if pin not in REGISTER_PINS and self.directions[(master, pin)] != "OUTPUT"}
+
     def clock_root(self, register):
         """The clock port behind a register, through buffers and gates."""
         net = self.cells[self.registers[register]][1].get("CLK")
@@ -230,7 +246,7 @@ class Netlist:
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--routed", required=True, help="1.1's routed netlist")
+    parser.add_argument("--routed", required=True, help="the start's routed netlist")
     parser.add_argument("--new", required=True, help="the patched RTL's synthesized netlist")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--lib", action="append", required=True)
@@ -247,10 +263,15 @@ def main():
     added = sorted(set(new.registers) - set(routed.registers))
     dropped = sorted(set(routed.registers) - set(new.registers))
     if dropped:
-        sys.exit(f"cone: registers of 1.1 missing from the new netlist: {' '.join(dropped)}")
-    changed = [register for register in sorted(set(new.registers) & set(routed.registers))
-               if new.next_state(register) != routed.next_state(register)]
-    cone_registers = added + changed
+        sys.exit(f"cone: registers of the start missing from the new netlist: {' '.join(dropped)}")
+    common = sorted(set(new.registers) & set(routed.registers))
+    replaced = [register for register in common
+                if kind(new.cells[new.registers[register]][0]) != kind(routed.cells[routed.registers[register]][0])
+                or new.clock_root(register) != routed.clock_root(register)
+                or new.asynchronous(register) != routed.asynchronous(register)]
+    changed = [register for register in common
+               if register not in replaced and new.next_state(register) != routed.next_state(register)]
+    cone_registers = added + replaced + changed
 
     # Nets of the routed netlist by their values; nets with almost no ones or zeros carry too little to
     # be matched on
@@ -293,6 +314,9 @@ def main():
     for register in cone_registers:
         cells = set()
         stack = [new.cells[new.registers[register]][1]["D"]]
+        if register in replaced:
+            master, pins = new.cells[new.registers[register]]
+            stack += [net for pin, net in pins.items() if pin in new.asynchronous(register)]
         seen = set()
         while stack:
             net = stack.pop()
@@ -314,8 +338,9 @@ def main():
         register_cells[register] = cells
         cone_cells |= cells
 
-    # Siblings: a register of 1.1 on the same clock source in the new netlist, the same gate or the
-    # same port, sharing most of the cone's boundary
+    # Siblings: registers of the start on the same clock source in the new netlist, the same gate or the
+    # same port, ranked by how much of the cone's boundary and name they share. The ECO takes the first
+    # one whose output leads straight to its successor on a scan chain.
     siblings = {}
     gate_registers = defaultdict(list)
     port_registers = defaultdict(list)
@@ -342,22 +367,31 @@ def main():
             data = new.cells[new.registers[other]][1]["D"]
             common = len(os.path.commonprefix([register, other]))
             return (other.startswith(prefix + "."), data in reads, common, -len(other), other)
-        siblings[register] = (gate, max(candidates, key=rank))
+        siblings[register] = (gate, sorted(candidates, key=rank, reverse=True)[:SIBLINGS])
+
+    def change(register):
+        if register in added:
+            return "new"
+        return "replaced" if register in replaced else "changed"
 
     by_master = defaultdict(int)
     for name in cone_cells:
         by_master[new.cells[name][0]] += 1
     with open(options.report, "w") as report:
-        report.write(f"Routed netlist of 1.1: {options.routed}\nSynthesized netlist of the patch: {options.new}\n")
+        report.write(f"Routed netlist of the start: {options.routed}\nSynthesized netlist of the patch: {options.new}\n")
         report.write(f"Simulation: {VECTORS} random vectors, scan_en and scan_mode low\n\n")
-        report.write(f"Registers: {len(routed.registers)} in 1.1, {len(new.registers)} in the new netlist\n")
-        report.write(f"Changed registers: {len(cone_registers)} ({len(added)} new, {len(changed)} with a new next state)\n")
+        report.write(f"Registers: {len(routed.registers)} in the start, {len(new.registers)} in the new netlist\n")
+        report.write(f"Changed registers: {len(cone_registers)} ({len(added)} new, {len(replaced)} replaced, "
+                     f"{len(changed)} with a new next state)\n")
         for register in cone_registers:
-            kind = "new" if register in added else "changed"
-            gate, sibling = siblings.get(register, (new.clock_gate(register), "-"))
+            gate, ranked = siblings.get(register, (new.clock_gate(register), ["-"]))
+            sibling = ranked[0]
             clock = new.clock_root(register) + (f" behind {gate}" if gate else "")
-            report.write(f"  {register:40s} {kind:8s} {len(register_cells[register]):4d} cone cells, "
+            report.write(f"  {register:40s} {change(register):8s} {len(register_cells[register]):4d} cone cells, "
                          f"clock {clock}, sibling {sibling}\n")
+            if register in replaced:
+                report.write(f"    {routed.registers[register]} ({routed.cells[routed.registers[register]][0]}) becomes "
+                             f"{new.registers[register]} ({new.cells[new.registers[register]][0]})\n")
         report.write(f"\nCone: {len(cone_cells)} logic cells, {len(cone_cells) + len(added)} with the new registers, "
                      f"{len(boundaries)} nets read from the routed design or new registers\n")
         for master in sorted(by_master):
@@ -370,10 +404,10 @@ def main():
     with open(options.cones, "w") as cones:
         for register in cone_registers:
             master, pins = new.cells[new.registers[register]]
-            kind = "new" if register in added else "changed"
-            sibling = siblings[register][1] if register in siblings else ""
-            cones.write(f"register {{{register}}} {{{new.registers[register]}}} {master} {kind} {{{pins['D']}}} "
-                        f"{{{pins['QN']}}} {{{sibling}}}\n")
+            sibling = " ".join(f"{{{other}}}" for other in siblings[register][1]) if register in siblings else ""
+            other = " ".join(f"{pin} {{{pins[pin]}}}" for pin in sorted(new.asynchronous(register)))
+            cones.write(f"register {{{register}}} {{{new.registers[register]}}} {master} {change(register)} "
+                        f"{{{pins['D']}}} {{{pins['QN']}}} {{{sibling}}} {{{new.clock_root(register) or ''}}} {{{other}}}\n")
         for name in sorted(cone_cells):
             master, pins = new.cells[name]
             connections = " ".join(f"{pin} {{{net}}}" for pin, net in sorted(pins.items()))

@@ -1,9 +1,11 @@
-# ECO lane_errors on release 1.1's routed database: the changed cones of the patched RTL's netlist are
-# copied in, the logic that they make dead is swept, the new flops join their siblings' clock leaves
-# and scan chains, and only new cells are placed, repaired and routed.
+# Functional ECO on a routed database: the changed cones of the patched RTL's netlist are copied in,
+# the logic that they make dead is swept, the new flops join their siblings' clock leaves and scan
+# chains, and only new cells are placed, repaired and routed. This session times func; the shift
+# sessions of eco_shift.tcl follow it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PROJECT_DIR)/eco/eco_procs.tcl
 read_db $::env(ECO_START_DIR)/5_route.odb
 read_sdc $::env(ECO_START_DIR)/5_route.sdc
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
@@ -14,66 +16,32 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set prefix lane_errors_eco_
+set eco_name $::env(ECO_NAME)
+set prefix $::env(ECO_PREFIX)
 set report [open $::env(ECO_REPORT) w]
+file delete -force $::env(ECO_GOALS) $::env(RESULTS_DIR)/${eco_name}_shift_repaired
 
-proc note {text} {
-  puts "ECO: $text"
-  puts $::report $text
-  flush $::report
-}
+extract ${eco_name}_before
+write_goal parasitics_before ${eco_name}_before
+timing_line func before
 
-# Names in the database keep the brackets of flattened names escaped
-proc escaped {name} {
-  string map {[ \\[ ] \\]} $name
-}
-
-proc plain {name} {
-  string map {\\ {}} $name
-}
-
-proc find_net {name} {
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [escaped $name]]
-  }
-  return $net
-}
-
-# Parasitics of the routed wires, for both corners
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
-}
-
-proc timing_line {label} {
-  set line $label
-  foreach corner $::env(CORNERS) {
-    append line [format ", %s setup %.1f ps hold %.1f ps" $corner \
-      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-  }
-  note $line
-}
-
-extract lane_errors_before
-timing_line "Before"
-
-# Setup may fall by 10 ps from the start's worst slack, which release 1.2's targets allow against
-# 1.1's sign-off figure; endpoints below that are repaired
-set setup_goal [expr {[worst_slack -max] - 10.0}]
+# Setup may fall by ECO_SETUP_DROP from the start's worst slack, which the release goals allow against
+# the start's sign-off figure. The stage's own extraction reads setup lower than sign-off by a nearly
+# constant amount, which a goal taken from the start's reading cancels; ECO_SETUP_GUARD keeps a margin
+# for the part that is not constant. Endpoints below the goal are repaired.
+set setup_goal [expr {[worst_slack -max] - $::env(ECO_SETUP_DROP) + $::env(ECO_SETUP_GUARD)}]
+write_goal func_setup $setup_goal
+note [format "func, setup goal %.1f ps (start %.1f - %s + %s), hold goal %s ps" $setup_goal [worst_slack -max] \
+  $::env(ECO_SETUP_DROP) $::env(ECO_SETUP_GUARD) $::env(HOLD_SLACK_MARGIN)]
 
 # Start cells, fill aside
 remove_fillers
-set start [dict create]
-foreach inst [$block getInsts] {
-  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] \
-    [$inst isDoNotTouch]]
+set start [start_cells]
+set file [open $::env(RESULTS_DIR)/${eco_name}_start.txt w]
+dict for {cell item} $start {
+  puts $file [list $cell {*}[lrange $item 0 1]]
 }
+close $file
 note "Start: [dict size $start] cells without fill"
 global_route -start_incremental
 
@@ -124,7 +92,7 @@ proc eco_net {name} {
 # New flops: the scan flop of the synthesized flop's size and threshold, named as synthesis named it
 set new_flops {}
 foreach item $cone_registers {
-  lassign $item name instance master kind data output sibling
+  lassign $item name instance master kind data output sibling clock
   if {$kind ne "new"} {
     continue
   }
@@ -136,7 +104,43 @@ foreach item $cone_registers {
   dict set nets $output [odb::dbNet_create $block "${prefix}[string map {. _ \[ _ \] {}} $name]_QN"]
   lappend new_nets [dict get $nets $output]
   [$flop findITerm QN] connect [dict get $nets $output]
-  lappend new_flops [list $flop $sibling]
+  lappend new_flops [list $flop $sibling $clock]
+}
+
+# Replaced registers, whose kind, clock or asynchronous set and reset differ: the flop that synthesis
+# made takes the old one's clock leaf, place and output net, and the old flop is swept
+set old_data {}
+set removed {}
+set replacement [dict create]
+foreach item $cone_registers {
+  lassign $item name instance master kind data output sibling clock pins
+  if {$kind ne "replaced"} {
+    continue
+  }
+  if {![dict exists $registers $name]} {
+    error "replaced register $name is not in the database"
+  }
+  set old [dict get $registers $name]
+  set flop [odb::dbInst_create $block [$db findMaster $master] [escaped $instance]]
+  [$flop findITerm CLK] connect [[$old findITerm CLK] getNet]
+  set old_output [[$old findITerm QN] getNet]
+  [$old findITerm QN] disconnect
+  [$flop findITerm QN] connect $old_output
+  dict set nets $output $old_output
+  foreach {pin net} $pins {
+    [$flop findITerm $pin] connect [eco_net $net]
+  }
+  lassign [$old getLocation] x y
+  $flop setLocation $x $y
+  $flop setPlacementStatus PLACED
+  if {[[$old findITerm D] getNet] ne "NULL"} {
+    lappend old_data [[[$old findITerm D] getNet] getName]
+  }
+  note "Flop [$flop getName]: replaces [$old getName], clock leaf [[[$flop findITerm CLK] getNet] getName], off the chains"
+  lappend removed [$old getName]
+  dict set replacement [$old getName] [$flop getName]
+  odb::dbInst_destroy $old
+  dict set registers $name $flop
 }
 
 # Cone cells
@@ -152,8 +156,7 @@ foreach item $cone_cells {
   lappend cells $inst
 }
 
-# D pins of the changed and new registers; the old nets are swept below
-set old_data {}
+# D pins of the changed, new and replaced registers; the old nets are swept below
 foreach item $cone_registers {
   lassign $item name instance master kind data output sibling
   if {![dict exists $registers $name]} {
@@ -180,7 +183,6 @@ proc drives_nothing {net} {
   return 1
 }
 
-set removed {}
 set swept_nets {}
 set queue $old_data
 while {[llength $queue]} {
@@ -225,6 +227,10 @@ while {[llength $queue]} {
 }
 note "Removed: [llength $removed] cells that the cones left dead"
 foreach name [lsort $removed] {
+  if {[dict exists $replacement $name]} {
+    note "  removed $name, replaced by [dict get $replacement $name]"
+    continue
+  }
   note "  removed $name"
 }
 
@@ -297,30 +303,58 @@ proc chain_link {net} {
   return "NULL"
 }
 
-# New flops: the sibling's clock leaf, scan enable and place, and the chain link right after it
+# New flops: the sibling's clock leaf, scan enable and place, and the chain link right after it. The
+# second stage of a new synchronizer follows its own first stage instead, so that the first stage feeds
+# the second on the chain as well and can never end a chain.
+source $::env(FLOW_SCRIPTS)/scan_domains.tcl
+set placed_flops [dict create]
+set linked_flops {}
 foreach item $new_flops {
-  lassign $item flop sibling
-  if {![dict exists $registers $sibling]} {
-    error "sibling $sibling of [$flop getName] is not in the database"
+  lassign $item flop candidates clock
+  set other "NULL"
+  set link "NULL"
+  set first [regsub {\.sync_second(\\?\[|\$|$).*} [plain [$flop getName]] {.sync_first}]
+  dict for {placed_name placed} $placed_flops {
+    if {$first ne [plain [$flop getName]] && [string equal -length [string length $first] $first $placed_name]} {
+      set other $placed
+      set sibling [plain [$placed getName]]
+      set after $sibling
+      set link [chain_link [[$other findITerm QN] getNet]]
+    }
   }
-  set other [dict get $registers $sibling]
+  foreach candidate $candidates {
+    if {$link ne "NULL"} {
+      break
+    }
+    if {![dict exists $registers $candidate]} {
+      error "sibling $candidate of [$flop getName] is not in the database"
+    }
+    set other [dict get $registers $candidate]
+    set sibling $candidate
+    set after $candidate
+    set link [chain_link [[$other findITerm QN] getNet]]
+  }
+  if {$link eq "NULL"} {
+    error "no sibling of [$flop getName] ($candidates) has a scan chain link on its output"
+  }
+  lappend linked_flops [list $flop $other]
   [$flop findITerm CLK] connect [[$other findITerm CLK] getNet]
   [$flop findITerm SE] connect [[$other findITerm SE] getNet]
-  set link [chain_link [[$other findITerm QN] getNet]]
-  if {$link eq "NULL"} {
-    error "sibling $sibling has no scan chain link on its output"
-  }
   $link disconnect
   $link connect [[$flop findITerm QN] getNet]
   [$flop findITerm SI] connect [[$other findITerm QN] getNet]
   lassign [$other getLocation] x y
   $flop setLocation $x $y
   $flop setPlacementStatus PLACED
-  note "Flop [$flop getName]: clock leaf [[[$flop findITerm CLK] getNet] getName] of $sibling, after it on its chain"
+  set root [clock_root [$flop findITerm CLK]]
+  if {$clock ne "" && $root ne $clock} {
+    error "new flop [$flop getName] is clocked from $root on the leaf of $sibling, where synthesis clocks it from $clock"
+  }
+  dict set placed_flops [plain [$flop getName]] $flop
+  note "Flop [$flop getName]: clock leaf [[[$flop findITerm CLK] getNet] getName] of $sibling ($root), after $after on its chain"
 }
 
-# Each changed chain keeps one clock domain
-source $::env(FLOW_SCRIPTS)/scan_domains.tcl
+# Each changed chain keeps one clock domain and ends on no synchronizer's first stage
 set chains_after [chains]
 dict for {chain flops} $chains_after {
   set before [dict get $chains_before $chain]
@@ -331,6 +365,9 @@ dict for {chain flops} $chains_after {
   note "Chain $chain: [llength $before] flops, now [llength $flops], clocked from $roots"
   if {[llength $roots] != 1} {
     error "chain $chain mixes the clock domains $roots"
+  }
+  if {[regexp {\.sync_first(\\?\[|\$|$)} [plain [lindex $flops end]]]} {
+    error "chain $chain ends on the synchronizer stage [lindex $flops end]"
   }
 }
 set chained 0
@@ -377,80 +414,92 @@ for {set pass 0} {$pass < 6} {incr pass} {
   }
 }
 
-# Placement of new cells only: every start cell locked, then given back its status
-proc lock_start {} {
-  dict for {name item} $::start {
-    set inst [$::block findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] ne "LOCKED"} {
-      $inst setPlacementStatus LOCKED
+# Loads of the cone on start nets, behind one new buffer a net (ECO_ISOLATE_LOADS). A start net on a
+# critical path then drives one small input instead of the new cells' pins and the wire to them: in
+# lane_restart the cone's loads on the write half's reset net cost the worst shift path of a lane
+# about 55 ps without it.
+if {$::env(ECO_ISOLATE_LOADS)} {
+  set new_loads [dict create]
+  set load_insts $cells
+  foreach name [dict values $replacement] {
+    lappend load_insts [$block findInst $name]
+  }
+  foreach inst $load_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal] ||
+          [[$iterm getMTerm] getName] in {CLK SE SI}} {
+        continue
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [[$other getInst] getName]
+        }
+      }
+      if {$driver ne "" && [dict exists $start $driver]} {
+        dict lappend new_loads [$net getName] $iterm
+      }
     }
   }
-}
-
-proc unlock_start {} {
-  dict for {name item} $::start {
-    set inst [$::block findInst $name]
-    if {$inst ne "NULL"} {
-      $inst setPlacementStatus [lindex $item 2]
+  set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+  set index 0
+  dict for {name pins} $new_loads {
+    set net [$block findNet $name]
+    set buffer [odb::dbInst_create $block $buffer_master "${prefix}isolate$index"]
+    set load_net [odb::dbNet_create $block "${prefix}isolate${index}_net"]
+    incr index
+    set sx 0
+    set sy 0
+    foreach pin $pins {
+      lassign [[$pin getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+      $pin disconnect
+      $pin connect $load_net
     }
-  }
-}
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $load_net
 
-proc place_new {} {
-  lock_start
-  detailed_placement
-  unlock_start
-  check_placement -verbose
+    # The buffer stands by the net's own pin nearest to the loads, so that the long wire is its own
+    set cx [expr {$sx / [llength $pins]}]
+    set cy [expr {$sy / [llength $pins]}]
+    set best ""
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $buffer || ![dict exists $start [$other_inst getName]]} {
+        continue
+      }
+      lassign [$other_inst getLocation] x y
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        lassign [list $x $y] bx by
+      }
+    }
+    if {$best eq ""} {
+      lassign [list $cx $cy] bx by
+    }
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    lappend cells $buffer
+    note "Net $name: [llength $pins] loads of the cone behind [$buffer getName]"
+  }
 }
 
 place_new
 
-# Nets whose pins changed lose their wires: every net of a cell that is new, resized or moved, the
-# nets that lost a load, and the chain links that moved
-proc touched_nets {extra} {
-  set touched [dict create]
-  foreach name $extra {
-    set net [$::block findNet $name]
-    if {$net ne "NULL"} {
-      dict set touched $name $net
-    }
-  }
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::start $name] && [lrange [dict get $::start $name] 0 1] eq
-        [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  return $touched
-}
-
-proc route_touched {touched} {
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_lane_errors_drc.rpt -verbose 1
-}
-
 set lost_loads [concat $swept_nets $old_data]
-foreach item $new_flops {
-  lassign $item flop sibling
-  lappend lost_loads [[[[dict get $registers $sibling] findITerm QN] getNet] getName]
+foreach item $linked_flops {
+  lassign $item flop other
+  lappend lost_loads [[[$other findITerm QN] getNet] getName]
 }
 set rerouted [touched_nets [lsort -unique $lost_loads]]
 route_touched $rerouted
-extract lane_errors_edit
-timing_line "After the edit"
+extract ${eco_name}_edit
+write_goal parasitics_edit ${eco_name}_edit
+write_db $::env(RESULTS_DIR)/${eco_name}_edit.odb
+timing_line func "after the edit"
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 
@@ -476,8 +525,8 @@ for {set round 1} {$round <= 2} {incr round} {
   set touched [touched_nets {}]
   set rerouted [dict merge $rerouted $touched]
   route_touched $touched
-  extract lane_errors_round$round
-  timing_line "After repair round $round"
+  extract ${eco_name}_round$round
+  timing_line func "after repair round $round"
   report_checks -path_delay max -group_path_count 10 -format end
 }
 dict for {name item} $start {
@@ -516,9 +565,10 @@ foreach inst [$block getInsts] {
 }
 note "Cells added: $added, removed: [llength $removed], resized: $resized, start cells moved: $moved"
 note "Nets rerouted: [dict size $rerouted]"
-timing_line "After"
+write_goal parasitics_after $parasitics
+timing_line func after
 if {[worst_slack -max] < $setup_goal || [worst_slack -min] < $hold_margin} {
-  note [format "Unmet: worst setup %.1f ps against %.1f ps, worst hold %.1f ps against %.1f ps" \
+  note [format "Unmet: func worst setup %.1f ps against %.1f ps, worst hold %.1f ps against %.1f ps" \
     [worst_slack -max] $setup_goal [worst_slack -min] $hold_margin]
 }
 close $report
