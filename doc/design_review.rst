@@ -334,14 +334,17 @@ records.
        keeps a passing phase. This contradicts the specification's lane
        reset (review row R7).
      - High
-     - Not fixed: release 1.2 changes only LANE_ERRORS and ID, and a fix
-       (holding the flag low until the core side has seen it, or stretching
-       it over two core periods) is an RTL change for a later release.
-       Until then, software that finds the link down after a lane clock
-       restart asserts ``link_rst_n`` again.
-     - the reset_link run with a delay sweep (not committed, since the
-       bench's run count and locked sources leave no room)
-     - Open
+     - Release 1.2 left it unfixed. Release 1.3 (ECO ``lane_restart``) holds
+       the done flag low until the read half's acknowledge returns through a
+       synchronizer on ``rx_fclk``, clears both stages of the write half's
+       reset synchronizer asynchronously, and restarts the read half's
+       settling count in every cycle of a lane reset (row Q2), so the lane
+       reset works for any restart phase and clock ratio. Releases 1.0 to 1.2 still need a
+       second ``link_rst_n`` after such a restart.
+     - reset_link with a sweep of 16 restart phases (run bench-lr-2), and
+       the lane reset model (run model-lr-2); the sign-off run of release
+       1.3's configuration is pending
+     - Open until the 1.3 release run passes
 
 
 Review of release 1.1
@@ -622,3 +625,157 @@ Every other line of the testbench patch is added. Line numbers are those of rele
        ``cycles(400)``
      - A LANE_ERRORS check in mid-traffic before the link reset, with 500
        cycles of waiting around it as before
+
+
+Review of release 1.3
+=====================
+
+Release 1.3 is one functional change, made as an ECO on the routed database of release 1.2: the
+lane reset after a lane clock restart (row F11). The plan of the job was read before the work began,
+and five of that reading's findings were taken into it (N1 to N5). A row is closed when the named
+test or run exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - N1
+     - The models check deadlock as a good state that stays reachable. From
+       F11's stuck state a new lane reset is always enabled and brings the
+       lane up, so a lane reset model would pass on the 1.2 logic.
+     - High
+     - The model has a fixed budget of lane resets and clock stops that is
+       never refilled, and its liveness condition is "resets left, or the
+       lane is ready". It must fail on the 1.2 logic with F11's trace.
+     - ``make lane-restart-model`` (run model-lr-2): the fix passes at
+       every clock ratio and at the design's, the 1.2 logic fails liveness
+       with F11's trace
+     - Closed
+   * - N2
+     - Two planned faults cannot fail the bench, which sees only the ports
+       in zero-delay simulation: an acknowledge without its synchronizer,
+       and an acknowledge left high through the read half's reset. The new
+       crossing was also in no crossing list, and adding it to the common
+       settings breaks 1.1's check.
+     - High
+     - The crossing is listed in release 1.3's own sign-off configuration.
+       The unsynchronized acknowledge is left to ``crossings``, the stale
+       acknowledge to the RTL's simulation-only assertion and the model,
+       and only the reverted 1.2 logic and its surviving variant are bench
+       faults.
+     - faults and crossings of release 1.3's configuration (pending)
+     - Open
+   * - N3
+     - A clock stopped in mid-handshake lets both halves take levels from
+       the earlier reset. With ``rx_fclk`` below about a third of
+       ``core_clk``, the read half can sample a write pointer from before
+       the second reset.
+     - Medium
+     - The done flag rises only after the write half's own reset has been
+       seen on its clock since the lane reset was last asserted. Both stages
+       of the write reset synchronizer are cleared asynchronously.
+     - the lane reset model's rule that stops the clock in mid-handshake
+       (variant 2, with 1.2's synchronizer, fails; run model-lr-2);
+       reset_link (pending)
+     - Open
+   * - N4
+     - The new logic loads ``write_rst_n``, which in shift mode is the worst
+       shift path (+39.45 ps at SS), and the 1.2 ECO timed the functional
+       mode only.
+     - Medium
+     - The ECO times both modes after the edit and after repair, repairs
+       shift paths too, and stops below the goal. The worst-setup goal
+       (+29.45 ps) covers shift.
+     - the ECO's timing report of both modes (run eco-lr-3: shift SS
+       +14.1 ps after repair against its goal of +7.8 ps in the stage's own
+       timing); setup goal of release 1.3's configuration (pending)
+     - Open
+   * - N5
+     - A restart sweep in 20 ps steps cannot be made, since the bench's
+       clocks restart on a 1 ns grid, and 54 restarts would take four times
+       the reset_link run against the bench's time budget.
+     - Medium
+     - Restart delays of 0 to 15 ns in 1 ns steps, one in each of the 16
+       phase intervals, with the clock stopped only as long as the link
+       reset needs. The bench's time is measured against its budget.
+     - reset_link; the bench's run time in the 1.3 run record (pending)
+     - Open
+
+Review of the release 1.3 change
+--------------------------------
+
+A reviewer with no part in the change read the requirements, the specification, the patch and the
+lane reset model, worked the cases of the job through them with small simulations of the lane alone,
+and reported five faults (Q1 to Q5). It did not run the bench, the ECO or sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Q1
+     - The first form of the RTL's simulation-only check cleared its
+       acknowledge flag while ``lane_reset_n`` was low, so a correct lane
+       reset held four or more cycles, as at every bring-up, fired it.
+     - High
+     - The check counts lane resets on the falling edge of
+       ``lane_reset_n`` and records the count at each rising edge of
+       ``reset_seen``, in separate processes.
+     - the bench's runs on the patched RTL, whose bring-up holds the lane
+       reset through the directory walk (run bench-lr-1);
+       ``make lane-restart-check-assertions``
+     - Closed
+   * - Q2
+     - A lane reset asserted again before the read half has left the first
+       one kept the first reset's ``reset_seen`` as the acknowledge of the
+       second. At 1.0 GHz the link still came up, but with more than four
+       ``rx_fclk`` periods in a core period the model's variant at every
+       ratio ran the read half on a write pointer from before the second
+       reset.
+     - Medium
+     - The read half starts its settling count again in every cycle in
+       which ``lane_reset_n`` is low, which clears ``reset_seen``.
+     - the lane reset model at every ratio (variant 0 passes, variant 7
+       without the restart fails; run model-lr-2)
+     - Closed
+   * - Q3
+     - Release 1.3's configuration had no ``[frozen]`` table.
+     - Medium
+     - A ``[frozen]`` table against 1.2's final DEF, with the eight start
+       cells that the ECO removes under ``except``.
+     - frozen of release 1.3's configuration (run quick-lr-1: 6 of 6)
+     - Closed
+   * - Q4
+     - Static timing follows no path through the clear of the write reset
+       synchronizer's second stage, so the asynchronous assertion of the
+       write half's reset reaches about 30 registers untimed.
+     - Low
+     - None in the logic. The next ``rx_fclk`` edge resets every one of
+       these registers before the done flag can rise, and the specification
+       says so.
+     - by reading; the lane reset model treats an edge as atomic and does
+       not cover it
+     - Open
+   * - Q5
+     - The acknowledge synchronizer's flops are on the receive chains, where
+       every other synchronizer stage is off them, and the first stage
+       captures a ``core_clk`` signal in capture mode.
+     - Low
+     - Kept: the release asks for each new flop on its lane's receive
+       chain. The second stage follows the first on the chain, so the first
+       feeds only the second, and no capture mode is constrained or
+       patterned for the block.
+     - crossings of release 1.3's configuration on the ECO's DEF (run
+       quick-lr-1: 9 of 9); ``make lane-restart-scan-sim``
+     - Open

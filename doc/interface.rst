@@ -1042,6 +1042,13 @@ asserted.
    alignment frames and sends SNOOP again for every snoop it has no response
    to, with the same snoop ID.
 
+A lane whose ``rx_fclk`` is stopped stays in reset until the clock returns,
+and the link stays down meanwhile. From release 1.3 the lane comes out of
+reset after any clock restart, whatever its phase, so no second
+``link_rst_n`` is needed. In releases 1.0 to 1.2 a restart after the lane
+reset had ended could leave the link waiting for that lane until the next
+reset, in about one phase in 16.
+
 The bridge keeps its live snoops across the reset. A snoop whose response has
 not been sent when the reset starts is marked as awaiting replay, and its
 response is held until the replayed SNOOP with the same ID arrives. A SNOOP

@@ -489,7 +489,25 @@ All other logic resets synchronously from them. A lane FIFO's two halves reset
 together, and since the write half resets on ``rx_fclk``, the lane reset is a
 handshake. The read half stays in reset until the write half's reset-done flag
 returns through a synchronizer, so a lane whose ``rx_fclk`` is stopped stays
-down and no stale pointer is ever read. What each reset does alone is
+down and no stale pointer is ever read. From release 1.3 the write half also
+holds its done flag low until the read half's acknowledge (``reset_seen``)
+comes back on ``rx_fclk`` through a two-flop synchronizer, and both stages of
+the write half's reset synchronizer (``ctb_lane_reset_sync``) are cleared
+asynchronously. A lane reset asserted while ``rx_fclk`` is stopped therefore
+puts the write half in reset at its first clock edge, and the done flag rises
+only after that reset has been seen since the lane reset was last asserted.
+The read half starts its count of settling cycles again in every
+``core_clk`` cycle in which the link controller holds ``lane_reset_n`` low,
+so an acknowledge of an earlier reset never survives into the next one, even
+when the second reset comes before the read half has left the first. The
+lane reset then works for any restart phase and any ratio of the two
+clocks. The write half's reset is asserted asynchronously to ``rx_fclk``.
+Static timing follows no path through the clear of the second stage, so the
+first edge after the assertion may leave the write half's registers in any
+state. This is harmless, because the next edge resets every one of them
+before the done flag can rise. In releases 1.1 and 1.2 the flag was low for one ``rx_fclk`` period
+after a restart, which ``core_clk`` missed in about one phase in 16 (design
+review row F11). What each reset does alone is
 specified in the Interface specification.
 
 
@@ -499,7 +517,10 @@ Test
 The block has full scan and clock gating. Clock gates are the kit's ICG cells
 behind ``ctb_clock_gate``, with ``scan_en`` on the test enable. The reset
 synchronizer flops are off the chains, and in ``scan_mode`` the raw reset pins
-drive the domain resets directly. Chains are stitched per clock domain so that
+drive the domain resets directly. From release 1.3 this includes the
+asynchronously cleared second stage of each lane's write reset synchronizer,
+while the two flops of each lane's acknowledge synchronizer are on that lane's
+receive chain. Chains are stitched per clock domain so that
 no chain crosses clocks. Of the 40 chains, one holds each receive lane's
 ``rx_fclk`` flops, one the ``reg_clk`` flops, and the other 35 the
 ``core_clk`` flops, balanced at no more than 700 flops each. They hold up to

@@ -1,6 +1,9 @@
 Runs
 ====
 
+``releases.rst`` gives every release with its commit, release run and verdict, its targets and
+figures, and its known weaknesses.
+
 ``runs.csv`` lists every run that decided something, one row each, and names the record that tells what
 was seen and what changed. The figures mean:
 
@@ -39,7 +42,7 @@ corners, and the cell area without the SRAMs. Runs exp-1 and exp-2 were built in
 judge a change before it was committed, and so were hold-1, route-9, lanes-1, lanes-2 and int3 to
 int5 of release 1.1 (int5 is the 1.1 layout). The release runs signoff-9 (release 1.0), signoff-11
 (release 1.0.1, the same layout) and signoff-13 (release 1.1, int5's layout rebuilt byte for byte
-from a clean clone of 8ee5851) are signed off; release 1.1 is the current one. The rows of release
-1.2's ECO lane_errors (eco-le-1, signoff-14 to signoff-17) are development runs on the ECO's layout,
-and signoff-18 (a clean clone of f7315aa) is its release run, which signed off both 1.1 and 1.2;
-all are recorded in Release 1.2.
+from a clean clone of 8ee5851) are signed off. The rows of release 1.2's ECO lane_errors (eco-le-1,
+signoff-14 to signoff-17) are development runs on the ECO's layout, and signoff-18 (a clean clone of
+f7315aa) is its release run, which signed off both 1.1 and 1.2. All are recorded in Release 1.2,
+and 1.2 is the current signed-off release.

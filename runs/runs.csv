@@ -77,3 +77,17 @@ signoff-15,"ECO configuration: design, bench, coverage, mutants, gatesim and fau
 signoff-16,ECO configuration with --record (stopped 79 minutes in; 23 checks passed; func SS setup +61.5),,,+3.1,,,,,release_1_2.rst
 signoff-17,"make signoff with --record for the ECO (60df66b; 1.1's run killed out of memory, the ECO SIGNOFF PASS and record renewed)",+39.5,0,+3.1,,0,16086.2,92984,release_1_2.rst
 signoff-18,"release run of 1.2 from a clean clone of f7315aa; SIGNOFF PASS under --release for both configurations (the ECO's figures)",+39.5,0,+3.1,,0,16086.2,92984,release_1_2.rst
+crossings-lr-1,"sign-off crossings check alone on the synthesized netlist of the first form of the lane_restart fix (done flag gated by the first reset stage); the reset item failed",,,,,,,,release_1_3.rst
+crossings-lr-2,"the same check with both stages of the write reset synchronizer cleared asynchronously; the reset item passed, the lane synchronizers failed in shift mode without scan, as before",,,,,,,,release_1_3.rst
+model-lr-1,"lane reset model, first form of the fix: fails at every clock ratio (stale write pointer), passes at the design's",,,,,,,,release_1_3.rst
+model-lr-2,"lane reset model with the read half's restart: the fix passes at every ratio, every listed variant fails",,,,,,,,release_1_3.rst
+eco-lr-1,"ECO lane_restart on 1.2's routed database, first form of the fix (flow extraction; shift SS -39.4 ps, stage stopped)",+48.6,,+5.1,,,,,release_1_3.rst
+eco-lr-2,"ECO lane_restart with the read half's restart and the cone's loads behind buffers at the loads (shift SS -23.6 ps, stage stopped)",+48.6,,+5.1,,,,,release_1_3.rst
+eco-lr-3,"ECO lane_restart with the buffers at the nets' own nearest pins (shift SS +14.1 ps after one repair buffer; 62 cells added, 8 removed, none moved)",+48.6,,+5.1,,0,,,release_1_3.rst
+quick-lr-1,"sign-off frozen and crossings checks alone on eco-lr-3's DEF: frozen 6 of 6, crossings 9 of 9",,,,,,,,release_1_3.rst
+bench-lr-1,"sign-off lock, design and bench of 1.3's configuration with 1.2's testbench on the final RTL: 20 of 20, 43 s with an ECO run beside it",,,,,,,,release_1_3.rst
+eco-lr-4,"make lane-restart-gds in the project build from the files of this commit: final DEF byte-identical to eco-lr-3's (sha256 2a889127...), GDS written, 6 minutes",+48.6,,+5.1,,0,,,release_1_3.rst
+bench-lr-2,"sign-off lock, design and bench of 1.3's configuration with 1.3's testbench patch on the final RTL: 20 of 20; the runs took 49.2 s with other runs beside it (reset_link 3.8 s)",,,,,,,,release_1_3.rst
+fault-lr-revert,"bench of 1.3's configuration with the planted fault lane_restart_revert (1.2's lane reset logic): reset_link fails at the 11 ns restart, link not up",,,,,,,,release_1_3.rst
+fault-lr-hold,"bench of 1.3's configuration with the planted fault lane_restart_uncorrectable_hold: reset_core fails, LANE_ERRORS reads 0xf0",,,,,,,,release_1_3.rst
+own-lr-1,"own steps on eco-lr-4's layout: scan-sim (40 chains, 23,985 flops, lanes 895), handoff read-back in both modes at SS and FF, check-pins of DEF and LEF, target report at SS",,,,,,,,release_1_3.rst
