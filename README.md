@@ -7,13 +7,13 @@ accelerator it is one caching agent on a four-lane source-synchronous link. It i
 937.5 MHz core clock as one flat level, `rushlight_ctb`, with 4 directory SRAMs and 8 line-buffer SRAMs,
 and `TRACKER_ENTRIES` = 33.
 
-![Routed layout with the cells coloured by unit: directory SRAMs D0 to D3 on the north edge, line-buffer SRAMs L0 to L7 on the south edge](doc/layout.png)
+![Routed layout with the cells coloured by unit and the cells of the ECO lane_restart marked in white: directory SRAMs D0 to D3 on the north edge, line-buffer SRAMs L0 to L7 on the south edge](doc/layout.png)
 
-The picture is the routed layout of release 1.1 (build int5, whose final DEF the release run
-signoff-13 rebuilt byte for byte), with each cell coloured by the unit whose registers it feeds
-(`make picture`). It keeps the outline, pins and macro places of release 1.0. Release 1.2 adds 491
-cells to it and moves none. Given the DEF that an ECO started from (`PICTURE_START_DEF`), `make
-picture` also marks the cells that the ECO added.
+The picture is the routed layout of release 1.3's ECO (run eco-lr-4, `make lane-restart-picture`),
+with each cell coloured by the unit whose registers it feeds. The cells that the ECO added to 1.2's
+layout are drawn as white squares larger than a cell, so that they show at this scale (61 marked;
+the ECO's report counts 62, and the one left unmarked is not explained yet). Every layout since
+release 1.0 keeps its outline, pins and macro places, and release 1.2 added 491 cells to 1.1's.
 
 ## Releases
 
