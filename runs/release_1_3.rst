@@ -61,7 +61,9 @@ read 0. These probes were run on scratch builds of the bench outside the sign-of
 Run bench-lr-2 (``signoff run ... --only lock,design,bench``) passed all 12 runs on the final RTL.
 The runs took 49.2 s in all, with other runs on the machine beside it; reset_link took 3.8 s of it.
 Release 1.2's testbench on the same RTL took 43 s on the loaded machine (bench-lr-1), against 29.6 s
-alone (signoff-15), so the bench's time alone is not measured yet and may be over its budget of 40 s.
+alone (signoff-15). In CI's own run of commit e1b6056 from a clean clone with nothing beside it
+(ci-lr-1), 1.3's twelve runs took 38.8 s, reset_link 2.7 s of it, within the budget of 40 s by
+1.2 s; 1.1's bench took 31.9 s in the same run.
 
 ECO runs
 --------

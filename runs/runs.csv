@@ -91,3 +91,4 @@ bench-lr-2,"sign-off lock, design and bench of 1.3's configuration with 1.3's te
 fault-lr-revert,"bench of 1.3's configuration with the planted fault lane_restart_revert (1.2's lane reset logic): reset_link fails at the 11 ns restart, link not up",,,,,,,,release_1_3.rst
 fault-lr-hold,"bench of 1.3's configuration with the planted fault lane_restart_uncorrectable_hold: reset_core fails, LANE_ERRORS reads 0xf0",,,,,,,,release_1_3.rst
 own-lr-1,"own steps on eco-lr-4's layout: scan-sim (40 chains, 23,985 flops, lanes 895), handoff read-back in both modes at SS and FF, check-pins of DEF and LEF, target report at SS",,,,,,,,release_1_3.rst
+ci-lr-1,".ci/run on a clean clone of e1b6056 with an empty HOME: 1.3's bench 20 of 20 in 38.8 s (1.1's 31.9 s), nothing else running",,,,,,,,release_1_3.rst

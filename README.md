@@ -54,7 +54,7 @@ is signoff-15's. The 1.3 figures so far are development runs of the commit that 
 | check-pins | pass | 1.3's DEF and LEF abstract held to 1.0's pin tables | pass | own-lr-1 |
 | lane reset model | none | passes on the fix; fails on the 1.2 logic | pass: the fix at every ratio, 1.2's logic fails liveness | model-lr-2 |
 | faults | 9 of 9 | every listed fault fails its check | 3 of 4 run by hand fail; the crossings fault not run | fault-lr-revert, fault-lr-hold |
-| bench time | 29.6 s (signoff-15) | within its 40 s budget | 49.2 s with other runs beside it (1.2's tests: 43 s there); not measured alone | bench-lr-2, bench-lr-1 |
+| bench time | 29.6 s (signoff-15) | within its 40 s budget | 38.8 s in CI's run with nothing beside it (1.1's bench there: 31.9 s); 49.2 s on a loaded machine | ci-lr-1, bench-lr-2 |
 
 Every target of the specification, with its figure, is in [runs/releases.rst](runs/releases.rst)
 under Release 1.1 (signoff-13). Release 1.2 passed every one of them again on its own DEF
