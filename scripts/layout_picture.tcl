@@ -70,6 +70,12 @@ proc start_cells {path} {
   return $names
 }
 
+# Standard cells of the netlist: logic, flops and buffers (class CORE) and tie cells (CORE TIEHIGH,
+# CORE TIELOW, which an ECO adds too); taps, fill and decap are not the netlist's.
+proc netlist_cell {master} {
+  return [expr {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}}]
+}
+
 # Cells that the ECO added: every standard cell of this DEF whose name the start DEF lacks. Names
 # are compared rather than the ECO's prefix, so that repair buffers and renamed cells count too.
 set added [dict create]
@@ -79,14 +85,14 @@ if {[info exists ::env(START_DEF)] && $::env(START_DEF) ne ""} {
   foreach inst [$block getInsts] {
     set name [plain_name $inst]
     dict set present $name 1
-    if {[[$inst getMaster] getType] eq "CORE" && ![dict exists $start $name]} {
+    if {[netlist_cell [$inst getMaster]] && ![dict exists $start $name]} {
       dict set added [$inst getName] 1
     }
   }
   set removed 0
   dict for {name master} $start {
     set cell [[ord::get_db] findMaster $master]
-    if {$cell ne "NULL" && [$cell getType] eq "CORE" && ![dict exists $present $name]} {
+    if {$cell ne "NULL" && [netlist_cell $cell] && ![dict exists $present $name]} {
       incr removed
     }
   }

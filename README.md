@@ -11,8 +11,9 @@ and `TRACKER_ENTRIES` = 33.
 
 The picture is the routed layout of release 1.3's ECO (run eco-lr-4, `make lane-restart-picture`),
 with each cell coloured by the unit whose registers it feeds. The cells that the ECO added to 1.2's
-layout are drawn as white squares larger than a cell, so that they show at this scale (61 marked;
-the ECO's report counts 62, and the one left unmarked is not explained yet). Every layout since
+layout are drawn as white squares larger than a cell, so that they show at this scale (62 marked,
+as the ECO's report counts; the tie cell among them was left out before the picture took tie cells
+as the netlist's). Every layout since
 release 1.0 keeps its outline, pins and macro places, and release 1.2 added 491 cells to 1.1's.
 
 ## Releases
