@@ -40,7 +40,13 @@ reset. The read half now restarts its count while ``lane_reset_n`` is low. In ru
 fix passes at every ratio (4,655 states) and at the design's (9,993), release 1.2's logic fails
 liveness with F11's trace, and the variants with 1.2's synchronizer, with ``reset_seen`` kept
 through the reset and without the restart each fail. The variant without the acknowledge
-synchronizer's reset passes; it is a listed weakness of the model.
+synchronizer's reset passed. In run model-lr-3 each acknowledge flop carries the number of the
+reset in which the read half set ``reset_seen``, and the done flag must rise on an acknowledge of
+the write half's own last reset: the fix still passes (4,655 and 9,993 states), a variant that holds
+the acknowledge flops through the write half's reset fails that check, and the variant without the
+synchronizer's reset still passes, at the design's ratio and at every ratio. It is equivalent: the
+write half's reset lasts at least two ``rx_fclk`` edges after any release or restart and shifts the
+cleared ``reset_seen`` through both flops (the model's README has the argument).
 
 Testbench
 ---------

@@ -81,6 +81,7 @@ crossings-lr-1,"sign-off crossings check alone on the synthesized netlist of the
 crossings-lr-2,"the same check with both stages of the write reset synchronizer cleared asynchronously; the reset item passed, the lane synchronizers failed in shift mode without scan, as before",,,,,,,,release_1_3.rst
 model-lr-1,"lane reset model, first form of the fix: fails at every clock ratio (stale write pointer), passes at the design's",,,,,,,,release_1_3.rst
 model-lr-2,"lane reset model with the read half's restart: the fix passes at every ratio, every listed variant fails",,,,,,,,release_1_3.rst
+model-lr-3,"lane reset model with the current acknowledge check: the fix passes, the held acknowledge variant fails it, the unreset acknowledge variant is equivalent",,,,,,,,release_1_3.rst
 eco-lr-1,"ECO lane_restart on 1.2's routed database, first form of the fix (flow extraction; shift SS -39.4 ps, stage stopped)",+48.6,,+5.1,,,,,release_1_3.rst
 eco-lr-2,"ECO lane_restart with the read half's restart and the cone's loads behind buffers at the loads (shift SS -23.6 ps, stage stopped)",+48.6,,+5.1,,,,,release_1_3.rst
 eco-lr-3,"ECO lane_restart with the buffers at the nets' own nearest pins (shift SS +14.1 ps after one repair buffer; 62 cells added, 8 removed, none moved)",+48.6,,+5.1,,0,,,release_1_3.rst

@@ -7,7 +7,11 @@
 -- 937.5 MHz. BREAK 6 is
 -- the 1.3 handshake under that limit. BREAK 1 is the release 1.2 logic under
 -- the liveness property alone and BREAK 5 the same logic under the bound
--- check alone. BREAK 2 to 4 and 7 each take out one part of the 1.3 handshake.
+-- check alone. BREAK 2 to 4, 7 and 8 each take out one part of the 1.3
+-- handshake. Each acknowledge flop carries the number of the reset in which
+-- the read half set reset_seen, so that a done flag raised by an acknowledge
+-- of an earlier reset fails (BREAK 8). BREAK 4 is equivalent to the fix:
+-- the write half's reset shifts reset_seen through both acknowledge flops.
 const
   BREAK: 0;
   RESETS: 3;
@@ -39,6 +43,8 @@ var
   write_done: boolean;
   ack_first: boolean;
   ack_second: boolean;
+  ack_first_epoch: reset_number_t;
+  ack_second_epoch: reset_number_t;
   write_epoch: reset_number_t;
   write_reset_applied: boolean;
 
@@ -47,6 +53,7 @@ var
   read_sync_second: boolean;
   settle: settle_t;
   reset_seen: boolean;
+  seen_epoch: reset_number_t;
   ready: boolean;
   done_first: boolean;
   done_second: boolean;
@@ -151,9 +158,11 @@ begin
     if settle < 2 then
       if BREAK != 3 then
         reset_seen := false;
+        undefine seen_epoch;
       end;
     elsif !old_done then
       reset_seen := true;
+      seen_epoch := read_epoch;
     end;
     -- BREAK 7 counts on through a new lane reset, as the first 1.3 patch did
     if !lane_reset_n & BREAK != 7 then
@@ -168,6 +177,7 @@ begin
     end;
     if !old_done then
       reset_seen := true;
+      seen_epoch := read_epoch;
     end;
   end;
 
@@ -196,11 +206,15 @@ rule "rx_fclk edge"
 ==>
   var write_rst_n: boolean;
   var old_ack: boolean;
+  var old_ack_epoch: reset_number_t;
   var old_done: boolean;
 begin
   write_rst_n := write_sync_second;
   if has_acknowledge() then
     old_ack := ack_second;
+    if !isundefined(ack_second_epoch) then
+      old_ack_epoch := ack_second_epoch;
+    end;
   end;
   old_done := write_done;
 
@@ -208,10 +222,13 @@ begin
     write_done := false;
     write_epoch := reset_number;
     write_reset_applied := true;
-    -- BREAK 4 does not reset the acknowledge synchronizer
-    if has_acknowledge() & BREAK != 4 then
+    -- BREAK 4 does not reset the acknowledge synchronizer, and BREAK 8
+    -- holds it through the write half's reset
+    if has_acknowledge() & BREAK != 4 & BREAK != 8 then
       ack_first := false;
       ack_second := false;
+      undefine ack_first_epoch;
+      undefine ack_second_epoch;
     end;
   else
     if !has_acknowledge() then
@@ -223,12 +240,28 @@ begin
 
   if has_acknowledge() & (write_rst_n | BREAK = 4) then
     ack_second := ack_first;
+    if isundefined(ack_first_epoch) then
+      undefine ack_second_epoch;
+    else
+      ack_second_epoch := ack_first_epoch;
+    end;
     ack_first := reset_seen;
+    if reset_seen & !isundefined(seen_epoch) then
+      ack_first_epoch := seen_epoch;
+    else
+      undefine ack_first_epoch;
+    end;
   end;
 
   -- The done flag rises only after the write half's own reset
   if safety_checked() & !old_done & write_done then
     assert write_reset_applied "done flag rose before the write half's own reset";
+    -- and only on an acknowledge of the reset that the write half went through
+    if isundefined(old_ack_epoch) then
+      assert false "done flag rose on an acknowledge without a reset number";
+    else
+      assert old_ack_epoch = write_epoch "done flag rose on an acknowledge from an earlier reset";
+    end;
   end;
 
   -- Reset synchronizer, first stage cleared asynchronously
@@ -315,9 +348,13 @@ begin
   if has_acknowledge() then
     ack_first := true;
     ack_second := true;
+    ack_first_epoch := 0;
+    ack_second_epoch := 0;
   else
     undefine ack_first;
     undefine ack_second;
+    undefine ack_first_epoch;
+    undefine ack_second_epoch;
   end;
   write_epoch := 0;
   write_reset_applied := true;
@@ -326,6 +363,7 @@ begin
   read_sync_second := true;
   settle := 0;
   reset_seen := true;
+  seen_epoch := 0;
   ready := true;
   done_first := true;
   done_second := true;
