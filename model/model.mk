@@ -3,7 +3,7 @@ MODEL_BUILD ?= build/model
 MESSAGE_BREAKS := 1 2 3 4 5 6 7 8 9 10 11 12 13
 PIPELINE_BREAKS := 1 2 3 4
 LANE_RESET_MODEL := eco/lane_restart/lane_reset.m
-LANE_RESET_BREAKS := 1 2 3 5 7 8
+LANE_RESET_BREAKS := 1 2 3 5 7 8 9
 
 .PHONY: model model-plan model-lane-reset
 

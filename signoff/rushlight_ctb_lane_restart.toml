@@ -61,6 +61,22 @@ patch = "tests/faults/lane_restart_stale_ack.patch"
 command = "make lane-restart-check-assertions"
 says = "done flag rose on an acknowledge from an earlier reset"
 
+# Mutant 1 of this configuration's mutant draw, which survived the bench: the acknowledge
+# synchronizer reset to 1, so that the done flag rises on the reset value. At the design's clock
+# ratio the read half still sees the done flag low, so only the handshake check sees it.
+[[fault]]
+patch = "tests/faults/lane_restart_ack_reset_high.patch"
+command = "make lane-restart-check-assertions"
+says = "done flag rose on an acknowledge from an earlier reset"
+
+# Mutant 104 of the draw, which survived the bench: the holding queue's condition for moving its
+# second beat forward inverted, which repeats one beat and loses the next. The lane testbench's
+# hold order case catches it.
+[[fault]]
+patch = "tests/faults/lane_restart_hold_shift.patch"
+command = "make lane-restart-check-assertions"
+says = "FAIL hold order"
+
 # Release 1.3 goals: func SS setup within 10 ps of 1.2's +61.5 ps (signoff-18), the worst setup of every
 # mode and corner within 10 ps of 1.2's +39.45 ps (shift SS), hold at or above zero, workload power at
 # or below 1.0's 102.0 mW

@@ -31,9 +31,13 @@ fi
 endef
 
 # Lane resets with rx_fclk running, stopped through the reset and restarted at 16 delays, a second
-# reset during the handshake, and a clock stop during it. LANE_RESTART_FAULT=PATCH runs a fault.
+# reset during the handshake, and a clock stop during it; then the order of beats through a full
+# holding queue. LANE_RESTART_FAULT=PATCH runs a fault. Both cases run, and either failing fails.
 lane-restart-check-assertions:
-	@$(call lane_restart_case,handshakes,$(LANE_RESTART_CHECKS)/handshakes,$(LANE_RESTART_FAULT))
+	@status=0; \
+	( $(call lane_restart_case,handshakes,$(LANE_RESTART_CHECKS)/handshakes,$(LANE_RESTART_FAULT)) ) || status=1; \
+	( $(call lane_restart_case,hold_order,$(LANE_RESTART_CHECKS)/hold_order,$(LANE_RESTART_FAULT)) ) || status=1; \
+	exit $$status
 
 # The same bench on the planted stale acknowledge must fail with the handshake check's message
 lane-restart-check-assertions-fault:

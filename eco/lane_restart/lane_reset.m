@@ -7,7 +7,7 @@
 -- 937.5 MHz. BREAK 6 is
 -- the 1.3 handshake under that limit. BREAK 1 is the release 1.2 logic under
 -- the liveness property alone and BREAK 5 the same logic under the bound
--- check alone. BREAK 2 to 4, 7 and 8 each take out one part of the 1.3
+-- check alone. BREAK 2 to 4 and 7 to 9 each take out one part of the 1.3
 -- handshake. Each acknowledge flop carries the number of the reset in which
 -- the read half set reset_seen, so that a done flag raised by an acknowledge
 -- of an earlier reset fails (BREAK 8). BREAK 4 is equivalent to the fix:
@@ -225,8 +225,9 @@ begin
     -- BREAK 4 does not reset the acknowledge synchronizer, and BREAK 8
     -- holds it through the write half's reset
     if has_acknowledge() & BREAK != 4 & BREAK != 8 then
-      ack_first := false;
-      ack_second := false;
+      -- BREAK 9 resets the acknowledge flops to 1, which carries no reset's number
+      ack_first := BREAK = 9;
+      ack_second := BREAK = 9;
       undefine ack_first_epoch;
       undefine ack_second_epoch;
     end;

@@ -1,4 +1,5 @@
-// Lane reset handshake of one receive lane, with rx_fclk stopped and restarted
+// Lane reset handshake of one receive lane, with rx_fclk stopped and restarted, and the order of
+// beats through its holding queue
 `timescale 1ns / 1ps
 
 module lane_reset_assertions_tb;
@@ -16,11 +17,14 @@ module lane_reset_assertions_tb;
   logic head_valid;
   logic [79:0] head_word;
   logic overflow;
+  logic rx_valid = 0;
+  logic [63:0] rx_data = '0;
+  logic pop = 0;
 
   ctb_rx_lane u_lane (
     .rx_fclk(rx_fclk),
-    .rx_valid(1'b0),
-    .rx_data(64'h0),
+    .rx_valid(rx_valid),
+    .rx_data(rx_data),
     .rx_check(8'h0),
     .rx_side(8'h0),
     .core_clk(core_clk),
@@ -30,7 +34,7 @@ module lane_reset_assertions_tb;
     .ready(ready),
     .head_valid(head_valid),
     .head_word(head_word),
-    .pop(1'b0),
+    .pop(pop),
     .overflow(overflow)
   );
 
@@ -59,6 +63,65 @@ module lane_reset_assertions_tb;
     #(FLOP_DELAY) lane_reset_n = 1'b0;
     repeat (cycles) @(posedge core_clk);
     #(FLOP_DELAY) lane_reset_n = 1'b1;
+  endtask
+
+  // Holding queue: pops of the queue while it holds two beats, which move its second beat forward,
+  // and overflow pulses
+  int hold_shifts = 0;
+  int overflows = 0;
+
+  always @(posedge rx_fclk) begin
+    if (u_lane.write_rst_n && u_lane.hold_pop && u_lane.held == 2) begin
+      hold_shifts++;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (overflow) begin
+      overflows++;
+    end
+  end
+
+  // Beats sent back to back with nothing popped, until the holding queue is about to hold two, so
+  // that none is dropped; then every beat is popped and must come out once and in order
+  task automatic hold_order(int round);
+    int sent = 0;
+    int received = 0;
+    int waited = 0;
+    @(negedge rx_fclk);
+    while (sent < 16 && !(u_lane.held == 2 || (u_lane.held == 1 && u_lane.capture_valid))) begin
+      rx_valid = 1;
+      rx_data = {32'(round), 32'(sent)};
+      sent++;
+      @(negedge rx_fclk);
+    end
+    rx_valid = 0;
+    repeat (8) @(posedge core_clk);
+    while (received < sent && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+      if (u_lane.head_valid && pop) begin
+        if (u_lane.head_word[63:0] !== {32'(round), 32'(received)}) begin
+          $display("FAIL hold order, round %0d: beat %0d came out as %0d of round %0d", round, received,
+                   u_lane.head_word[31:0], u_lane.head_word[63:32]);
+          errors++;
+          pop = 0;
+          return;
+        end
+        received++;
+      end
+      #(FLOP_DELAY) pop = u_lane.head_valid && received < sent && ($urandom_range(0, 2) != 0);
+    end
+    #(FLOP_DELAY) pop = 0;
+    if (received != sent) begin
+      $display("FAIL hold order, round %0d: %0d of %0d beats came out", round, received, sent);
+      errors++;
+    end
+    repeat (8) @(posedge core_clk);
+    if (u_lane.head_valid) begin
+      $display("FAIL hold order, round %0d: a beat came out after the %0d sent", round, sent);
+      errors++;
+    end
   endtask
 
   task automatic stop_clock();
@@ -143,6 +206,21 @@ module lane_reset_assertions_tb;
         rx_running = 1;
         expect_ready($sformatf("clock stop %0d cycles into the handshake", i));
       end
+    end else if (name == "hold_order") begin
+      // Eight rounds, each starting at another phase of rx_fclk against core_clk
+      for (int round = 0; round < 8; round++) begin
+        repeat (3 + round) @(posedge core_clk);
+        hold_order(round);
+      end
+      if (overflows != 0) begin
+        $display("FAIL hold order: %0d overflows, where no beat may be dropped", overflows);
+        errors++;
+      end
+      if (hold_shifts == 0) begin
+        $display("FAIL hold order: the holding queue never moved its second beat forward");
+        errors++;
+      end
+      $display("hold order: %0d pops of a full holding queue", hold_shifts);
     end else if (name == "merged_resets") begin
       // A long reset, released for one core cycle and asserted again, so that the read half stays
       // in reset through both and keeps the first one's reset_seen
