@@ -139,9 +139,12 @@ REPORT_DIR := $(BUILD)/reports
 REPORT_THREADS ?= 8
 
 # $(1): corner, $(2): parasitics file, $(3): path of the table and log without their suffix, $(4): a
-# bad-input case or nothing
+# bad-input case or nothing. An ECO's make sets TARGET_NEW_FLOPS to the patterns of its new receive lane
+# flops, below each lane's instance, whose insertion is then read against the lane's limit too.
+TARGET_NEW_FLOPS ?=
 define target_report
 DEF=$(FINAL_DEF) CORNER=$(1) PARASITICS=extract SPEF=$(2) REPORT=$(3).txt TARGET_CASE=$(4) PROJECT_DIR=$(PROJECT) \
+  TARGET_NEW_FLOPS='$(TARGET_NEW_FLOPS)' \
   openroad -exit -no_init -no_splash -threads $(REPORT_THREADS) scripts/target_report.tcl > $(3).log 2>&1
 endef
 
@@ -350,12 +353,13 @@ check-cases-floorplan: $(PLACED_DEF)
 	done; \
 	exit $$status
 
-# The first case extracts the parasitics and the others read them
+# The first case extracts the parasitics and the others read them. An ECO's make gives its own cases.
+TARGET_CASES ?= $(wildcard tests/cases/targets_*.tcl)
 check-cases-targets: $(FINAL_DEF)
-	$(if $(wildcard tests/cases/targets_*.tcl),,$(error No target report cases in tests/cases))
+	$(if $(TARGET_CASES),,$(error No target report cases in tests/cases))
 	rm -rf $(LAYOUT_CASE_DIR)/targets && mkdir -p $(LAYOUT_CASE_DIR)/targets
 	status=0; \
-	for case in $(abspath $(wildcard tests/cases/targets_*.tcl)); do \
+	for case in $(abspath $(TARGET_CASES)); do \
 	  name=$$(basename $$case .tcl); log=$(LAYOUT_CASE_DIR)/targets/$$name.log; \
 	  $(call target_report,SS,$(LAYOUT_CASE_DIR)/targets/rushlight_ctb_final.spef,$(LAYOUT_CASE_DIR)/targets/$$name,$$case) \
 	    && result=passed || result=failed; \
@@ -540,9 +544,9 @@ check-cases-digest: lane-errors-final
 SIGNOFF_STEPS := reports cell-kinds scan-sim reset-check handoff check-handoff-cases check-pins check-pins-cases \
   check-cases check-assertions check-cases-layout
 LANE_ERRORS_SIGNOFF_STEPS := lane-errors-digest check-cases-digest
-LANE_RESTART_SIGNOFF_STEPS := lane-restart-reports lane-restart-cell-kinds lane-restart-scan-sim \
-  lane-restart-reset-check lane-restart-handoff lane-restart-check-pins lane-restart-check-assertions \
-  lane-restart-model
+LANE_RESTART_SIGNOFF_STEPS := lane-restart-reports lane-restart-check-cases-targets lane-restart-cell-kinds \
+  lane-restart-scan-sim lane-restart-reset-check lane-restart-handoff lane-restart-check-pins \
+  lane-restart-check-assertions lane-restart-model
 SIGNOFF_STATUS := $(PROJECT)/build/signoff-status
 .PHONY: signoff signoff-run lane-errors-signoff-run lane-restart-signoff-run
 

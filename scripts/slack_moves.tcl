@@ -1,12 +1,15 @@
 # Endpoint slacks of one layout in one mode at one corner, and on the ECO's layout the endpoints whose
-# slack moved against release 1.1's, each with its cause. The script only reports: no slack is judged.
+# slack moved against the release that the ECO started from, each with its cause. The script only
+# reports: no slack is judged.
 #
 # Environment: DEF, MODE (func or shift), CORNER (SS for setup, FF for hold), SPEF (read if it exists,
 # else extracted from the DEF and written there), ENDPOINTS (this layout's slacks are written there),
 # empty for the parasitics alone), FACTS (optional: this layout's cells and nets are written there), and
-# for the ECO's layout BASE_ENDPOINTS, BASE_FACTS, BASE_DEF, REPORT and MOVE_PS.
+# for the ECO's layout BASE_ENDPOINTS, BASE_FACTS, BASE_DEF, BASE_NAME (the start's release, as the
+# report names it), REPORT and MOVE_PS.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+set base_name [expr {[info exists ::env(BASE_NAME)] && $::env(BASE_NAME) ne "" ? $::env(BASE_NAME) : "the start"}]
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set corner_files [dict create SS {SS_nldm} FF {FF_nldm}]
@@ -127,7 +130,7 @@ if {![info exists ::env(BASE_ENDPOINTS)] || $::env(BASE_ENDPOINTS) eq ""} {
   exit
 }
 
-# Release 1.1's slacks and layout
+# The start's slacks and layout
 set channel [open $::env(BASE_ENDPOINTS)]
 set base_slacks [dict create]
 if {[gets $channel line] < 0 || ![regexp {^worst (\S+) (\S+)$} $line -> base_setup base_hold]} {
@@ -171,9 +174,10 @@ proc path_objects {pin_name} {
   # The timer gives a top-level port's pin no net and hands back NULL rather than an empty list (the
   # clock port starts every propagated path), so the port's net is looked up by the port's name
   foreach path_pin $pins {
-    set cell [get_cells -quiet -of_objects $path_pin]
-    if {$cell ni {"" NULL} && [get_full_name $cell] ne ""} {
-      lappend cells [get_full_name $cell]
+    foreach cell [get_cells -quiet -of_objects $path_pin] {
+      if {$cell ne "NULL" && [get_full_name $cell] ne ""} {
+        lappend cells [get_full_name $cell]
+      }
     }
     set net [get_nets -quiet -of_objects $path_pin]
     if {$net in {"" NULL}} {
@@ -312,7 +316,7 @@ set rows [lmap row $rows {
   if {$reason eq "routing"} {
     set nets $evidence
     set reason "not found"
-    set evidence "path cells, connections and routing as in 1.1"
+    set evidence "path cells, connections and routing as in $::base_name"
     foreach net $nets {
       if {[dict get $base_routes $net] ne [dict get $eco_routes $net]} {
         set reason "path net rerouted"
@@ -341,7 +345,7 @@ proc figure {value} {
 }
 
 set lines [list "$mode $corner, $check_name slack, endpoints moved by more than $move ps" \
-  [format "%-56s %8s %8s %7s  %s" endpoint 1.1 ECO change cause]]
+  [format "%-56s %8s %8s %7s  %s" endpoint $base_name ECO change cause]]
 foreach row [lsort -real -index 3 [lsearch -all -inline -not -index 3 $rows {}]] {
   lassign $row name before after delta reason evidence
   lappend lines [format "%-56s %8s %8s %7s  %s (%s)" $name [figure $before] [figure $after] [figure $delta] $reason $evidence]
@@ -351,10 +355,10 @@ foreach row [lsort -index 0 [lsearch -all -inline -index 3 $rows {}]] {
   lappend lines [format "%-56s %8s %8s %7s  %s (%s)" $name [figure $before] [figure $after] - $reason $evidence]
 }
 lappend lines "Compared: $compared endpoints in both, [expr {[llength $rows] - $only_base - $only_eco}] moved,\
-  $only_base only in 1.1, $only_eco only in the ECO"
+  $only_base only in $base_name, $only_eco only in the ECO"
 set by_cause [lmap {reason count} $causes {expr {"$reason $count"}}]
 lappend lines "By cause: [expr {[llength $by_cause] ? [join $by_cause {, }] : "none"}]"
-lappend lines [format "Worst at %s: 1.1 setup %.1f ps hold %.1f ps, ECO setup %.1f ps hold %.1f ps" $corner \
+lappend lines [format "Worst at %s: $base_name setup %.1f ps hold %.1f ps, ECO setup %.1f ps hold %.1f ps" $corner \
   $base_setup $base_hold $worst_setup $worst_hold]
 
 set text [join $lines \n]

@@ -212,6 +212,19 @@ foreach lane {0 1 2 3} {
   row "rx$lane capture spread ps" $spread "" 20
 }
 
+# An ECO's new flops in each receive lane, clocked from the lane's tree: insertion against the capture
+# flops' limit. Every pattern must match in every lane.
+if {[info exists ::env(TARGET_NEW_FLOPS)] && [string trim $::env(TARGET_NEW_FLOPS)] ne ""} {
+  foreach lane {0 1 2 3} {
+    set pins {}
+    foreach pattern $::env(TARGET_NEW_FLOPS) {
+      lappend pins {*}[clock_pins "g_rx_lane\[$lane\].u_rx_lane.$pattern"]
+    }
+    lassign [clock_figures rx_fclk$lane $pins] insertion spread
+    row "rx$lane new flops insertion ps ([llength $pins] flops)" $insertion "" 120
+  }
+}
+
 # core_clk from the corner pin, at every register and SRAM that it clocks
 set core_pins [get_pins -quiet [all_registers -clock core_clk -clock_pins]]
 if {![llength $core_pins]} {

@@ -19,6 +19,10 @@ LANE_RESTART_SETUP_GUARD := 2
 # on the worst shift path
 LANE_RESTART_ISOLATE_LOADS := 1
 
+# New flops of each receive lane, whose insertion the target report reads against the lane's limit
+LANE_RESTART_NEW_FLOPS := u_reset_ack_sync.sync_* u_write_reset_sync.sync_second*
+LANE_RESTART_TARGET_CASES := tests/cases/lane_restart_targets_new_flop_late.tcl
+
 LANE_RESTART_LOG_STEM := 5_5_lane_restart
 LANE_RESTART_SLACK_BASE_NAME := 1.2
 
