@@ -121,6 +121,54 @@ proc area {kind} {
   expr {[dict exists $::counts $kind] ? [lindex [dict get $::counts $kind] 1] : 0.0}
 }
 
+# SRAMs (present, not counted), taps, fill and decap: cells of the layout and not of a netlist.
+# Returns 1 for those, which it counts, and 0 for a cell of the netlist.
+proc physical_cell {name master} {
+  global present
+  switch -- [$master getType] {
+    BLOCK {
+      dict set present $name 1
+    }
+    CORE_WELLTAP {
+      count tap $master
+    }
+    CORE_SPACER {
+      count [expr {[string match DECAP* [$master getName]] ? "decap" : "filler"}] $master
+    }
+    default {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Cells and area of a list of kinds
+proc cells_of {kinds} {
+  set total 0
+  foreach kind $kinds {
+    incr total [cells $kind]
+  }
+  return $total
+}
+proc area_of_kinds {kinds} {
+  set total 0.0
+  foreach kind $kinds {
+    set total [expr {$total + [area $kind]}]
+  }
+  return $total
+}
+
+# Kind of a cell that layout added, by its name: the first pattern of added_kinds that it matches,
+# among the kinds that are allowed (an ECO allows only its repair kinds)
+proc added_kind {name master {allowed {}}} {
+  foreach {pattern candidate} $::added_kinds {
+    if {[regexp $pattern $name] && ($allowed eq {} || $candidate in $allowed)} {
+      return $candidate
+    }
+  }
+  error "new cell $name ([$master getName]) fits no kind[expr {$allowed eq {} ? {} : { of an ECO}}]"
+}
+
 # Repair kinds that an ECO adds, with the names of the flow
 set eco_repair_kinds {hold setup_buffer design_rule remap clone}
 
@@ -134,18 +182,8 @@ if {$eco} {
   set new_flops [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set type [$master getType]
     set name [plain_name $inst]
-    if {$type eq "BLOCK"} {
-      dict set present $name 1
-      continue
-    }
-    if {$type eq "CORE_WELLTAP"} {
-      count tap $master
-      continue
-    }
-    if {$type eq "CORE_SPACER"} {
-      count [expr {[string match DECAP* [$master getName]] ? "decap" : "filler"}] $master
+    if {[physical_cell $name $master]} {
       continue
     }
     incr placed
@@ -179,17 +217,7 @@ if {$eco} {
       dict incr new_flops $after
       continue
     }
-    set kind ""
-    foreach {pattern candidate} $added_kinds {
-      if {[regexp $pattern $name] && $candidate in $eco_repair_kinds} {
-        set kind $candidate
-        break
-      }
-    }
-    if {$kind eq ""} {
-      error "new cell $name ([$master getName]) fits no kind of an ECO"
-    }
-    count $kind $master
+    count [added_kind $name $master $eco_repair_kinds] $master
   }
 
   # Start cells that the ECO removed
@@ -246,22 +274,10 @@ if {$eco} {
   set kept_kinds {start_unchanged start_resized}
   set removed_kinds {dead_flop dead_buffer dead_logic dead_tie}
   set new_kinds [concat {cone new_scan_flop new_flop} $eco_repair_kinds]
-  set kept 0
-  foreach kind $kept_kinds {
-    incr kept [cells $kind]
-  }
-  set removed 0
-  foreach kind $removed_kinds {
-    incr removed [cells $kind]
-  }
-  set added 0
-  foreach kind $new_kinds {
-    incr added [cells $kind]
-  }
-  set placed_area 0.0
-  foreach kind [concat $kept_kinds $new_kinds] {
-    set placed_area [expr {$placed_area + [area $kind]}]
-  }
+  set kept [cells_of $kept_kinds]
+  set removed [cells_of $removed_kinds]
+  set added [cells_of $new_kinds]
+  set placed_area [area_of_kinds [concat $kept_kinds $new_kinds]]
   if {$kept + $removed != $before} {
     error "start cells do not add up: $kept kept and $removed removed against $before"
   }
@@ -275,18 +291,8 @@ if {$eco} {
   set synthesized_cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set type [$master getType]
     set name [plain_name $inst]
-    if {$type eq "BLOCK"} {
-      dict set present $name 1
-      continue
-    }
-    if {$type eq "CORE_WELLTAP"} {
-      count tap $master
-      continue
-    }
-    if {$type eq "CORE_SPACER"} {
-      count [expr {[string match DECAP* [$master getName]] ? "decap" : "filler"}] $master
+    if {[physical_cell $name $master]} {
       continue
     }
     incr placed
@@ -324,17 +330,7 @@ if {$eco} {
       count [expr {[has_load $inst] ? "tie" : "tie_unloaded"}] $master
       continue
     }
-    set kind ""
-    foreach {pattern candidate} $added_kinds {
-      if {[regexp $pattern $name]} {
-        set kind $candidate
-        break
-      }
-    }
-    if {$kind eq ""} {
-      error "new cell $name ([$master getName]) fits no kind"
-    }
-    count $kind $master
+    count [added_kind $name $master] $master
   }
 
   # Synthesized cells that layout removed
@@ -359,18 +355,9 @@ if {$eco} {
   set kept_kinds {unchanged renamed scan_swap gate_sized vt_swap resized}
   set removed_kinds {removed_buffer removed_logic removed_tie}
   set new_kinds {port_buffer eco_port_buffer scan tie tie_unloaded clock_tree clock_own design_rule setup_buffer remap clone hold}
-  set kept 0
-  foreach kind $kept_kinds {
-    incr kept [cells $kind]
-  }
-  set removed 0
-  foreach kind $removed_kinds {
-    incr removed [cells $kind]
-  }
-  set added 0
-  foreach kind $new_kinds {
-    incr added [cells $kind]
-  }
+  set kept [cells_of $kept_kinds]
+  set removed [cells_of $removed_kinds]
+  set added [cells_of $new_kinds]
   set before 0
   set before_area 0.0
   dict for {name master_name} $synthesized {
@@ -380,10 +367,7 @@ if {$eco} {
       set before_area [expr {$before_area + [area_of $master]}]
     }
   }
-  set placed_area 0.0
-  foreach kind [concat $kept_kinds $new_kinds] {
-    set placed_area [expr {$placed_area + [area $kind]}]
-  }
+  set placed_area [area_of_kinds [concat $kept_kinds $new_kinds]]
   if {$kept + $removed != $before} {
     error "synthesized cells do not add up: $kept kept and $removed removed against $before"
   }
@@ -440,45 +424,54 @@ proc row {kind {sign ""}} {
 }
 set rule "[string repeat = 52]  =======  ========"
 
+# Heading of a table, with the header line of its columns
+proc table {title {column kind} {area "area um2"}} {
+  puts $::report $title
+  puts $::report ""
+  puts $::report $::rule
+  line $column cells $area
+  puts $::report $::rule
+}
+
+# Growth table: the cells before, those removed and added, and the cells after
+proc growth_table {title first last} {
+  global before before_area placed placed_area
+  table $title
+  line $first $before [format %.1f $before_area]
+  foreach kind $::removed_kinds {
+    row $kind -
+  }
+  foreach kind $::new_kinds {
+    row $kind +
+  }
+  puts $::report $::rule
+  line $last $placed [format %.1f $placed_area]
+  line "Growth" [format %+d [expr {$placed - $before}]] [format %+.1f [expr {$placed_area - $before_area}]]
+  puts $::report $::rule
+  puts $::report ""
+}
+
+# Rows of a list of kinds under a title
+proc kinds_table {title kinds} {
+  table $title
+  foreach kind $kinds {
+    row $kind
+  }
+  puts $::report $::rule
+}
+
 if {$eco} {
   puts $report "Cell kinds of [file tail $::env(CELL_KINDS_DB)] against the start layout [file tail $::env(CELL_KINDS_START)]"
   puts $report "and the ECO's netlist [file tail $::env(SYNTH_NETLIST)], generated by scripts/cell_kinds.tcl (make cell-kinds)."
   puts $report "Do not edit."
   puts $report ""
-  puts $report "Standard cells from the start layout to the ECO layout (taps and fill apart):"
-  puts $report ""
-  puts $report $rule
-  line kind cells "area um2"
-  puts $report $rule
-  line "Start layout" $before [format %.1f $before_area]
-  foreach kind $removed_kinds {
-    row $kind -
-  }
-  foreach kind $new_kinds {
-    row $kind +
-  }
-  puts $report $rule
-  line "ECO layout" $placed [format %.1f $placed_area]
-  line "Growth" [format %+d [expr {$placed - $before}]] [format %+.1f [expr {$placed_area - $before_area}]]
-  puts $report $rule
-  puts $report ""
-  puts $report "Start cells that the ECO kept:"
-  puts $report ""
-  puts $report $rule
-  line kind cells "area um2"
-  puts $report $rule
-  foreach kind $kept_kinds {
-    row $kind
-  }
-  puts $report $rule
+  growth_table "Standard cells from the start layout to the ECO layout (taps and fill apart):" \
+    "Start layout" "ECO layout"
+  kinds_table "Start cells that the ECO kept:" $kept_kinds
   line "Of these, at another place than in the start" $moved ""
   puts $report $rule
   puts $report ""
-  puts $report "New flops by master:"
-  puts $report ""
-  puts $report $rule
-  line master cells ""
-  puts $report $rule
+  table "New flops by master:" master ""
   foreach master_name [lsort [dict keys $new_flops]] {
     line $master_name [dict get $new_flops $master_name] ""
   }
@@ -486,56 +479,16 @@ if {$eco} {
   line "Registers of the ECO's netlist, all in the layout" $registers ""
   puts $report $rule
   puts $report ""
-  puts $report "Not counted as placed cells:"
-  puts $report ""
-  puts $report $rule
-  line kind cells "area um2"
-  puts $report $rule
-  foreach kind {tap filler decap} {
-    row $kind
-  }
-  puts $report $rule
+  kinds_table "Not counted as placed cells:" {tap filler decap}
 } else {
   puts $report "Cell kinds of [file tail $::env(CELL_KINDS_DB)] against [file tail $::env(SYNTH_NETLIST)],"
   puts $report "generated by scripts/cell_kinds.tcl (make cell-kinds). Do not edit."
   puts $report ""
-  puts $report "Standard cells from synthesis to the routed database (taps and fill apart):"
+  growth_table "Standard cells from synthesis to the routed database (taps and fill apart):" \
+    "Synthesized" "Routed database"
+  kinds_table "Synthesized cells that layout kept, by what became of them:" $kept_kinds
   puts $report ""
-  puts $report $rule
-  line kind cells "area um2"
-  puts $report $rule
-  line "Synthesized" $before [format %.1f $before_area]
-  foreach kind $removed_kinds {
-    row $kind -
-  }
-  foreach kind $new_kinds {
-    row $kind +
-  }
-  puts $report $rule
-  line "Routed database" $placed [format %.1f $placed_area]
-  line "Growth" [format %+d [expr {$placed - $before}]] [format %+.1f [expr {$placed_area - $before_area}]]
-  puts $report $rule
-  puts $report ""
-  puts $report "Synthesized cells that layout kept, by what became of them:"
-  puts $report ""
-  puts $report $rule
-  line kind cells "area um2"
-  puts $report $rule
-  foreach kind $kept_kinds {
-    row $kind
-  }
-  puts $report $rule
-  puts $report ""
-  puts $report "Not counted as placed cells:"
-  puts $report ""
-  puts $report $rule
-  line kind cells "area um2"
-  puts $report $rule
-  foreach kind {tap filler decap} {
-    row $kind
-  }
-  puts $report $rule
-
+  kinds_table "Not counted as placed cells:" {tap filler decap}
 }
 # Hold buffers by the pins that they pad: each buffer is followed through other buffers and logic to
 # the registers, SRAMs and ports that it reaches, and counted by their pin and unit
