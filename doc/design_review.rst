@@ -342,8 +342,9 @@ records.
        reset works for any restart phase and clock ratio. Releases 1.0 to 1.2 still need a
        second ``link_rst_n`` after such a restart.
      - reset_link with a sweep of 16 restart phases (run bench-lr-2), and
-       the lane reset model (run model-lr-2); the sign-off run of release
-       1.3's configuration is pending
+       the lane reset model (runs model-lr-2, model-lr-3); the development
+       sign-off run signoff-19 of release 1.3's configuration passed; its
+       release run is pending
      - Open until the 1.3 release run passes
 
 
@@ -669,8 +670,9 @@ test or run exists and passes.
        acknowledge to the RTL's simulation-only assertion and the model,
        and only the reverted 1.2 logic and its surviving variant are bench
        faults.
-     - faults and crossings of release 1.3's configuration (pending)
-     - Open
+     - faults and crossings of release 1.3's configuration (signoff-19: faults
+       4 of 4, crossings 9 of 9; faults-lr-1: 6 of 6)
+     - Closed
    * - N3
      - A clock stopped in mid-handshake lets both halves take levels from
        the earlier reset. With ``rx_fclk`` below about a third of
@@ -694,8 +696,9 @@ test or run exists and passes.
        (+29.45 ps) covers shift.
      - the ECO's timing report of both modes (run eco-lr-3: shift SS
        +14.1 ps after repair against its goal of +7.8 ps in the stage's own
-       timing); setup goal of release 1.3's configuration (pending)
-     - Open
+       timing); setup goal of release 1.3's configuration (signoff-19:
+       +38.86 ps)
+     - Closed
    * - N5
      - A restart sweep in 20 ps steps cannot be made, since the bench's
        clocks restart on a 1 ns grid, and 54 restarts would take four times
@@ -704,7 +707,9 @@ test or run exists and passes.
      - Restart delays of 0 to 15 ns in 1 ns steps, one in each of the 16
        phase intervals, with the clock stopped only as long as the link
        reset needs. The bench's time is measured against its budget.
-     - reset_link; the bench's run time in the 1.3 run record (pending)
+     - reset_link; the bench's twelve runs took 38.8 s in CI with nothing
+       beside them (ci-lr-1) and 43 s in signoff-19 with the sign-off
+       command's other checks beside them, over the 40 s budget
      - Open
 
 Review of the release 1.3 change
@@ -779,3 +784,55 @@ and reported five faults (Q1 to Q5). It did not run the bench, the ECO or sign-o
      - crossings of release 1.3's configuration on the ECO's DEF (run
        quick-lr-1: 9 of 9); ``make lane-restart-scan-sim``
      - Open
+
+Findings of the release 1.3 development runs
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - V1
+     - The ECO's new flops take the clock leaf of a write-side sibling, and
+       the replaced flops their old flop's leaf, so they read 126.7 to
+       153.0 ps of ``rx_fclk`` insertion at SS, against the lane's 120 ps.
+       The lane's existing write-side flops read 127.6 to 154.0 ps on 1.2's
+       layout; the target report had only ever read the capture flops.
+     - Medium
+     - Planned: clock the new flops from the lane's capture leaf and repair
+       the hold that the earlier launch into the done flag needs.
+     - the target report's new flops rows (run reports-lr-1, missed at SS;
+       ``lane_restart_targets_new_flop_late``)
+     - Open
+   * - V2
+     - Mutant 1 of 1.3's draw (the acknowledge synchronizer reset to 1)
+       survives the bench: at the bench's clock ratio the done flag is low
+       long enough after any restart for the read half to see it.
+     - Medium
+     - A planted fault for it in 1.3's configuration, caught by the lane
+       testbench's handshake check; the lane reset model's ``BREAK 9``.
+     - ``lane_restart_ack_reset_high`` (run faults-lr-1), model-lr-3
+     - Closed
+   * - V3
+     - Mutant 104 (the holding queue's shift condition inverted in lane 0)
+       survives the bench; why its over-rate bursts, which come near the
+       point at which the holding queues fill, do not show it was not
+       traced.
+     - Medium
+     - The lane testbench's hold_order case fills the holding queue and
+       checks every beat once and in order; a planted fault for it.
+     - ``lane_restart_hold_shift`` (run faults-lr-1)
+     - Closed
+   * - V4
+     - The layout picture marked 61 of the ECO's 62 added cells: it took
+       only cells of class CORE, and the ECO's tie cell is CORE TIEHIGH.
+     - Low
+     - The picture counts tie cells as the netlist's.
+     - ``make lane-restart-picture`` (62 marked)
+     - Closed

@@ -7,8 +7,10 @@ released before the clock returns leaves the write half's done flag low for one 
 at the restart, which ``core_clk`` misses in about one phase in 16. The fix holds the done flag low
 until the read half's acknowledge returns through a two-flop synchronizer, clears both stages of the
 write half's reset synchronizer asynchronously, and restarts the read half's settling count in every
-cycle of a lane reset. This record covers the development runs of one session. No sign-off run of
-release 1.3's configuration has been made yet, so 1.2 stays the release.
+cycle of a lane reset. This record covers the development runs of two sessions. The development
+sign-off run signoff-19 of release 1.3's configuration gave SIGNOFF PASS and wrote its record, but
+the release run has not been made and one target is missed (the insertion of the new flops, below),
+so 1.2 stays the release.
 
 Choice of the write reset synchronizer
 --------------------------------------
@@ -132,29 +134,164 @@ run quick-lr-1, passed frozen (6 of 6, the 8 cells under ``except``) and crossin
 Planted faults and own steps
 ----------------------------
 
-Each planted fault of 1.3's configuration was run by hand against the check that it names, except
+Before any sign-off run, each planted fault was run by hand against the check that it names, except
 the unsynchronized acknowledge. With ``lane_restart_revert`` (1.2's ``ctb_rx_lane.sv``) the bench
 failed reset_link at the 11 ns restart, "link not up 3000 cycles after the lane clocks run", through
 its own checks at the ports (run fault-lr-revert). With ``lane_restart_uncorrectable_hold`` it
 failed reset_core, LANE_ERRORS reading 0xf0 after the core reset (fault-lr-hold). With
 ``lane_restart_stale_ack``, ``make lane-restart-check-assertions-fault`` failed as expected with
 "done flag rose on an acknowledge from an earlier reset", and the lane testbench passes on the fix.
-The build script of ``lane_restart_ack_unsynchronized`` rewired all four lanes of a copy of the final
-DEF, but the crossings check has not been run on that DEF.
+signoff-19 then ran all four through the faults check (below), the unsynchronized acknowledge
+included.
 
 On eco-lr-4's layout (run own-lr-1) the scan shift simulation passed on all 40 chains with 23,985
 scan flops, the receive lane chains at 895; the hand-off views read back in both modes at SS and FF;
 ``make lane-restart-check-pins`` matched the DEF and the LEF abstract to the pin tables; and the
-target report at SS passed every row: receive capture insertion 88.6 to 91.8 ps and spread 2.4 to
-2.8 ps, transmit skew -24.8 to +25.5 ps, ``core_clk`` insertion 303.7 ps and skew 41.8 ps. The
-report measures capture flops, so the insertion of the new synchronizer flops was not read.
+target report at SS passed every row that it had then: receive capture insertion 88.6 to 91.8 ps and
+spread 2.4 to 2.8 ps, transmit skew -24.8 to +25.5 ps, ``core_clk`` insertion 303.7 ps and skew
+41.8 ps.
 
-Not run
--------
+Sign-off run signoff-19
+-----------------------
 
-No run of release 1.3's whole configuration has been made, so its timing, power, IR drop, DRC,
-equivalence, gate-level, mutant and fault checks and its record are open. The stage's shift
-readings moved by 10 to 30 ps between sessions on the same database in one run of eco-lr-1, which
-is not explained. The review of the change (rows Q1 to Q5) was made before the ECO runs, and a second
-reading found the same fault as Q2, a model variant that gives no error, and an ordering that the
-model assumes at the edge that releases the lane reset.
+``make lane-restart-signoff-run LANE_RESTART_SIGNOFF_ARGS=--record`` on commit a957a03, eight
+threads, took 2 hours 7 minutes with at most 14.1 GB, with only the slack moves (below) and small
+runs beside it for its last hour. The layout was eco-lr-4's, rebuilt without change (final DEF sha256
+2a889127...). Excerpt of its output::
+
+  PASS  frozen       6 of 6 items passed          (placement: frozen.except allows 8 changes)
+  PASS  bench        20 of 20 items passed        (the runs took 43 s in all; over 40 s ...)
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          7 of 7 items passed          (63 of 74828 compare points on 20000 random cycles)
+  PASS  crossings    9 of 9 items passed          (synchroniser/g_rx_lane*.u_rx_lane.reset_seen: 4 crossings)
+  PASS  power        8 of 8 items passed
+  PASS  ir           2 of 2 items passed          (VDD 2.872 %, VSS 2.5416 %, at most 3)
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed          (27 of 30 and 19 of 20 caught)
+  PASS  goals        8 of 8 items passed
+  PASS  faults       4 of 4 items passed
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS rushlight_ctb_lane_restart: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Figures against release 1.2's release run signoff-18: func SS setup +61.5 ps (1.2: +61.5 ps; goal at
+or above +51.5 ps); the worst setup of every mode and corner +38.86 ps at shift SS (1.2: +39.45 ps;
+goal +29.45 ps); hold +3.08 ps at FF in both modes (1.2: +3.1 ps); workload power at TT 101.31 mW
+(1.2: 101.3 mW; goal 102.0 mW); static drop 2.872% on VDD and 2.5416% on VSS (1.2: 2.87% and
+2.54%). Equivalence passed against the twice-patched RTL's netlist (24,101 registers), and the RTL
+check against the twice-patched RTL. The faults check caught the unsynchronized acknowledge in its
+crossings item ("stage 1 of 2 ... must feed" one flop), the revert and the uncorrectable hold in the
+bench, and the stale acknowledge in ``make lane-restart-check-assertions``. The record rows of
+``rushlight_ctb_lane_restart`` in ``runs/signoff.csv`` come from this run (commit fa4e1ee).
+
+The bench's twelve runs took 43 s in this run, against the 40 s budget, with the sign-off command's
+other checks running at eight threads beside them; the same note will decide the figure in the
+release run. In CI's run with nothing beside it they took 38.8 s (ci-lr-1).
+
+Mutant survivors
+----------------
+
+1.3's configuration draws its own mutants from the twice-patched design. Four survived the bench:
+
+- 6 (``g_output[0].shift`` constant) and 11 (entry 31's payload gate clock inverted) are the same
+  mutations as 1.1's and 1.2's survivors 5 and 10, which the testbench notes argue equivalent.
+- 1: the acknowledge synchronizer of lane 1 resets to 1. The done flag then rises on the reset value
+  in the first ``rx_fclk`` cycle after the write half's reset, without waiting for the read half.
+  At the bench's clock ratio the done flag is still low for two ``rx_fclk`` periods after any
+  restart, which ``core_clk`` cannot miss, so nothing changes at the ports. The lane testbench's
+  handshake check catches it: the planted fault ``lane_restart_ack_reset_high`` fails
+  ``make lane-restart-check-assertions`` with "done flag rose on an acknowledge from an earlier
+  reset", and the lane reset model's ``BREAK 9`` fails its current acknowledge check.
+- 104 (control): the holding queue of lane 0 moves its second beat forward only when it holds one
+  beat, which repeats a beat and loses the next whenever the queue pops with two beats held. The
+  bench's over-rate bursts in lane_errors come near the point at which the holding queues fill; why
+  none of them shows the mutant was not traced. The lane testbench has a new case, hold_order: eight rounds of
+  beats sent back to back with nothing popped until the holding queue is about to hold two, then
+  every beat popped and checked once and in order; it passes on the fix (one pop of a full holding
+  queue in each round), and the planted fault ``lane_restart_hold_shift`` fails it ("FAIL hold
+  order, round 0: beat 12 came out as 11").
+
+The two new faults are in 1.3's configuration. Run faults-lr-1 (``signoff run ... --only faults``
+on commit 6faa207) passed 6 of 6. The sign-off mutant check itself still counts 1 and 104 as
+survivors, since it runs only the bench.
+
+Endpoint slack moves against 1.2
+--------------------------------
+
+``make -j2 lane-restart-slack-moves`` (run slack-lr-3, ``runs/slack_moves_1_3.txt``) timed 1.2's
+and 1.3's final DEFs from their own extraction, one session a layout, mode and corner. Its first run
+stopped in func FF on a path pin that the timer gave three cells for; the script now takes every
+cell of a pin, and names the start's release (it had printed 1.1 for every ECO). Worst slacks of
+the two layouts in these sessions: func SS setup 65.6 and 65.6 ps, func FF hold 4.6 and 4.6 ps,
+shift SS setup 40.9 and 40.5 ps, shift FF hold -10.8 and -10.8 ps (the sessions' lane inputs
+reference, as for 1.2). Endpoints moved by more than 5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - moved
+     - main causes
+   * - func SS setup
+     - 1,928
+     - 1,863 in the receive lanes' storage and holding queues, -5.0 to -23.4 ps, from the new
+       acknowledge flops' scan inputs on the QN nets of ``held[0]`` and ``held[1]`` (nets
+       ``_020750_``, ``_020761_``, ``_020764_``); 24 at the replaced write reset flops, -25.5 to
+       -60.1 ps, and 8 at cone cells, -54.5 to -109.9 ps; every moved endpoint keeps at least
+       229.8 ps of slack
+   * - func FF hold
+     - 55
+     - the replaced write reset flops (+8.2 to +28.6 ps), the cone cells (+12.7 to +34.1 ps) and the
+       acknowledge flops (-7.4 to -30.5 ps)
+   * - shift SS setup
+     - 124
+     - the write half's reset nets behind the isolation buffers (``_025745_``, ``_028562_``: -5.5 to
+       -31.6 ps) and the cone cells; the worst shift path moved from +40.9 to +40.5 ps
+   * - shift FF hold
+     - 16
+     - cone cells and single nets, -27.8 to +34.1 ps
+
+No endpoint moved for a reason that the script could not find, and none of the moves reaches the
+worst path of a mode except the 0.4 ps at shift SS.
+
+Insertion of the new flops
+--------------------------
+
+The target report now also reads an ECO's new receive lane flops (``TARGET_NEW_FLOPS``: the
+acknowledge synchronizer's two stages and the replaced second stage of the write reset synchronizer,
+three flops a lane) against the lane's 120 ps ``rx_fclk`` insertion limit. On 1.3's layout (run
+reports-lr-1, ``make lane-restart-reports``) they read 127.3, 126.7, 153.0 and 148.4 ps at SS in
+lanes 0 to 3, and 79.0 to 94.1 ps at FF: the target **is missed at SS** in every lane, and
+``make lane-restart-reports`` fails. The new flops take the clock leaf of their sibling (the
+holding queue's ``held`` flops) and the replaced flops their old flop's leaf, which are the lane's
+write-side leaves, not the capture flops' own leaf.
+
+The same report on release 1.2's layout, with the lane's other write-side flops (write pointer, its
+Gray copy, ``held``, the read pointer's synchronizer, the done flag, the overflow toggle and the first
+stage of the write reset synchronizer, 17 flops a lane) read 130.6, 127.6, 154.0 and 148.6 ps at
+SS: those sinks have been over 120 ps in every release, since the report has only ever read the
+capture flops (88.6 to 91.8 ps), for which the specification's section Receive lanes gives the
+limit. The new flops lie within the spread of their lane's existing write-side sinks, but not
+within the 120 ps, so the target stays open. The fix planned is to clock the new flops from the
+lane's capture leaf, with the hold repair that the earlier launch into ``write_done`` needs, followed
+by a new development run with ``--record``.
+
+``make lane-restart-check-cases-targets`` ran its case (lane 2's second acknowledge flop 60 ps late)
+and saw the expected row fail; while the layout misses the row anyway, that case cannot show that
+it is the case that fails it.
+
+Not run and open
+----------------
+
+- The release run of 1.1 and 1.3 together has not been made.
+- The insertion of the new flops misses the 120 ps target at SS (above).
+- The bench took 43 s in signoff-19, over its 40 s budget on a busy machine; the release run's
+  figure decides the target.
+- Mutants 1 and 104 still count as survivors in the sign-off mutant check; the lane testbench and
+  the two planted faults catch them.
+- The stage's shift readings moved by 10 to 30 ps between sessions on the same database in one run
+  of eco-lr-1, which is not explained.
+- The review of the change (rows Q1 to Q5) was made before the ECO runs, and a second reading found
+  the same fault as Q2, a model variant that gives no error (``BREAK 4``, now shown equivalent in
+  run model-lr-3), and an ordering that the model assumes at the edge that releases the lane reset.
+- The layout picture had marked 61 of the 62 added cells; the one left out was the ECO's tie cell,
+  which the picture now counts.

@@ -93,3 +93,7 @@ fault-lr-revert,"bench of 1.3's configuration with the planted fault lane_restar
 fault-lr-hold,"bench of 1.3's configuration with the planted fault lane_restart_uncorrectable_hold: reset_core fails, LANE_ERRORS reads 0xf0",,,,,,,,release_1_3.rst
 own-lr-1,"own steps on eco-lr-4's layout: scan-sim (40 chains, 23,985 flops, lanes 895), handoff read-back in both modes at SS and FF, check-pins of DEF and LEF, target report at SS",,,,,,,,release_1_3.rst
 ci-lr-1,".ci/run on a clean clone of e1b6056 with an empty HOME: 1.3's bench 20 of 20 in 38.8 s (1.1's 31.9 s), nothing else running",,,,,,,,release_1_3.rst
+signoff-19,"make lane-restart-signoff-run with --record on a957a03 (1.3's configuration, eight threads, 2 h 7 min): SIGNOFF PASS, func SS +61.5 ps, record written; bench 43 s, mutants 27 of 30 and 19 of 20",+38.9,0,+3.1,,0,16093.1,93038,release_1_3.rst
+slack-lr-3,"make -j2 lane-restart-slack-moves: endpoints moved by more than 5 ps between 1.2's and 1.3's final DEFs in both modes (runs/slack_moves_1_3.txt)",,,,,,,,release_1_3.rst
+faults-lr-1,"signoff run --only faults of 1.3's configuration on 6faa207: 6 of 6, the two new faults for mutants 1 and 104 included",,,,,,,,release_1_3.rst
+reports-lr-1,"make lane-restart-reports on 1.3's layout: every row passes but the new flops' insertion at SS, 126.7 to 153.0 ps against 120 (FF 79.0 to 94.1 ps)",,,,,,,,release_1_3.rst

@@ -20,7 +20,7 @@ release 1.0 keeps its outline, pins and macro places, and release 1.2 added 491 
 
 | release | commit | sign-off run | verdict |
 |---|---|---|---|
-| 1.3 (ECO lane_restart) | pending | pending | pending: its release run has not been made |
+| 1.3 (ECO lane_restart) | pending | signoff-19 (development, fa4e1ee's record) | not released: SIGNOFF PASS in the development run, but its release run has not been made and the new flops' insertion target is missed |
 | 1.2 (ECO lane_errors) | f7315aa | signoff-18 | **SIGNOFF PASS** under `--release` for both configurations; the signed-off release |
 | 1.1 | 8ee5851 | signoff-13 | **SIGNOFF PASS** under `--release`; signed off again in signoff-18 |
 | 1.0.1 | 5912c27 | signoff-11 | SIGNOFF PASS under `--release` |
@@ -30,7 +30,8 @@ Release 1.3 fixes the lane clock restart fault of design review row F11 as a fun
 lane_restart, on release 1.2's routed layout ([eco/lane_restart/](eco/lane_restart), sign-off
 configuration `signoff/rushlight_ctb_lane_restart.toml`). In that fault a lane reset with `rx_fclk`
 stopped and released before the clock returns can leave the link waiting. Its development runs are
-in the run record Release 1.3; no sign-off run of its configuration has been made yet. Release 1.2
+in the run record Release 1.3, among them the sign-off run signoff-19, which passed and wrote the
+record of its configuration. Release 1.2
 added the register LANE_ERRORS as the ECO lane_errors on 1.1's routed database
 ([eco/lane_errors/](eco/lane_errors)). Both ECOs run the common ECO stage of [eco/](eco).
 Each release's scope, runs, figures and weaknesses are in [runs/releases.rst](runs/releases.rst).
@@ -38,24 +39,25 @@ Each release's scope, runs, figures and weaknesses are in [runs/releases.rst](ru
 ## Targets of release 1.3
 
 The 1.2 figures come from the release run signoff-18 on commit f7315aa, except the bench time, which
-is signoff-15's. The 1.3 figures so far are development runs of the commit that carries this README
-(run record Release 1.3); the sign-off figures wait for a run of 1.3's configuration.
+is signoff-15's. The 1.3 figures come from development runs (run record Release 1.3): the sign-off
+figures from signoff-19 on commit a957a03, whose layout is unchanged at this README's commit, the
+rest from the runs named. They are not release figures until the release run.
 
 | item | 1.2 (signoff-18) | 1.3 target | 1.3 measured | run |
 |---|---|---|---|---|
-| `[frozen]` against 1.2's final DEF | | ports, pins, pin order and outline unchanged; cells_moved 0; removals only of dead cells, listed with the reason | pass: 8 dead cells under `except`, none moved | quick-lr-1 (`--only frozen`) |
-| cells added | | at most twice the cone | 62, against 66 (cone of 33 new cells) | eco-lr-3 |
-| sign-off setup, func SS | +61.5 ps | at or above +51.5 ps | pending; the ECO stage's own timing reads +48.6 ps, as on its start | eco-lr-3 |
-| sign-off setup, worst of every mode and corner (shift SS, the lane reset crossing) | +39.45 ps | at or above +29.45 ps | pending; the stage's own timing reads +14.1 ps against +15.8 ps on its start | eco-lr-3 |
-| sign-off hold, every mode and corner | +3.1 ps | at or above 0 | pending | pending |
-| every mission target, the per-lane report, the ±50 ps transmit goal | pass | pass on 1.3's DEF, the new flops within their lanes' insertion limit | SS rows pass (the new flops' insertion not read) | own-lr-1 |
-| workload power, TT; static drop VDD / VSS | 101.3 mW; 2.87% / 2.54% | at or below 102.0 mW; at or below 3% | pending | pending |
-| equiv and rtl | pass | pass against the twice-patched RTL and its netlist | pending | pending |
+| `[frozen]` against 1.2's final DEF | | ports, pins, pin order and outline unchanged; cells_moved 0; removals only of dead cells, listed with the reason | pass (6 of 6): 8 dead cells under `except`, none moved | signoff-19 |
+| cells added | | at most twice the cone | 62, against 66 (cone of 33 new cells) | eco-lr-3, runs/cell_kinds_1_3.txt |
+| sign-off setup, func SS | +61.5 ps | at or above +51.5 ps | +61.5 ps | signoff-19 |
+| sign-off setup, worst of every mode and corner (shift SS, the lane reset crossing) | +39.45 ps | at or above +29.45 ps | +38.86 ps (shift SS) | signoff-19 |
+| sign-off hold, every mode and corner | +3.1 ps | at or above 0 | +3.08 ps | signoff-19 |
+| every mission target, the per-lane report, the ±50 ps transmit goal | pass | pass on 1.3's DEF, the new flops within their lanes' insertion limit | **missed**: every other row passes (capture insertion 88.6 to 91.8 ps, transmit skew -24.8 to +25.5 ps), but the new flops read 126.7 to 153.0 ps at SS against 120 ps | reports-lr-1 |
+| workload power, TT; static drop VDD / VSS | 101.3 mW; 2.87% / 2.54% | at or below 102.0 mW; at or below 3% | 101.31 mW; 2.872% / 2.542% | signoff-19 |
+| equiv and rtl | pass | pass against the twice-patched RTL and its netlist | pass | signoff-19 |
 | scan | 40 chains | every chain passes `make scan-sim` on 1.3's netlist, one clock domain each; chain table renewed | pass, receive chains 895; table in the integration notes | own-lr-1 |
 | check-pins | pass | 1.3's DEF and LEF abstract held to 1.0's pin tables | pass | own-lr-1 |
-| lane reset model | none | passes on the fix; fails on the 1.2 logic | pass: the fix at every ratio, 1.2's logic fails liveness | model-lr-2 |
-| faults | 9 of 9 | every listed fault fails its check | 3 of 4 run by hand fail; the crossings fault not run | fault-lr-revert, fault-lr-hold |
-| bench time | 29.6 s (signoff-15) | within its 40 s budget | 38.8 s in CI's run with nothing beside it (1.1's bench there: 31.9 s); 49.2 s on a loaded machine | ci-lr-1, bench-lr-2 |
+| lane reset model | none | passes on the fix; fails on the 1.2 logic | pass: the fix at every ratio, 1.2's logic fails liveness, every listed variant fails | model-lr-3 |
+| faults | 9 of 9 | every listed fault fails its check | 4 of 4 in signoff-19; 6 of 6 with the two added for mutants 1 and 104 | signoff-19, faults-lr-1 |
+| bench time | 29.6 s (signoff-15) | within its 40 s budget | 43 s in signoff-19 (eight threads of other checks beside it); 38.8 s in CI's run with nothing beside it | signoff-19, ci-lr-1 |
 
 Every target of the specification, with its figure, is in [runs/releases.rst](runs/releases.rst)
 under Release 1.1 (signoff-13). Release 1.2 passed every one of them again on its own DEF
@@ -63,8 +65,8 @@ under Release 1.1 (signoff-13). Release 1.2 passed every one of them again on it
 
 ## Estimates and what is not signed off
 
-Release 1.3 is not signed off until its release run gives SIGNOFF PASS, and until then 1.2 is the
-signed-off release. Of the figures above:
+Release 1.3 is not signed off until its release run gives SIGNOFF PASS with every target met, and
+until then 1.2 is the signed-off release. Of the figures above:
 
 - The SRAMs (`fakeram_256x128`, `fakeregfile_64x64`) have typical-corner timing views only, derated
   by 10%, and their power is the specification's estimate (2.6 and 1.4 mW). Every path, power and
@@ -84,10 +86,17 @@ Open weaknesses:
 
 - The lane clock restart fault is in the RTL of releases 1.0 to 1.2 (design review row F11,
   integration notes). Software that finds the link down after a lane clock restart asserts
-  `link_rst_n` again. Release 1.3's fix is not signed off: its configuration has not been run
-  whole, its testbench patch is not finished (run record Release 1.3), and review rows Q4 (an
-  untimed asynchronous assertion, argued harmless) and Q5 (synchronizer flops on the scan chains)
-  stay open.
+  `link_rst_n` again. Release 1.3's fix is not signed off: its release run has not been made, the
+  new flops are clocked from the lane's write-side leaves at up to 153.0 ps of insertion at SS
+  against the 120 ps limit (`make lane-restart-reports` fails), its bench took 43 s in signoff-19
+  against a budget of 40 s, and review rows Q4 (an untimed asynchronous assertion, argued harmless)
+  and Q5 (synchronizer flops on the scan chains) stay open.
+- The lane's other write-side flops (write pointer, holding queue, synchronizers, done flag) read
+  127.6 to 154.0 ps of `rx_fclk` insertion at SS on 1.2's layout. The target report read only the
+  capture flops, for which the specification's section Receive lanes sets the 120 ps, in every
+  release so far (run record Release 1.3).
+- Mutants 1 and 104 of 1.3's draw survive its bench; the lane testbench and two planted faults
+  catch them (run record Release 1.3).
 - From 1.1 (runs/releases.rst, Release 1.1, and the run record Release 1.1): hold buffers at SRAM
   inputs rest on typical-only views, hold is +3.1 ps against 1.0's +6.9 ps, shift SS setup is
   +39.45 ps on a lane reset crossing, reg_clk's hand-off reference register is 67 ps later than
@@ -115,7 +124,7 @@ Open weaknesses:
   holds 1.2's final DEF to signoff-18's digest, runs the sign-off command on 1.1's and 1.3's
   configurations side by side at four threads each (`SIGNOFF_LANE_ERRORS=1` adds 1.2's afterwards),
   and then the project's own checks of 1.1 and 1.3 (for the ECO `make lane-restart-reports`,
-  `-cell-kinds`, `-scan-sim`, `-reset-check`, `-handoff`, `-check-pins`, `-check-assertions` and
+  `-check-cases-targets`, `-cell-kinds`, `-scan-sim`, `-reset-check`, `-handoff`, `-check-pins`, `-check-assertions` and
   `-model`). Run nothing beside it, since the two runs need most of the machine's 47 GB.
 - `make model` runs the protocol models and the lane reset model (Debian package `rumur`), outside
   CI; `make lane-restart-model` runs the lane reset model's failing variants as well.
