@@ -15,8 +15,10 @@ the specification's lock, with an empty HOME. Only SIGNOFF PASS is signed off.
      - verdict
    * - 1.3 (ECO lane_restart)
      - pending
-     - pending
-     - pending: the release run has not been made
+     - signoff-19 (development)
+     - not released: the development run signoff-19 gave SIGNOFF PASS and wrote the record, but the
+       release run has not been made and the new flops' insertion target is missed (run record
+       Release 1.3)
    * - 1.2 (ECO lane_errors)
      - f7315aa
      - signoff-18
@@ -47,7 +49,8 @@ Release 1.3
 Release 1.3 is to fix the lane clock restart fault of review row F11, in which a lane reset with
 ``rx_fclk`` stopped and released before the clock returns can leave the link waiting. It is a
 functional ECO, lane_restart, on release 1.2's routed layout. Its targets, with release 1.2's figures beside
-them, are in the README. Its release commit and run are pending.
+them, are in the README, with the figures of its development runs. Its release commit and run are
+pending.
 
 Release 1.2
 -----------
