@@ -708,8 +708,9 @@ test or run exists and passes.
        phase intervals, with the clock stopped only as long as the link
        reset needs. The bench's time is measured against its budget.
      - reset_link; the bench's twelve runs took 38.8 s in CI with nothing
-       beside them (ci-lr-1) and 43 s in signoff-19 with the sign-off
-       command's other checks beside them, over the 40 s budget
+       beside them (ci-lr-1), then 43.4 s in a later CI run on a slower
+       machine (ci-lr-3, 1.1's bench 37.3 s) and 43 s in signoff-19: over
+       the 40 s budget
      - Open
 
 Review of the release 1.3 change

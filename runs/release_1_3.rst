@@ -184,8 +184,12 @@ bench, and the stale acknowledge in ``make lane-restart-check-assertions``. The 
 ``rushlight_ctb_lane_restart`` in ``runs/signoff.csv`` come from this run (commit fa4e1ee).
 
 The bench's twelve runs took 43 s in this run, against the 40 s budget, with the sign-off command's
-other checks running at eight threads beside them; the same note will decide the figure in the
-release run. In CI's run with nothing beside it they took 38.8 s (ci-lr-1).
+other checks running at eight threads beside them. In a local CI run of commit ff5a060 from a clean
+clone with nothing beside it (ci-lr-3) they took 43.4 s, and 1.1's bench 37.3 s, where ci-lr-1 had
+measured 38.8 s and 31.9 s: the same benches ran about 15% slower on this session's machine, and
+1.3's stays about 16% slower than 1.1's. The bench time target is missed. 1.3's testbench patch adds
+about 9 us of the twelve runs' 220 us of simulated time (reset_link 10 to 16 us), so meeting the
+budget on this machine needs the runs shortened or made faster, which has not been tried.
 
 Mutant survivors
 ----------------
@@ -284,8 +288,8 @@ Not run and open
 
 - The release run of 1.1 and 1.3 together has not been made.
 - The insertion of the new flops misses the 120 ps target at SS (above).
-- The bench took 43 s in signoff-19, over its 40 s budget on a busy machine; the release run's
-  figure decides the target.
+- The bench took 43.4 s with nothing beside it (ci-lr-3) and 43 s in signoff-19, over its 40 s
+  budget: the bench time target is missed.
 - Mutants 1 and 104 still count as survivors in the sign-off mutant check; the lane testbench and
   the two planted faults catch them.
 - The stage's shift readings moved by 10 to 30 ps between sessions on the same database in one run

@@ -97,3 +97,4 @@ signoff-19,"make lane-restart-signoff-run with --record on a957a03 (1.3's config
 slack-lr-3,"make -j2 lane-restart-slack-moves: endpoints moved by more than 5 ps between 1.2's and 1.3's final DEFs in both modes (runs/slack_moves_1_3.txt)",,,,,,,,release_1_3.rst
 faults-lr-1,"signoff run --only faults of 1.3's configuration on 6faa207: 6 of 6, the two new faults for mutants 1 and 104 included",,,,,,,,release_1_3.rst
 reports-lr-1,"make lane-restart-reports on 1.3's layout: every row passes but the new flops' insertion at SS, 126.7 to 153.0 ps against 120 (FF 79.0 to 94.1 ps)",,,,,,,,release_1_3.rst
+ci-lr-3,".ci/run on a clean clone of ff5a060 with an empty HOME, nothing else running: 7 of 7 steps passed in 27 min 22 s; 1.3's bench 20 of 20 in 43.4 s (1.1's 37.3 s), over the 40 s budget",,,,,,,,release_1_3.rst

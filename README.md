@@ -57,7 +57,7 @@ rest from the runs named. They are not release figures until the release run.
 | check-pins | pass | 1.3's DEF and LEF abstract held to 1.0's pin tables | pass | own-lr-1 |
 | lane reset model | none | passes on the fix; fails on the 1.2 logic | pass: the fix at every ratio, 1.2's logic fails liveness, every listed variant fails | model-lr-3 |
 | faults | 9 of 9 | every listed fault fails its check | 4 of 4 in signoff-19; 6 of 6 with the two added for mutants 1 and 104 | signoff-19, faults-lr-1 |
-| bench time | 29.6 s (signoff-15) | within its 40 s budget | 43 s in signoff-19 (eight threads of other checks beside it); 38.8 s in CI's run with nothing beside it | signoff-19, ci-lr-1 |
+| bench time | 29.6 s (signoff-15) | within its 40 s budget | **missed**: 43.4 s in a CI run with nothing beside it (1.1's bench there 37.3 s) and 43 s in signoff-19; 38.8 s in an earlier CI run (1.1's 31.9 s) | ci-lr-3, signoff-19, ci-lr-1 |
 
 Every target of the specification, with its figure, is in [runs/releases.rst](runs/releases.rst)
 under Release 1.1 (signoff-13). Release 1.2 passed every one of them again on its own DEF
@@ -88,8 +88,8 @@ Open weaknesses:
   integration notes). Software that finds the link down after a lane clock restart asserts
   `link_rst_n` again. Release 1.3's fix is not signed off: its release run has not been made, the
   new flops are clocked from the lane's write-side leaves at up to 153.0 ps of insertion at SS
-  against the 120 ps limit (`make lane-restart-reports` fails), its bench took 43 s in signoff-19
-  against a budget of 40 s, and review rows Q4 (an untimed asynchronous assertion, argued harmless)
+  against the 120 ps limit (`make lane-restart-reports` fails), its bench took 43.4 s in a CI run
+  with nothing beside it against a budget of 40 s, and review rows Q4 (an untimed asynchronous assertion, argued harmless)
   and Q5 (synchronizer flops on the scan chains) stay open.
 - The lane's other write-side flops (write pointer, holding queue, synchronizers, done flag) read
   127.6 to 154.0 ps of `rx_fclk` insertion at SS on 1.2's layout. The target report read only the
