@@ -53,6 +53,57 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock siblings (ECO_CLOCK_SIBLING, a pattern of register names): a new or replaced flop in a scope
+# that holds registers of that pattern takes the clock leaf, place and fence of the nearest of them,
+# and a new flop also its chain link. In lane_restart the pattern names the receive lane's capture
+# flops, whose short tree the specification's insertion limit is written for. The innermost scope of
+# the flop's name that holds such registers counts.
+proc clock_siblings {name} {
+  global registers
+  set pattern $::env(ECO_CLOCK_SIBLING)
+  if {$pattern eq ""} {
+    return {}
+  }
+  set parts [split [lindex [split [plain $name] \$] 0] .]
+  for {set n [expr {[llength $parts] - 1}]} {$n > 0} {incr n -1} {
+    set scope "[join [lrange $parts 0 [expr {$n - 1}]] .]."
+    set length [string length $scope]
+    set found {}
+    dict for {key inst} $registers {
+      if {[string equal -length $length $scope $key] && [string match $pattern [string range $key $length end]]} {
+        lappend found $key
+      }
+    }
+    if {[llength $found]} {
+      return [lsort $found]
+    }
+  }
+  return {}
+}
+
+# Names sorted by the distance of their registers from an instance, the name breaking ties
+proc nearest {names inst} {
+  global registers
+  lassign [$inst getLocation] x0 y0
+  set keyed {}
+  foreach name $names {
+    lassign [[dict get $registers $name] getLocation] x y
+    lappend keyed [list [expr {abs($x - $x0) + abs($y - $y0)}] $name]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -index 1 $keyed]] {lindex $item 1}]
+}
+
+# A new cell joins the fence of the register whose place it takes
+proc join_fence {inst other} {
+  if {$::env(ECO_CLOCK_SIBLING) eq ""} {
+    return
+  }
+  set group [$other getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
+}
+
 # Cone file
 set cone_registers {}
 set cone_cells {}
@@ -122,7 +173,12 @@ foreach item $cone_registers {
   }
   set old [dict get $registers $name]
   set flop [odb::dbInst_create $block [$db findMaster $master] [escaped $instance]]
-  [$flop findITerm CLK] connect [[$old findITerm CLK] getNet]
+  set place $old
+  set siblings [clock_siblings $name]
+  if {[llength $siblings]} {
+    set place [dict get $registers [lindex [nearest $siblings $old] 0]]
+  }
+  [$flop findITerm CLK] connect [[$place findITerm CLK] getNet]
   set old_output [[$old findITerm QN] getNet]
   [$old findITerm QN] disconnect
   [$flop findITerm QN] connect $old_output
@@ -130,13 +186,15 @@ foreach item $cone_registers {
   foreach {pin net} $pins {
     [$flop findITerm $pin] connect [eco_net $net]
   }
-  lassign [$old getLocation] x y
+  lassign [$place getLocation] x y
   $flop setLocation $x $y
   $flop setPlacementStatus PLACED
+  join_fence $flop $place
   if {[[$old findITerm D] getNet] ne "NULL"} {
     lappend old_data [[[$old findITerm D] getNet] getName]
   }
-  note "Flop [$flop getName]: replaces [$old getName], clock leaf [[[$flop findITerm CLK] getNet] getName], off the chains"
+  set where [expr {$place eq $old ? "" : " and the place of [plain [$place getName]]"}]
+  note "Flop [$flop getName]: replaces [$old getName], clock leaf [[[$flop findITerm CLK] getNet] getName]$where, off the chains"
   lappend removed [$old getName]
   dict set replacement [$old getName] [$flop getName]
   odb::dbInst_destroy $old
@@ -303,7 +361,8 @@ proc chain_link {net} {
   return "NULL"
 }
 
-# New flops: the sibling's clock leaf, scan enable and place, and the chain link right after it. The
+# New flops: the sibling's clock leaf, scan enable and place, and the chain link right after it; with
+# clock siblings (above), the nearest of those to the cone's sibling stands in for it. The
 # second stage of a new synchronizer follows its own first stage instead, so that the first stage feeds
 # the second on the chain as well and can never end a chain.
 source $::env(FLOW_SCRIPTS)/scan_domains.tcl
@@ -321,6 +380,14 @@ foreach item $new_flops {
       set after $sibling
       set link [chain_link [[$other findITerm QN] getNet]]
     }
+  }
+  set siblings [clock_siblings [$flop getName]]
+  if {[llength $siblings] && $link eq "NULL"} {
+    set reference [lindex $candidates 0]
+    if {![dict exists $registers $reference]} {
+      error "sibling $reference of [$flop getName] is not in the database"
+    }
+    set candidates [nearest $siblings [dict get $registers $reference]]
   }
   foreach candidate $candidates {
     if {$link ne "NULL"} {
@@ -346,6 +413,7 @@ foreach item $new_flops {
   lassign [$other getLocation] x y
   $flop setLocation $x $y
   $flop setPlacementStatus PLACED
+  join_fence $flop $other
   set root [clock_root [$flop findITerm CLK]]
   if {$clock ne "" && $root ne $clock} {
     error "new flop [$flop getName] is clocked from $root on the leaf of $sibling, where synthesis clocks it from $clock"
@@ -484,6 +552,49 @@ if {$::env(ECO_ISOLATE_LOADS)} {
     $buffer setPlacementStatus PLACED
     lappend cells $buffer
     note "Net $name: [llength $pins] loads of the cone behind [$buffer getName]"
+  }
+}
+
+# With clock siblings, new logic whose outputs reach only the cells of one fence joins it, as the
+# floorplan's fences take the logic that only their registers read
+if {$::env(ECO_CLOCK_SIBLING) ne ""} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set joined 0
+    foreach inst $cells {
+      if {[$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set groups {}
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        if {[llength [[$iterm getNet] getBTerms]]} {
+          set inside 0
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {$load eq $iterm} {
+            continue
+          }
+          set group [[$load getInst] getGroup]
+          if {$group eq "NULL"} {
+            set inside 0
+          } else {
+            lappend groups [$group getName]
+          }
+        }
+      }
+      set groups [lsort -unique $groups]
+      if {$inside && [llength $groups] == 1} {
+        [$block findGroup [lindex $groups 0]] addInst $inst
+        incr joined
+        note "Cell [$inst getName] ([[$inst getMaster] getName]) joins the fence [lindex $groups 0]"
+      }
+    }
+    if {!$joined} {
+      break
+    }
   }
 }
 

@@ -19,6 +19,11 @@ LANE_RESTART_SETUP_GUARD := 2
 # on the worst shift path
 LANE_RESTART_ISOLATE_LOADS := 1
 
+# The new and replaced flops of each receive lane take the clock leaf, place and fence of the nearest
+# capture flop, whose short tree the specification's rx_fclk insertion limit is written for, and the new
+# ones follow it on the lane's chain
+LANE_RESTART_CLOCK_SIBLING := capture_word*
+
 # New flops of each receive lane, whose insertion the target report reads against the lane's limit
 LANE_RESTART_NEW_FLOPS := u_reset_ack_sync.sync_* u_write_reset_sync.sync_second*
 LANE_RESTART_TARGET_CASES := tests/cases/lane_restart_targets_new_flop_late.tcl
