@@ -40,7 +40,7 @@ rushlight_ctb_lane_restart,bench_read_cycles_per_line,4
 rushlight_ctb_lane_restart,bench_round_trip_cycles,128
 rushlight_ctb_lane_restart,bench_snoop_latency_cycles,7
 rushlight_ctb_lane_restart,bench_write_cycles_per_line,4
-rushlight_ctb_lane_restart,cell_area_um2,16093.1
+rushlight_ctb_lane_restart,cell_area_um2,16093.4
 rushlight_ctb_lane_restart,core_area_um2,39271.5
 rushlight_ctb_lane_restart,die_area_um2,40973.9
 rushlight_ctb_lane_restart,excepted_endpoints,10718
@@ -48,8 +48,8 @@ rushlight_ctb_lane_restart,exceptions,25
 rushlight_ctb_lane_restart,hold_slack_ns,0.003082
 rushlight_ctb_lane_restart,max_delays_ns,16.1333
 rushlight_ctb_lane_restart,period_ns,1.06667
-rushlight_ctb_lane_restart,power_mw,101.313
-rushlight_ctb_lane_restart,setup_slack_ns,0.03886
+rushlight_ctb_lane_restart,power_mw,101.312
+rushlight_ctb_lane_restart,setup_slack_ns,0.052369
 rushlight_ctb_lane_restart,synth_cells,81965
 rushlight_ctb_lane_restart,timed_endpoints,101459
-rushlight_ctb_lane_restart,wire_length_um,1.1408e+06
+rushlight_ctb_lane_restart,wire_length_um,1.14075e+06
