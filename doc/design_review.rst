@@ -710,7 +710,10 @@ test or run exists and passes.
      - reset_link; the bench's twelve runs took 38.8 s in CI with nothing
        beside them (ci-lr-1), then 43.4 s in a later CI run on a slower
        machine (ci-lr-3, 1.1's bench 37.3 s) and 43 s in signoff-19: over
-       the 40 s budget
+       the 40 s budget. Run bench-lr-3 timed the sign-off command's own
+       builds one run after another: 1.3's bench 42.6 s, release 1.2's
+       unchanged bench 40.7 s (29.6 s in signoff-15), so 1.3's patch adds
+       about 5% and the rest is the machine.
      - Open
 
 Review of the release 1.3 change
@@ -806,11 +809,15 @@ Findings of the release 1.3 development runs
        The lane's existing write-side flops read 127.6 to 154.0 ps on 1.2's
        layout; the target report had only ever read the capture flops.
      - Medium
-     - Planned: clock the new flops from the lane's capture leaf and repair
-       the hold that the earlier launch into the done flag needs.
-     - the target report's new flops rows (run reports-lr-1, missed at SS;
-       ``lane_restart_targets_new_flop_late``)
-     - Open
+     - The ECO stage's clock siblings (``ECO_CLOCK_SIBLING``): each new and
+       replaced flop takes the clock leaf, place and fence of the nearest
+       capture flop of its lane, and the new ones follow it on the lane's
+       chain. Four hold buffers (one a lane) repair the earlier launch into
+       the done flag; 66 cells added, the limit.
+     - the target report's new flops rows (run reports-lr-2: 87.9 to 92.5 ps
+       at SS, 48.5 to 51.3 ps at FF; reports-lr-1 had missed at SS);
+       ``lane_restart_targets_new_flop_late``; signoff-20
+     - Closed
    * - V2
      - Mutant 1 of 1.3's draw (the acknowledge synchronizer reset to 1)
        survives the bench: at the bench's clock ratio the done flag is low
@@ -837,3 +844,26 @@ Findings of the release 1.3 development runs
      - The picture counts tie cells as the netlist's.
      - ``make lane-restart-picture`` (62 marked)
      - Closed
+   * - V5
+     - A probe of the bench with the lanes' phases in two pairs half a
+       period apart (0.31, 0.54, 0.81 and 1.04 ns, so that two lanes share
+       each edge time) left the link in LINK_ALIGN for 3000 cycles after
+       reset_link's 15 ns restart of ``rx_fclk2``, under the sign-off
+       command's simulator. Every lane was ready and streaming, but the
+       alignment beats stood at the four FIFO heads in three of every four
+       core cycles (lanes 0 and 3, then lane 1, then none, then lane 2), so
+       the search's two quiet cycles never came. The search is the only way
+       out of LINK_ALIGN, which has no time-out, so the link stays down until
+       ``link_rst_n``. The integration notes say that a lane offset beyond
+       the aligner's reach makes the search fail and restart; here the
+       search never starts. The project's simulator passes the same probe
+       (the frame start on ``rx_fclk0`` and lane 2's falling edge coincide,
+       so event order decides lane 2's beat timing), and the cause of lane
+       2's extra FIFO delay was not traced.
+     - High
+     - None yet. A time-out in LINK_ALIGN that restarts the link, or a
+       search that starts while the heads never leave two quiet cycles,
+       would need an RTL change in a later release. The integration notes
+       name the case and the recovery by ``link_rst_n``.
+     - probe-lr-1 (a scratch copy of 1.3's testbench, not committed)
+     - Open
