@@ -7,10 +7,10 @@ released before the clock returns leaves the write half's done flag low for one 
 at the restart, which ``core_clk`` misses in about one phase in 16. The fix holds the done flag low
 until the read half's acknowledge returns through a two-flop synchronizer, clears both stages of the
 write half's reset synchronizer asynchronously, and restarts the read half's settling count in every
-cycle of a lane reset. This record covers the development runs of two sessions. The development
-sign-off run signoff-19 of release 1.3's configuration gave SIGNOFF PASS and wrote its record, but
-the release run has not been made and one target is missed (the insertion of the new flops, below),
-so 1.2 stays the release.
+cycle of a lane reset. This record covers the development runs of three sessions. The last development
+sign-off run, signoff-20, gave SIGNOFF PASS and wrote the record of release 1.3's configuration, but
+the release run has not been made and the bench time target is missed on this machine (below), so
+1.2 stays the release.
 
 Choice of the write reset synchronizer
 --------------------------------------
@@ -181,7 +181,8 @@ goal +29.45 ps); hold +3.08 ps at FF in both modes (1.2: +3.1 ps); workload powe
 check against the twice-patched RTL. The faults check caught the unsynchronized acknowledge in its
 crossings item ("stage 1 of 2 ... must feed" one flop), the revert and the uncorrectable hold in the
 bench, and the stale acknowledge in ``make lane-restart-check-assertions``. The record rows of
-``rushlight_ctb_lane_restart`` in ``runs/signoff.csv`` come from this run (commit fa4e1ee).
+``rushlight_ctb_lane_restart`` in ``runs/signoff.csv`` came from this run (commit fa4e1ee) until
+signoff-20 renewed them.
 
 The bench's twelve runs took 43 s in this run, against the 40 s budget, with the sign-off command's
 other checks running at eight threads beside them. In a local CI run of commit ff5a060 from a clean
@@ -189,7 +190,37 @@ clone with nothing beside it (ci-lr-3) they took 43.4 s, and 1.1's bench 37.3 s,
 measured 38.8 s and 31.9 s: the same benches ran about 15% slower on this session's machine, and
 1.3's stays about 16% slower than 1.1's. The bench time target is missed. 1.3's testbench patch adds
 about 9 us of the twelve runs' 220 us of simulated time (reset_link 10 to 16 us), so meeting the
-budget on this machine needs the runs shortened or made faster, which has not been tried.
+budget on this machine needs the runs shortened or made faster (section Bench time, below).
+
+Sign-off run signoff-20
+-----------------------
+
+``make lane-restart-signoff-run LANE_RESTART_SIGNOFF_ARGS=--record`` on commit 44f9db1 (eco-lr-5's
+layout, clock siblings), eight threads, took 2 hours 6 minutes with at most 13.1 GB, with the own
+steps (own-lr-2) and the slack moves (slack-lr-4) beside it after its bench check. It is the last
+development run of 1.3's configuration, and the record rows of ``rushlight_ctb_lane_restart`` in
+``runs/signoff.csv`` come from it (commit 4affd35). Excerpt of its output::
+
+  PASS  bench        20 of 20 items passed        (the runs took 46 s in all; over 40 s ...)
+  PASS  crossings    9 of 9 items passed          (synchroniser/g_rx_lane*.u_rx_lane.reset_seen: 4 crossings)
+  PASS  equiv        6 of 6 items passed
+  PASS  frozen       6 of 6 items passed          (placement: frozen.except allows 8 changes)
+  PASS  rtl          7 of 7 items passed          (63 of 74828 compare points on 20000 random cycles)
+  PASS  ir           2 of 2 items passed          (VDD 2.872 %, VSS 2.5416 %, at most 3)
+  PASS  mutants      2 of 2 items passed          (27 of 30 and 19 of 20 caught; survivors 1, 6, 11, 104)
+  PASS  goals        8 of 8 items passed
+  PASS  faults       6 of 6 items passed
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS rushlight_ctb_lane_restart: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Figures against release 1.2's release run signoff-18: func SS setup +61.5 ps (1.2: +61.5 ps; goal
++51.5 ps); the worst setup of every mode and corner +52.37 ps at shift SS, on the lane reset crossing
+``u_link_ctrl.lane_reset_n[0]`` to lane 0's ``write_gray[1]`` (1.2: +39.45 ps; signoff-19: +38.86
+ps; goal +29.45 ps); hold +3.08 ps at FF in both modes (1.2: +3.1 ps); workload power at TT
+101.31 mW (goal 102.0 mW); static drop 2.872% on VDD and 2.5416% on VSS. The faults check caught all
+six: the revert and the uncorrectable hold in the bench, the unsynchronized acknowledge in
+crossings, the stale acknowledge, the acknowledge reset to 1 and the holding queue shift in the
+lane testbench. The bench's twelve runs took 46 s, with the command's other checks beside them.
 
 Mutant survivors
 ----------------
@@ -221,13 +252,17 @@ survivors, since it runs only the bench.
 Endpoint slack moves against 1.2
 --------------------------------
 
-``make -j2 lane-restart-slack-moves`` (run slack-lr-3, ``runs/slack_moves_1_3.txt``) timed 1.2's
-and 1.3's final DEFs from their own extraction, one session a layout, mode and corner. Its first run
-stopped in func FF on a path pin that the timer gave three cells for; the script now takes every
-cell of a pin, and names the start's release (it had printed 1.1 for every ECO). Worst slacks of
-the two layouts in these sessions: func SS setup 65.6 and 65.6 ps, func FF hold 4.6 and 4.6 ps,
-shift SS setup 40.9 and 40.5 ps, shift FF hold -10.8 and -10.8 ps (the sessions' lane inputs
-reference, as for 1.2). Endpoints moved by more than 5 ps:
+``make -j2 lane-restart-slack-moves`` (``runs/slack_moves_1_3.txt``) times 1.2's and 1.3's final
+DEFs from their own extraction, one session a layout, mode and corner. On eco-lr-3's layout (run
+slack-lr-3, session 10) 1,928 endpoints had moved in func SS setup, 1,863 of them in the receive
+lanes' storage and holding queues through the new acknowledge flops' scan inputs on the QN nets of
+``held[0]`` and ``held[1]``. The script's first run there stopped in func FF on a path pin that the
+timer gave three cells for; it now takes every cell of a pin, and names the start's release.
+
+On eco-lr-5's layout (run slack-lr-4) the worst slacks in these sessions are: func SS setup 65.6 ps
+on both layouts, func FF hold 4.6 ps on both, shift SS setup 40.9 ps for 1.2 and 53.8 ps for 1.3,
+shift FF hold -12.7 ps on both (the sessions' lane inputs reference, as for 1.2). Endpoints moved by
+more than 5 ps:
 
 .. list-table::
    :header-rows: 1
@@ -236,26 +271,25 @@ reference, as for 1.2). Endpoints moved by more than 5 ps:
      - moved
      - main causes
    * - func SS setup
-     - 1,928
-     - 1,863 in the receive lanes' storage and holding queues, -5.0 to -23.4 ps, from the new
-       acknowledge flops' scan inputs on the QN nets of ``held[0]`` and ``held[1]`` (nets
-       ``_020750_``, ``_020761_``, ``_020764_``); 24 at the replaced write reset flops, -25.5 to
-       -60.1 ps, and 8 at cone cells, -54.5 to -109.9 ps; every moved endpoint keeps at least
-       229.8 ps of slack
+     - 51
+     - the cone cells before each lane's ``settle`` flops (-53.8 to -104.6 ps), the replaced write
+       reset flop, now at the lane's pins, before the read side's synchronizers and ``write_done``
+       (-26.4 to -72.6 ps), and the capture flops that now follow the acknowledge flops on the
+       chains (-17.1 to -22.5 ps); every moved endpoint keeps at least 318.7 ps
    * - func FF hold
-     - 55
-     - the replaced write reset flops (+8.2 to +28.6 ps), the cone cells (+12.7 to +34.1 ps) and the
-       acknowledge flops (-7.4 to -30.5 ps)
+     - 50
+     - ``write_done`` of each lane (-61.5 to -68.4 ps, to 5.0 to 8.8 ps, with the hold buffers), cone
+       cells and chain neighbours (up to +22.6 ps)
    * - shift SS setup
-     - 124
-     - the write half's reset nets behind the isolation buffers (``_025745_``, ``_028562_``: -5.5 to
-       -31.6 ps) and the cone cells; the worst shift path moved from +40.9 to +40.5 ps
+     - 143
+     - the write half's reset nets behind the isolation buffers (``_020601_``, ``_025745_``,
+       ``_025746_``, ``_028562_``: -57.8 to +32.4 ps); the worst shift path moved from +40.9 to
+       +53.8 ps
    * - shift FF hold
-     - 16
-     - cone cells and single nets, -27.8 to +34.1 ps
+     - 10
+     - cone cells and single nets, -18.2 to +14.8 ps
 
-No endpoint moved for a reason that the script could not find, and none of the moves reaches the
-worst path of a mode except the 0.4 ps at shift SS.
+No endpoint moved for a reason that the script could not find.
 
 Insertion of the new flops
 --------------------------
@@ -274,22 +308,94 @@ Gray copy, ``held``, the read pointer's synchronizer, the done flag, the overflo
 stage of the write reset synchronizer, 17 flops a lane) read 130.6, 127.6, 154.0 and 148.6 ps at
 SS: those sinks have been over 120 ps in every release, since the report has only ever read the
 capture flops (88.6 to 91.8 ps), for which the specification's section Receive lanes gives the
-limit. The new flops lie within the spread of their lane's existing write-side sinks, but not
-within the 120 ps, so the target stays open. The fix planned is to clock the new flops from the
-lane's capture leaf, with the hold repair that the earlier launch into ``write_done`` needs, followed
-by a new development run with ``--record``.
+limit. The new flops lay within the spread of their lane's existing write-side sinks, but not
+within the 120 ps.
 
-``make lane-restart-check-cases-targets`` ran its case (lane 2's second acknowledge flop 60 ps late)
-and saw the expected row fail; while the layout misses the row anyway, that case cannot show that
-it is the case that fails it.
+The layout picture and the ECO's report showed why they sat so late: the stage put each new flop
+on its sibling's place inside the lane's fence, but the new cells belonged to no fence, so detailed
+placement moved them out of the exclusive region, 28 um west of their leaf (lane 0's at x = 199 um,
+its ``held`` flops at 228 um), and the leaf's wire grew to reach them.
+
+The ECO stage now has clock siblings (``ECO_CLOCK_SIBLING``, a pattern of register names; unset for
+lane_errors, whose final DEF is unchanged, ``make lane-errors-digest``): a new or replaced flop in a
+scope that holds registers of the pattern takes the clock leaf, place and fence of the nearest of
+them, and a new flop also its chain link, and new logic whose outputs reach only one fence's cells
+joins that fence, as the floorplan's fences take the logic that only their registers read.
+lane_restart sets it to ``capture_word*``. In run eco-lr-5 each lane's two acknowledge flops and its
+replaced write reset flop stand on the capture leaf (``clknet_rx_capture0`` to ``3``) beside the
+capture flops at the lane's pins, and the acknowledge flops follow a capture flop on the lane's
+chain (895 flops, as before). Every isolation buffer and 20 of the 21 logic cells joined their lanes'
+fences; the tie cell, whose loads are in every lane, did not, and detailed placement moved it
+47.5 um from its first spot, the farthest of the four new cells that it moved over 12 rows. The earlier launch into the done flag cost func FF hold -13.4 ps after the edit, and
+the repair added one hold buffer a lane (func FF hold +5.1 ps after it, the start's figure). In the
+stage's own timing shift SS setup read +5.3 ps after the edit and +29.9 ps after one repair buffer
+(eco-lr-3: +14.1 ps), against the goal of +7.8 ps; func SS setup +49.1 ps, as before.
+
+eco-lr-5 against its start: 66 cells added (the 61 of the edit, four hold buffers and one shift
+repair buffer), exactly the limit of twice the cone of 33; 8 removed, the same 8 as before; none
+resized or moved. ``make lane-restart-reports`` (run reports-lr-2) passed every row: the new flops
+read 87.9, 90.7, 89.2 and 92.5 ps at SS in lanes 0 to 3 (FF 48.5 to 51.3 ps), the capture flops
+89.2 to 92.5 ps with a spread of 2.7 to 2.9 ps (1.2: 88.6 to 91.8 ps, 2.4 to 2.8 ps), since each
+capture leaf now drives three more sinks.
+
+``make lane-restart-check-cases-targets`` runs its case (lane 2's second acknowledge flop 60 ps
+late) on this layout, where the new flops' rows pass, so the case now shows that the row it
+changes is the row that fails (run own-lr-2).
+
+Bench time
+----------
+
+Run bench-lr-3 ran the bench binaries that the sign-off command had built for 1.3's configuration
+(signoff-19) and for release 1.2's, each run after the other with nothing else of the project's
+running: 1.3's twelve runs took 42.6 s and 1.2's 40.7 s. Release 1.2's bench, unchanged since its
+signoff-15 reading of 29.6 s, is itself over the budget on this session's machine, so 1.3's patch
+adds about 5% and the machine's speed the rest. Repeated runs of one binary differ by up to 20%.
+
+A profile of the workload run (``perf``) and a count of the reset_core run (``valgrind
+--tool=callgrind``) put 64% of the time in code that evaluates the design (its logic and the
+simulator's 272 triggers for its clocks and gated clocks), 12% in the testbench's processes, 11% in
+code that mixes both and the rest in the simulator's library. The design evaluates about 9.4 times a nanosecond, eight of them at the four lanes'
+``rx_fclk`` edges, which lie at four different phases. Two probes on scratch copies of the
+testbench, not committed:
+
+- probe-lr-1: the lane phases in two pairs half a period apart (0.31, 0.54, 0.81 and 1.04 ns), so
+  that two lanes share each edge time, made the runs 7 to 16% faster, but reset_link failed
+  (design review row V5, below), the snoop latency probe's edge margins would have to be worked out
+  again, and the frame start on ``rx_fclk0`` would coincide with lane 2's falling edge.
+- probe-lr-2: the lanes' data held while idle instead of random gave no measurable change.
+
+Most of each long run is random or swept traffic: the snoop run's contention phase is 22 of its
+26.5 us of simulated time, the races run's request and snoop sweep 19 of 30 us, and the evict run's
+dirty victims 14 of 31 us. Cutting a fifth of the bench's 220 us, the margin that this machine's
+variation asks for, would take a large share of that traffic, with the 30-mutant draw caught 27
+times against a bar of 26. The bench was not changed, and the bench time target stays missed on
+this machine.
+
+Probe of other lane phases
+--------------------------
+
+In probe-lr-1 the run reset_link failed at its 15 ns restart of ``rx_fclk2``: the link stayed in
+LINK_ALIGN for 3000 cycles ("link not up 3000 cycles after the lane clocks run"). A trace of the
+same scratch bench showed the lane reset handshake complete (every lane ready) and every lane
+streaming, with the alignment beats at the four FIFO heads in a fixed pattern of four core cycles:
+lanes 0 and 3, then lane 1, then none, then lane 2. The aligner starts its search only after two
+quiet cycles, so it never started, and LINK_ALIGN has no other way out. The project's simulator
+passes the same scratch bench, also with the frame start delayed by 1 ps; in this phase set the
+frame start on ``rx_fclk0`` coincides with lane 2's falling edge, so event order decides when lane
+2's beats are driven. Why lane 2's alignment beats reached its FIFO head one cycle before those of
+lanes 0 and 3 (or three after them) was not traced. The
+design review lists the state as row V5 (High, open); the integration notes name it and the
+recovery by ``link_rst_n``.
 
 Not run and open
 ----------------
 
 - The release run of 1.1 and 1.3 together has not been made.
-- The insertion of the new flops misses the 120 ps target at SS (above).
-- The bench took 43.4 s with nothing beside it (ci-lr-3) and 43 s in signoff-19, over its 40 s
-  budget: the bench time target is missed.
+- The bench took 43.4 s with nothing beside it (ci-lr-3), 43 s in signoff-19 and 42.6 s in
+  bench-lr-3, over its 40 s budget: the bench time target is missed on this machine, where
+  release 1.2's unchanged bench takes 40.7 s.
+- Design review row V5: with other lane phases the link can stay in LINK_ALIGN after a lane clock
+  restart, since LINK_ALIGN has no time-out (probe-lr-1, not traced to its cause).
 - Mutants 1 and 104 still count as survivors in the sign-off mutant check; the lane testbench and
   the two planted faults catch them.
 - The stage's shift readings moved by 10 to 30 ps between sessions on the same database in one run

@@ -15,10 +15,10 @@ the specification's lock, with an empty HOME. Only SIGNOFF PASS is signed off.
      - verdict
    * - 1.3 (ECO lane_restart)
      - pending
-     - signoff-19 (development)
-     - not released: the development run signoff-19 gave SIGNOFF PASS and wrote the record, but the
-       release run has not been made and the new flops' insertion target is missed (run record
-       Release 1.3)
+     - signoff-20 (development)
+     - not released: the development run signoff-20 gave SIGNOFF PASS and wrote the record, but the
+       release run has not been made and the bench time target is missed on this machine (run
+       record Release 1.3)
    * - 1.2 (ECO lane_errors)
      - f7315aa
      - signoff-18
@@ -385,6 +385,8 @@ Release 1.1 has these known weaknesses:
 * The stale READ of F9 is reached by the bench only from seed 2 (review row F9, testbench notes).
 * The aligner needs the receive lanes within about one core cycle of each other, derived and not
   simulated beyond 0.66 ns (integration notes, Lane offset).
+* The aligner's search never starts when alignment beats stand at the FIFO heads in three of every
+  four cycles, and LINK_ALIGN has no time-out (design review row V5, found in release 1.3's runs).
 * The routed ECO's final check for unbuffered ports (``flow/eco.tcl``) has not been seen to fail on a
   bad input.
 

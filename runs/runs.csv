@@ -98,3 +98,11 @@ slack-lr-3,"make -j2 lane-restart-slack-moves: endpoints moved by more than 5 ps
 faults-lr-1,"signoff run --only faults of 1.3's configuration on 6faa207: 6 of 6, the two new faults for mutants 1 and 104 included",,,,,,,,release_1_3.rst
 reports-lr-1,"make lane-restart-reports on 1.3's layout: every row passes but the new flops' insertion at SS, 126.7 to 153.0 ps against 120 (FF 79.0 to 94.1 ps)",,,,,,,,release_1_3.rst
 ci-lr-3,".ci/run on a clean clone of ff5a060 with an empty HOME, nothing else running: 7 of 7 steps passed in 27 min 22 s; 1.3's bench 20 of 20 in 43.4 s (1.1's 37.3 s), over the 40 s budget",,,,,,,,release_1_3.rst
+eco-lr-5,"ECO lane_restart with the stage's clock siblings (capture_word*): new and replaced flops on the lane's capture leaf and fence, 66 cells added (4 hold buffers, 1 shift repair buffer), 8 removed, none moved; 1.2's final DEF unchanged (make lane-errors-digest)",+49.1,,+5.1,,0,,,release_1_3.rst
+reports-lr-2,"make lane-restart-reports on eco-lr-5's layout: every row passes; new flops 87.9 to 92.5 ps at SS (FF 48.5 to 51.3 ps), capture 89.2 to 92.5 ps, spread 2.7 to 2.9 ps",,,,,,,,release_1_3.rst
+bench-lr-3,"the sign-off command's bench builds of 1.3's configuration (signoff-19) and of release 1.2's run one after another: 42.6 s and 40.7 s for the twelve runs",,,,,,,,release_1_3.rst
+probe-lr-1,"scratch copy of 1.3's testbench with lane phases 0.31/0.54/0.81/1.04 ns: runs 7 to 16% faster; reset_link stays in LINK_ALIGN after the 15 ns restart (design review V5); the project's simulator passes it",,,,,,,,release_1_3.rst
+probe-lr-2,"scratch copy of 1.3's testbench with the lanes' idle data held instead of random: no measurable gain",,,,,,,,release_1_3.rst
+slack-lr-4,"make -j2 lane-restart-slack-moves on eco-lr-5: 51, 50, 143 and 10 endpoints moved by more than 5 ps in func SS, func FF, shift SS and shift FF (runs/slack_moves_1_3.txt)",,,,,,,,release_1_3.rst
+own-lr-2,"own steps on eco-lr-5's layout: check-cases-targets (the late new flop case fails its row as expected), cell-kinds, scan-sim (40 chains, 23,985 flops), reset-check, handoff, check-pins, check-assertions, model, picture (66 cells marked)",,,,,,,,release_1_3.rst
+signoff-20,"make lane-restart-signoff-run with --record on 44f9db1 (1.3's configuration with clock siblings, eight threads, 2 h 6 min, 13.1 GB): SIGNOFF PASS, func SS +61.5 ps, worst setup +52.4 ps (shift SS), hold +3.1 ps, record written; bench 46 s, mutants 27 of 30 and 19 of 20, faults 6 of 6",+52.4,,+3.1,,,16093.4,,release_1_3.rst

@@ -9,18 +9,17 @@ and `TRACKER_ENTRIES` = 33.
 
 ![Routed layout with the cells coloured by unit and the cells of the ECO lane_restart marked in white: directory SRAMs D0 to D3 on the north edge, line-buffer SRAMs L0 to L7 on the south edge](doc/layout.png)
 
-The picture is the routed layout of release 1.3's ECO (run eco-lr-4, `make lane-restart-picture`),
+The picture is the routed layout of release 1.3's ECO (run eco-lr-5, `make lane-restart-picture`),
 with each cell coloured by the unit whose registers it feeds. The cells that the ECO added to 1.2's
-layout are drawn as white squares larger than a cell, so that they show at this scale (62 marked,
-as the ECO's report counts; the tie cell among them was left out before the picture took tie cells
-as the netlist's). Every layout since
+layout are drawn as white squares larger than a cell, so that they show at this scale (66 marked,
+as the ECO's report counts, most of them in the receive lanes' fences on the east edge). Every layout since
 release 1.0 keeps its outline, pins and macro places, and release 1.2 added 491 cells to 1.1's.
 
 ## Releases
 
 | release | commit | sign-off run | verdict |
 |---|---|---|---|
-| 1.3 (ECO lane_restart) | pending | signoff-19 (development, fa4e1ee's record) | not released: SIGNOFF PASS in the development run, but its release run has not been made and the new flops' insertion target is missed |
+| 1.3 (ECO lane_restart) | pending | signoff-20 (development, 4affd35's record) | not released: SIGNOFF PASS in the development run, but its release run has not been made and the bench time target is missed on this machine |
 | 1.2 (ECO lane_errors) | f7315aa | signoff-18 | **SIGNOFF PASS** under `--release` for both configurations; the signed-off release |
 | 1.1 | 8ee5851 | signoff-13 | **SIGNOFF PASS** under `--release`; signed off again in signoff-18 |
 | 1.0.1 | 5912c27 | signoff-11 | SIGNOFF PASS under `--release` |
@@ -30,7 +29,7 @@ Release 1.3 fixes the lane clock restart fault of design review row F11 as a fun
 lane_restart, on release 1.2's routed layout ([eco/lane_restart/](eco/lane_restart), sign-off
 configuration `signoff/rushlight_ctb_lane_restart.toml`). In that fault a lane reset with `rx_fclk`
 stopped and released before the clock returns can leave the link waiting. Its development runs are
-in the run record Release 1.3, among them the sign-off run signoff-19, which passed and wrote the
+in the run record Release 1.3, among them the sign-off run signoff-20, which passed and wrote the
 record of its configuration. Release 1.2
 added the register LANE_ERRORS as the ECO lane_errors on 1.1's routed database
 ([eco/lane_errors/](eco/lane_errors)). Both ECOs run the common ECO stage of [eco/](eco).
@@ -40,24 +39,24 @@ Each release's scope, runs, figures and weaknesses are in [runs/releases.rst](ru
 
 The 1.2 figures come from the release run signoff-18 on commit f7315aa, except the bench time, which
 is signoff-15's. The 1.3 figures come from development runs (run record Release 1.3): the sign-off
-figures from signoff-19 on commit a957a03, whose layout is unchanged at this README's commit, the
+figures from signoff-20 on commit 44f9db1, whose layout is unchanged at this README's commit, the
 rest from the runs named. They are not release figures until the release run.
 
 | item | 1.2 (signoff-18) | 1.3 target | 1.3 measured | run |
 |---|---|---|---|---|
-| `[frozen]` against 1.2's final DEF | | ports, pins, pin order and outline unchanged; cells_moved 0; removals only of dead cells, listed with the reason | pass (6 of 6): 8 dead cells under `except`, none moved | signoff-19 |
-| cells added | | at most twice the cone | 62, against 66 (cone of 33 new cells) | eco-lr-3, runs/cell_kinds_1_3.txt |
-| sign-off setup, func SS | +61.5 ps | at or above +51.5 ps | +61.5 ps | signoff-19 |
-| sign-off setup, worst of every mode and corner (shift SS, the lane reset crossing) | +39.45 ps | at or above +29.45 ps | +38.86 ps (shift SS) | signoff-19 |
-| sign-off hold, every mode and corner | +3.1 ps | at or above 0 | +3.08 ps | signoff-19 |
-| every mission target, the per-lane report, the ±50 ps transmit goal | pass | pass on 1.3's DEF, the new flops within their lanes' insertion limit | **missed**: every other row passes (capture insertion 88.6 to 91.8 ps, transmit skew -24.8 to +25.5 ps), but the new flops read 126.7 to 153.0 ps at SS against 120 ps | reports-lr-1 |
-| workload power, TT; static drop VDD / VSS | 101.3 mW; 2.87% / 2.54% | at or below 102.0 mW; at or below 3% | 101.31 mW; 2.872% / 2.542% | signoff-19 |
-| equiv and rtl | pass | pass against the twice-patched RTL and its netlist | pass | signoff-19 |
-| scan | 40 chains | every chain passes `make scan-sim` on 1.3's netlist, one clock domain each; chain table renewed | pass, receive chains 895; table in the integration notes | own-lr-1 |
-| check-pins | pass | 1.3's DEF and LEF abstract held to 1.0's pin tables | pass | own-lr-1 |
-| lane reset model | none | passes on the fix; fails on the 1.2 logic | pass: the fix at every ratio, 1.2's logic fails liveness, every listed variant fails | model-lr-3 |
-| faults | 9 of 9 | every listed fault fails its check | 4 of 4 in signoff-19; 6 of 6 with the two added for mutants 1 and 104 | signoff-19, faults-lr-1 |
-| bench time | 29.6 s (signoff-15) | within its 40 s budget | **missed**: 43.4 s in a CI run with nothing beside it (1.1's bench there 37.3 s) and 43 s in signoff-19; 38.8 s in an earlier CI run (1.1's 31.9 s) | ci-lr-3, signoff-19, ci-lr-1 |
+| `[frozen]` against 1.2's final DEF | | ports, pins, pin order and outline unchanged; cells_moved 0; removals only of dead cells, listed with the reason | pass (6 of 6): 8 dead cells under `except`, none moved | signoff-20 |
+| cells added | | at most twice the cone | 66, against 66 (cone of 33 new cells; four of them hold buffers for the new flops' earlier clock) | eco-lr-5, runs/cell_kinds_1_3.txt |
+| sign-off setup, func SS | +61.5 ps | at or above +51.5 ps | +61.5 ps | signoff-20 |
+| sign-off setup, worst of every mode and corner (shift SS, the lane reset crossing) | +39.45 ps | at or above +29.45 ps | +52.37 ps (shift SS) | signoff-20 |
+| sign-off hold, every mode and corner | +3.1 ps | at or above 0 | +3.08 ps | signoff-20 |
+| every mission target, the per-lane report, the ±50 ps transmit goal | pass | pass on 1.3's DEF, the new flops within their lanes' insertion limit | pass: the new flops 87.9 to 92.5 ps at SS on the capture leaves (reports-lr-1: 126.7 to 153.0 ps), capture insertion 89.2 to 92.5 ps, spread 2.7 to 2.9 ps | reports-lr-2 |
+| workload power, TT; static drop VDD / VSS | 101.3 mW; 2.87% / 2.54% | at or below 102.0 mW; at or below 3% | 101.31 mW; 2.872% / 2.542% | signoff-20 |
+| equiv and rtl | pass | pass against the twice-patched RTL and its netlist | pass | signoff-20 |
+| scan | 40 chains | every chain passes `make scan-sim` on 1.3's netlist, one clock domain each; chain table renewed | pass, receive chains 895; table in the integration notes | own-lr-2 |
+| check-pins | pass | 1.3's DEF and LEF abstract held to 1.0's pin tables | pass | own-lr-2 |
+| lane reset model | none | passes on the fix; fails on the 1.2 logic | pass: the fix at every ratio, 1.2's logic fails liveness, every listed variant fails | model-lr-3, own-lr-2 |
+| faults | 9 of 9 | every listed fault fails its check | 6 of 6, the two for mutants 1 and 104 included | signoff-20 |
+| bench time | 29.6 s (signoff-15) | within its 40 s budget | **missed** on this machine: 42.6 s run after run (1.2's unchanged bench 40.7 s there), 43.4 s in a CI run with nothing beside it, 46 s in signoff-20; 38.8 s in an earlier session's CI run | bench-lr-3, ci-lr-3, signoff-20, ci-lr-1 |
 
 Every target of the specification, with its figure, is in [runs/releases.rst](runs/releases.rst)
 under Release 1.1 (signoff-13). Release 1.2 passed every one of them again on its own DEF
@@ -86,15 +85,20 @@ Open weaknesses:
 
 - The lane clock restart fault is in the RTL of releases 1.0 to 1.2 (design review row F11,
   integration notes). Software that finds the link down after a lane clock restart asserts
-  `link_rst_n` again. Release 1.3's fix is not signed off: its release run has not been made, the
-  new flops are clocked from the lane's write-side leaves at up to 153.0 ps of insertion at SS
-  against the 120 ps limit (`make lane-restart-reports` fails), its bench took 43.4 s in a CI run
-  with nothing beside it against a budget of 40 s, and review rows Q4 (an untimed asynchronous assertion, argued harmless)
-  and Q5 (synchronizer flops on the scan chains) stay open.
+  `link_rst_n` again. Release 1.3's fix is not signed off: its release run has not been made, its
+  bench takes 42.6 to 46 s on this machine against a budget of 40 s (release 1.2's own bench takes
+  40.7 s here), and review rows Q4 (an untimed asynchronous assertion, argued harmless) and Q5
+  (synchronizer flops on the scan chains) stay open.
+- Design review row V5 (High, open): a probe of the bench with other lane phases left the link in
+  LINK_ALIGN after a lane clock restart. The aligner's search needs two cycles with no alignment
+  beat at any lane's FIFO head, and LINK_ALIGN has no time-out, so the link stays down until
+  `link_rst_n` (integration notes, Lane offset). The cause of the lane's extra delay was not traced,
+  and no release changes the aligner.
 - The lane's other write-side flops (write pointer, holding queue, synchronizers, done flag) read
-  127.6 to 154.0 ps of `rx_fclk` insertion at SS on 1.2's layout. The target report read only the
-  capture flops, for which the specification's section Receive lanes sets the 120 ps, in every
-  release so far (run record Release 1.3).
+  127.6 to 154.0 ps of `rx_fclk` insertion at SS. The target report reads the capture flops, for
+  which the specification's section Receive lanes sets the 120 ps, and 1.3's new flops, which now
+  share the capture leaves (run record Release 1.3).
+- Release 1.3 adds 66 cells, exactly twice its cone: no room is left for a further repair in it.
 - Mutants 1 and 104 of 1.3's draw survive its bench; the lane testbench and two planted faults
   catch them (run record Release 1.3).
 - From 1.1 (runs/releases.rst, Release 1.1, and the run record Release 1.1): hold buffers at SRAM
