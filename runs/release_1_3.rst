@@ -391,8 +391,10 @@ Not run and open
 ----------------
 
 - The release run of 1.1 and 1.3 together has not been made.
-- The bench took 43.4 s with nothing beside it (ci-lr-3), 43 s in signoff-19 and 42.6 s in
-  bench-lr-3, over its 40 s budget: the bench time target is missed on this machine, where
+- The bench took 43.4 s with nothing beside it (ci-lr-3), 43 s in signoff-19, 42.6 s in
+  bench-lr-3, 46 s in signoff-20 and 44 s in a CI run of commit 42f751e from a clean clone with an
+  empty HOME and nothing beside it (ci-lr-4, 7 of 7 steps passed in 25 min 20 s), over its 40 s
+  budget: the bench time target is missed on this machine, where
   release 1.2's unchanged bench takes 40.7 s.
 - Design review row V5: with other lane phases the link can stay in LINK_ALIGN after a lane clock
   restart, since LINK_ALIGN has no time-out (probe-lr-1, not traced to its cause).

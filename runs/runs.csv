@@ -106,3 +106,4 @@ probe-lr-2,"scratch copy of 1.3's testbench with the lanes' idle data held inste
 slack-lr-4,"make -j2 lane-restart-slack-moves on eco-lr-5: 51, 50, 143 and 10 endpoints moved by more than 5 ps in func SS, func FF, shift SS and shift FF (runs/slack_moves_1_3.txt)",,,,,,,,release_1_3.rst
 own-lr-2,"own steps on eco-lr-5's layout: check-cases-targets (the late new flop case fails its row as expected), cell-kinds, scan-sim (40 chains, 23,985 flops), reset-check, handoff, check-pins, check-assertions, model, picture (66 cells marked)",,,,,,,,release_1_3.rst
 signoff-20,"make lane-restart-signoff-run with --record on 44f9db1 (1.3's configuration with clock siblings, eight threads, 2 h 6 min, 13.1 GB): SIGNOFF PASS, func SS +61.5 ps, worst setup +52.4 ps (shift SS), hold +3.1 ps, record written; bench 46 s, mutants 27 of 30 and 19 of 20, faults 6 of 6",+52.4,,+3.1,,,16093.4,,release_1_3.rst
+ci-lr-4,".ci/run on a clean clone of 42f751e with an empty HOME, nothing else running: 7 of 7 steps passed in 25 min 20 s; 1.3's bench 20 of 20 in 44 s (1.1's under 40 s, no note), over the 40 s budget",,,,,,,,release_1_3.rst

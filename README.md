@@ -56,7 +56,7 @@ rest from the runs named. They are not release figures until the release run.
 | check-pins | pass | 1.3's DEF and LEF abstract held to 1.0's pin tables | pass | own-lr-2 |
 | lane reset model | none | passes on the fix; fails on the 1.2 logic | pass: the fix at every ratio, 1.2's logic fails liveness, every listed variant fails | model-lr-3, own-lr-2 |
 | faults | 9 of 9 | every listed fault fails its check | 6 of 6, the two for mutants 1 and 104 included | signoff-20 |
-| bench time | 29.6 s (signoff-15) | within its 40 s budget | **missed** on this machine: 42.6 s run after run (1.2's unchanged bench 40.7 s there), 43.4 s in a CI run with nothing beside it, 46 s in signoff-20; 38.8 s in an earlier session's CI run | bench-lr-3, ci-lr-3, signoff-20, ci-lr-1 |
+| bench time | 29.6 s (signoff-15) | within its 40 s budget | **missed** on this machine: 42.6 s run after run (1.2's unchanged bench 40.7 s there), 44 s in a CI run of 42f751e with nothing beside it, 46 s in signoff-20; 38.8 s in an earlier session's CI run | bench-lr-3, ci-lr-4, signoff-20, ci-lr-1 |
 
 Every target of the specification, with its figure, is in [runs/releases.rst](runs/releases.rst)
 under Release 1.1 (signoff-13). Release 1.2 passed every one of them again on its own DEF
