@@ -302,7 +302,10 @@ the directory initialization runs, which takes 256 core cycles after the
 synchronized release of ``core_rst_n``. REQ credits also stop after a fatal
 link error. On each outbound channel the bridge counts the credits that the
 fabric grants, holds at most 15, and sends a flit only against a credit.
-Flits on one channel may be sent in consecutive cycles.
+The fabric grants its first credit on each outbound channel no earlier than
+the second ``core_clk`` rising edge after the release of ``core_rst_n``,
+because the bridge counts ``lcrdv`` from the third edge on and loses a credit
+sampled earlier. Flits on one channel may be sent in consecutive cycles.
 
 Flit formats
 ------------
@@ -553,8 +556,9 @@ ReadNoSnp and WriteNoSnpFull never change the directory and never snoop the
 CPU. A ReadNoSnp reads the directory only to choose the kind of its READ.
 Software must not use them on a sector that the CPU caches or has a request
 on. They take a tracker entry and are ordered against other requests and
-snoops to the same line like any request, but they never join a read or merge
-with a write.
+snoops to the same line like any request. A ReadNoSnp joins only an entry made
+by a ReadNoSnp, and a WriteNoSnpFull merges only into one made by a
+WriteNoSnpFull.
 
 CleanUnique discards the line that its READ returns. If a snoop took the CPU's
 shared copy while the CleanUnique was outstanding, the CPU ends in I while the
@@ -585,8 +589,10 @@ of one entry never share a DBID or a CompAck TxnID.
 
 For a snoop TxnID, ``evict`` is 1 for a back-invalidation of a directory
 victim and 0 for an upstream snoop, and ``index`` is the eviction table or
-snoop table index. For example, sector 1 of tracker entry 9 has DBID 0x13, and
-the sector 0 snoop of snoop table entry 3 has TxnID 0x86.
+snoop table index. The snoop table is indexed by the SNOOP's snoop ID, so the
+sector snoops of an upstream snoop carry that ID. For example, sector 1 of
+tracker entry 9 has DBID 0x13, and the sector 0 snoop of snoop table entry 3
+has TxnID 0x86.
 
 Snoops to the CPU
 -----------------
@@ -598,10 +604,11 @@ becomes SnpCleanInvalid. A directory victim gets SnpCleanInvalid on both
 sectors. RetToSrc is always 0.
 
 The CPU answers each sector snoop with SnpResp or with SnpRespData (two flits,
-DataID 0 and 2), using the snoop's TxnID. A sector answered with SnpRespData
-is in the mask of the merged upstream response or eviction write, whatever
-its Resp. After SnpShared the CPU keeps the sector shared when Resp[1:0] is
-not I (0b00). After SnpUnique or SnpCleanInvalid the sector is invalid.
+DataID 0 and 2 in either order), using the snoop's TxnID. A sector answered
+with SnpRespData is in the mask of the merged upstream response or eviction
+write, whatever its Resp. After SnpShared the CPU keeps the sector shared when
+Resp[1:0] is not I (0b00). After SnpUnique or SnpCleanInvalid the sector is
+invalid.
 
 The bridge does not track shared dirty copies. A CPU that holds a snooped
 sector dirty must therefore answer with SnpRespData and pass the dirty data,
@@ -1101,7 +1108,9 @@ DERR and all poison bits set, for both sectors.
 LINK_ERROR means the accelerator saw an uncorrectable error on a transmit
 lane. It does not start a link reset. The bridge sets STATUS bit 2 and stops
 granting REQ credits. Requests already accepted complete if they can, and RSP
-and DAT credits and snoops continue. The state lasts until ``core_rst_n``.
+and DAT credits and snoops continue. A request that the fabric sends
+afterwards against a REQ credit granted earlier is accepted and completes like
+the others. The state lasts until ``core_rst_n``.
 
 
 Register port
@@ -1221,12 +1230,15 @@ Resets
 Each reset pin may be asserted at any time, asynchronously to every clock.
 A two-flop synchronizer in the pin's domain clears its first flop at once, so
 the domain reset falls at the next clock edge of the domain, and the
-registers, which have synchronous resets, clear at the edge after. From that
-second edge on, and until two edges after the pin is released, no port
-accepts a transfer. The bridge then grants no CHI credit, sends no CHI flit
-or transmit valid, raises no ``reg_ack`` and ignores lane valids. Outputs
-launched at the first edge may still carry a transfer, which the partners,
-reset with the bridge, ignore.
+registers, which have synchronous resets, clear at the edge after. Under
+``core_rst_n``, from that second edge on and until two edges after the pin is
+released, no port accepts a transfer. The bridge then grants no CHI credit,
+sends no CHI flit or transmit valid, raises no ``reg_ack`` and ignores lane
+valids. Outputs launched at the first edge may still carry a transfer, which
+the partners, reset with the bridge, ignore. Under ``reg_rst_n`` this holds
+for the register port alone. Under ``link_rst_n`` the CHI port works on and
+the transmit lanes send LINK_RESET frames back to back (see Link reset and
+replay).
 
 .. list-table::
    :header-rows: 1
@@ -1292,8 +1304,11 @@ Requests against a live entry
    * - WriteBackFull of the other sector, the entry's WRITE from a
        WriteBackFull not yet launched
      - Merges into the entry, one WRITE with both sectors
-   * - ReadNoSnp or WriteNoSnpFull
-     - Waits until the entry is released
+   * - ReadNoSnp of the other sector, the entry made by a ReadNoSnp
+     - Joins the entry
+   * - WriteNoSnpFull of the other sector, the entry's WRITE from a
+       WriteNoSnpFull not yet launched
+     - Merges into the entry, one WRITE with both sectors
    * - Any other request to the line
      - Waits until the entry is released
    * - Evict
@@ -1303,12 +1318,13 @@ Requests against a live entry
    * - Any request to a line with a live upstream snoop
      - Waits until that snoop's response has been sent upstream
 
-Only CPU requests join or merge, and only into an entry made by a CPU
-request. A request of any kind to a line with a live upstream snoop waits
-until the snoop's response has been sent upstream, so a READ for that line
-always follows the snoop's response on the transmit lanes. The accelerator
-still holds a READ that arrives while its own snoop for that line is
-outstanding, until the snoop's response arrives.
+CPU requests join or merge only into an entry made by a CPU request, and
+ReadNoSnp and WriteNoSnpFull, from any requester, only into an entry made by
+the same opcode. A request of any kind to a line with a live upstream snoop
+waits until the snoop's response has been sent upstream, so a READ for that
+line always follows the snoop's response on the transmit lanes. The
+accelerator still holds a READ that arrives while its own snoop for that line
+is outstanding, until the snoop's response arrives.
 
 For a merged write, both sectors' data flits may arrive in any order,
 interleaved, and the WRITE is launched when all sectors in the entry have

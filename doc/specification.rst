@@ -85,8 +85,11 @@ Non-snooping accesses
 
 ReadNoSnp and WriteNoSnpFull never change the directory and never snoop the
 CPU, but they pass through the tracker and are ordered against other requests
-and snoops to the same line like any other request. They never pair with
-another sector, so a stream of them runs at half the line rate.
+and snoops to the same line like any other request. A ReadNoSnp pairs with a
+ReadNoSnp of the other sector, and a WriteNoSnpFull with a WriteNoSnpFull,
+from any requester and by the rules that CPU requests follow, so a stream of
+paired non-snooping requests keeps the line rate. They never pair with a caching
+request.
 
 Special cases
 -------------
@@ -922,7 +925,7 @@ Interface specification states each rule.
 * A snoop whose directory lookup misses is matched against the eviction table
   again in its compare cycle, and waits if its line has just become a victim
   (new case M2).
-* ReadNoSnp and WriteNoSnpFull never join or merge with another request, and
+* ReadNoSnp and WriteNoSnpFull never join or merge with a caching request, and
   ReadNoSnp chooses a unique READ when the directory holds the other sector U.
 * Evict takes no tracker entry but waits while its line matches the CAM.
 * CleanUnique discards the returned line. A CPU that loses its shared copy to
