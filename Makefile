@@ -529,37 +529,45 @@ LANE_ERRORS_DEF_DIGEST ?= eco/lane_errors/final_def.sha256
 lane-errors-digest: lane-errors-final
 	sha256sum --check --strict $(LANE_ERRORS_DEF_DIGEST)
 
+# Release 1.3's final DEF, held to the digest of the layout that its development sign-off run signoff-20
+# judged (eco-lr-5), since release 1.4's ECO starts from it
+LANE_RESTART_DEF_DIGEST ?= eco/lane_restart/final_def.sha256
+.PHONY: lane-restart-digest
+lane-restart-digest: lane-restart-final
+	sha256sum --check --strict $(LANE_RESTART_DEF_DIGEST)
+
 check-cases-digest: lane-errors-final
 	@if $(MAKE) --no-print-directory lane-errors-digest LANE_ERRORS_DEF_DIGEST=tests/cases/digest_other_def.sha256 \
 	  > $(BUILD)/digest_case.log 2>&1; then echo "other digest: passed, expected to fail"; exit 1; \
 	else grep -q 'FAILED' $(BUILD)/digest_case.log && echo "other digest: failed as expected"; fi
 
-# Sign-off of the releases from the committed files: 1.1 rebuilt to GDS, release 1.2's ECO lane_errors
-# on 1.1's routed database, and release 1.3's ECO lane_restart on 1.2's. The sign-off command judges
-# 1.1's and 1.3's configurations side by side in folders of their own; 1.2's final DEF is held to its
-# release run's digest, and its verdict stays that run's. SIGNOFF_LANE_ERRORS=1 also runs 1.2's
-# configuration once the other two have ended, since three side by side do not fit the machine's
-# memory. Then the project's own checks of what the command does not measure run for 1.1 and 1.3.
-# Each step runs even when an earlier one fails.
+# Sign-off of the releases from the committed files: 1.1 and 1.4, each laid out to GDS by the same
+# flow, 1.1 from rtl/ and 1.4 from the copy with the three patches. The sign-off command judges both
+# configurations side by side in folders of their own, and then the project's own checks of what the
+# command does not measure run for both. Releases 1.2 and 1.3, functional ECOs on the routed layouts
+# of 1.1 and 1.2, are not rebuilt here: their targets stay in eco/ (runs/releases.rst names the
+# commits at which they run). Each step runs even when an earlier one fails.
 SIGNOFF_STEPS := reports cell-kinds scan-sim reset-check handoff check-handoff-cases check-pins check-pins-cases \
   check-cases check-assertions check-cases-layout
-LANE_ERRORS_SIGNOFF_STEPS := lane-errors-digest check-cases-digest
-LANE_RESTART_SIGNOFF_STEPS := lane-restart-reports lane-restart-check-cases-targets lane-restart-cell-kinds \
-  lane-restart-scan-sim lane-restart-reset-check lane-restart-handoff lane-restart-check-pins \
-  lane-restart-check-assertions lane-restart-model
+PORT_FIXES_SIGNOFF_STEPS := port-fixes-reports port-fixes-check-cases-targets port-fixes-cell-kinds \
+  port-fixes-scan-sim port-fixes-reset-check port-fixes-handoff port-fixes-check-pins \
+  port-fixes-check-assertions lane-restart-model
 SIGNOFF_STATUS := $(PROJECT)/build/signoff-status
-.PHONY: signoff signoff-run lane-errors-signoff-run lane-restart-signoff-run
+.PHONY: signoff signoff-run lane-errors-signoff-run lane-restart-signoff-run port-fixes-signoff-run
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, to be committed after a change that moves the figures.
-# LANE_ERRORS_SIGNOFF_ARGS and LANE_RESTART_SIGNOFF_ARGS, which default to it, give the ECOs' runs their
-# own. $(1): threads.
+# LANE_ERRORS_SIGNOFF_ARGS, LANE_RESTART_SIGNOFF_ARGS and PORT_FIXES_SIGNOFF_ARGS, which default to it,
+# give the ECOs' runs their own. $(1): threads.
 LANE_ERRORS_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 LANE_RESTART_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+PORT_FIXES_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 signoff_command = signoff run signoff/rushlight_ctb.toml -j $(1) --out build/signoff/rushlight_ctb $(SIGNOFF_ARGS)
 lane_errors_signoff_command = signoff run signoff/rushlight_ctb_lane_errors.toml -j $(1) \
   --out build/signoff/rushlight_ctb_lane_errors $(LANE_ERRORS_SIGNOFF_ARGS)
 lane_restart_signoff_command = signoff run signoff/rushlight_ctb_lane_restart.toml -j $(1) \
   --out build/signoff/rushlight_ctb_lane_restart $(LANE_RESTART_SIGNOFF_ARGS)
+port_fixes_signoff_command = signoff run signoff/rushlight_ctb_port_fixes.toml -j $(1) \
+  --out build/signoff/rushlight_ctb_port_fixes $(PORT_FIXES_SIGNOFF_ARGS)
 
 # $(1): step, $(2): the command that runs it; the result goes to $(SIGNOFF_STATUS)/STEP.status
 define signoff_step
@@ -571,24 +579,20 @@ endef
 # 46.6 GB of the machine's 47 in their first ten minutes and the kernel killed one of them, where one
 # run alone at six threads used at most 23 GB (run record Release 1.2, signoff-17).
 SIGNOFF_SIDE_JOBS := 4
-SIGNOFF_LANE_ERRORS ?=
-SIGNOFF_RUNS := signoff-run lane-restart-signoff-run $(if $(SIGNOFF_LANE_ERRORS),lane-errors-signoff-run)
-signoff: $(FINAL_GDS) lane-errors-gds lane-restart-gds
+SIGNOFF_RUNS := signoff-run port-fixes-signoff-run
+SIGNOFF_ALL_STEPS := $(SIGNOFF_STEPS) $(PORT_FIXES_SIGNOFF_STEPS)
+signoff: $(FINAL_GDS) port-fixes-gds
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/*.status $(SIGNOFF_STATUS)/*.log
 	@{ $(call signoff_step,signoff-run,$(call signoff_command,$(SIGNOFF_SIDE_JOBS))) > $(SIGNOFF_STATUS)/signoff-run.log 2>&1; } & \
-	{ $(call signoff_step,lane-restart-signoff-run,$(call lane_restart_signoff_command,$(SIGNOFF_SIDE_JOBS))) \
-	  > $(SIGNOFF_STATUS)/lane-restart-signoff-run.log 2>&1; } & \
+	{ $(call signoff_step,port-fixes-signoff-run,$(call port_fixes_signoff_command,$(SIGNOFF_SIDE_JOBS))) \
+	  > $(SIGNOFF_STATUS)/port-fixes-signoff-run.log 2>&1; } & \
 	wait
-	@if [ -n "$(SIGNOFF_LANE_ERRORS)" ]; then \
-	  $(call signoff_step,lane-errors-signoff-run,$(call lane_errors_signoff_command,8)) \
-	    > $(SIGNOFF_STATUS)/lane-errors-signoff-run.log 2>&1; \
-	fi
 	@cat $(addprefix $(SIGNOFF_STATUS)/,$(addsuffix .log,$(SIGNOFF_RUNS)))
-	@for step in $(SIGNOFF_STEPS) $(LANE_ERRORS_SIGNOFF_STEPS) $(LANE_RESTART_SIGNOFF_STEPS); do \
+	@for step in $(SIGNOFF_ALL_STEPS); do \
 	  $(call signoff_step,$$step,$(MAKE) --no-print-directory $$step); \
 	done
-	@failed=0; for step in $(SIGNOFF_RUNS) $(SIGNOFF_STEPS) $(LANE_ERRORS_SIGNOFF_STEPS) $(LANE_RESTART_SIGNOFF_STEPS); do \
+	@failed=0; for step in $(SIGNOFF_RUNS) $(SIGNOFF_ALL_STEPS); do \
 	  result=$$(cat $(SIGNOFF_STATUS)/$$step.status); echo "$$step: $$result"; \
 	  test $$result = pass || failed=1; \
 	done; test $$failed -eq 0
@@ -602,15 +606,18 @@ lane-errors-signoff-run: lane-errors-gds
 lane-restart-signoff-run: lane-restart-gds
 	$(call lane_restart_signoff_command,8)
 
+port-fixes-signoff-run: port-fixes-gds
+	$(call port_fixes_signoff_command,8)
+
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
 
-# CI: the function checks of sign-off with coverage and mutants, release 1.3's patched bench, the simulation
+# CI: the function checks of sign-off with coverage and mutants, release 1.4's patched bench, the simulation
 # checks' and assertions' bad-input cases, the flow through placement with its gate, the floorplan and scan check with its bad-input cases, the equivalence proof of the placed netlist and sign-off's early check of the placed DEF.
 # Each step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := ci-function ci-lane-restart ci-cases ci-place ci-floorplan ci-equivalence ci-early
+CI_STEPS := ci-function ci-port-fixes ci-cases ci-place ci-floorplan ci-equivalence ci-early
 .PHONY: ci $(CI_STEPS)
 
 ci:
@@ -627,10 +634,10 @@ ci:
 ci-function:
 	signoff run signoff/rushlight_ctb.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
-# Release 1.3's copy with both releases' patches: the lock, its design description and its bench, which
-# holds release 1.2's tests as well
-ci-lane-restart: lane-restart-source
-	signoff run signoff/rushlight_ctb_lane_restart.toml --only lock,design,bench -j 8 --out build/signoff/ci-lane-restart
+# Release 1.4's copy with the three ECOs' patches: the lock, its design description and its bench, which
+# holds the tests of releases 1.2 and 1.3 as well
+ci-port-fixes: port-fixes-source
+	signoff run signoff/rushlight_ctb_port_fixes.toml --only lock,design,bench -j 8 --out build/signoff/ci-port-fixes
 
 ci-cases: check-cases check-assertions
 
@@ -642,8 +649,11 @@ ci-equivalence: equivalence
 
 ci-early: early
 
-# Functional ECOs: release 1.2's lane_errors on 1.1, release 1.3's lane_restart on 1.2
+# Functional ECOs: release 1.2's lane_errors on 1.1, release 1.3's lane_restart on 1.2, release 1.4's
+# port_fixes on 1.3
 include eco/eco.mk
 include eco/lane_errors/settings.mk
 include eco/lane_restart/settings.mk
 include eco/lane_restart/checks.mk
+include eco/port_fixes/settings.mk
+include eco/port_fixes/checks.mk

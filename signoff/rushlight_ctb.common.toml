@@ -39,8 +39,8 @@ reason = "four-phase handshake levels, each through ctb_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_port.command", "u_regs.done_rdata"]
-reason = "held stable while the request or done level that qualifies them crosses"
+from = ["u_regs.u_port.command"]
+reason = "held stable while the request level that qualifies it crosses"
 
 # Resets: the pins, and the lane resets that the receive lanes synchronize on rx_fclk
 [[crossing]]

@@ -7,6 +7,14 @@ design = "build/lane_restart/src/design.json"
 # As in release 1.1's configuration: four times every time-out for the single-threaded timing audits
 patience = 4
 
+# Register port read data, qualified by the core's done level. In this release's RTL a core reset
+# clears it while the reg_clk side can still take it at the first reg_clk edge of the reset, which
+# release 1.4 mends.
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.done_rdata"]
+reason = "held stable while the done level that qualifies it crosses, except in a core reset, which clears it"
+
 [files]
 synth = "build/lane_restart/synth/rushlight_ctb.v"
 def = "build/lane_restart/flow/rushlight_ctb_final.def"

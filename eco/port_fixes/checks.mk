@@ -1,0 +1,9 @@
+# Release 1.4 ECO port_fixes: the receive lane's simulation checks on the copy with all three ECOs'
+# patches. Included from the top Makefile after eco/lane_restart/checks.mk.
+
+.PHONY: port-fixes-check-assertions
+
+# The lane reset handshake and hold order cases of release 1.3 on this copy's receive lane
+port-fixes-check-assertions: port-fixes-source
+	$(MAKE) --no-print-directory lane-restart-check-assertions LANE_RESTART_SRC=$(PROJECT)/build/port_fixes/src \
+	  LANE_RESTART_CHECKS=$(PROJECT)/build/port_fixes/assertions

@@ -1,0 +1,14 @@
+# Release 1.4: six mends of behaviour at the ports, as a patch after release 1.3's, laid out afresh.
+# Their cones reach 673 registers and 6,560 cells, more than an edit of 1.3's routed layout can route
+# (run record Release 1.4), so the patched copy goes through the whole flow of release 1.1.
+
+PORT_FIXES_RTL_PATCH ?= eco/port_fixes/rtl.patch
+PORT_FIXES_TB_PATCH ?= eco/port_fixes/tb.patch
+PORT_FIXES_PATCHES ?= $(LANE_RESTART_PATCHES) $(PORT_FIXES_RTL_PATCH) $(PORT_FIXES_TB_PATCH)
+PORT_FIXES_LAYOUT := full
+
+# The receive lane flops of release 1.3, whose insertion the target report reads against the lane's limit
+PORT_FIXES_NEW_FLOPS := $(LANE_RESTART_NEW_FLOPS)
+PORT_FIXES_TARGET_CASES := $(LANE_RESTART_TARGET_CASES)
+
+$(eval $(call eco_stage,PORT_FIXES,port-fixes,port_fixes))
