@@ -116,7 +116,8 @@ runs named in the run records.
        limit.
      - Low
      - Kind, bank and set travel in the slot's first beat and start the
-       directory read early, giving 6 cycles.
+       directory read early, giving 6 cycles, or 7 when the completing beat
+       leaves its lane FIFO a cycle late (row T4).
      - snoop (latency figure, 7 or less)
      - Closed
    * - P1
@@ -132,9 +133,13 @@ runs named in the run records.
      - The directory could evict a line whose read was still in flight, and
        the CPU then held a copy that the directory did not know of.
      - High
-     - A way with a live tracker entry is never a victim. With all four ways
-       pinned the allocation retries from outside the bank queue.
-     - evict (all ways pinned), pipeline model
+     - A way with a live tracker entry is never a victim. An entry closes its
+       set from its allocation until its first directory answer and pins its
+       way from then on (row T3). With all four ways pinned, or no invalid
+       way in a set held by an unanswered entry, the allocation retries from
+       outside the bank queue.
+     - evict (all ways pinned, victims of live entries), pipeline model (on
+       the rule before release 1.4, row W7)
      - Closed
    * - P3
      - After a link reset the accelerator replayed reads and snoops that were
@@ -866,4 +871,207 @@ Findings of the release 1.3 development runs
        would need an RTL change in a later release. The integration notes
        name the case and the recovery by ``link_rst_n``.
      - probe-lr-1 (a scratch copy of 1.3's testbench, not committed)
+     - Open
+
+
+Review of release 1.4
+=====================
+
+Release 1.4 fixes six faults that show at the ports of release 1.3 (T1 to T6). Each fix has a
+test that fails on release 1.3's RTL and passes on the fixed RTL (seed 1, the project's
+simulator), and the twelve runs pass with every new test in place. The ECO attempt on release
+1.3's routed layout could not route the added logic (673 registers and 6,560 cells), so release
+1.4 is laid out afresh by release 1.1's flow from the fixed RTL. Its sign-off run has not been
+made yet. Rows W1 to W10 are weaknesses of the fixes and their tests that remain open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - A WRITE loaded while the link was down, or held through a link reset,
+       left at link up before the ALIGN of the first aligned frame had loaded
+       the write credit count, so two WRITEs were outstanding against one
+       credit and an accelerator with a buffer sized to its credits would
+       drop a line.
+     - High
+     - No data message leaves after a reset until that ALIGN has loaded the
+       count, and a WRITE that waited then takes its credit from the new
+       count.
+     - reset_link, task ``writes_at_link_reset`` (eight WriteBackFulls sent
+       while ``link_rst_n`` is held 2 and 20 cycles, one write credit): a
+       WRITE without a write credit before, pass after
+     - Fixed, sign-off pending
+   * - T2
+     - A register read pending when ``core_rst_n`` fell was acknowledged at
+       the first ``reg_clk`` edge with zero read data (TRACKER read 0 in
+       place of 0x21), and ``reg_rdata`` changed under ``reg_ack`` when the
+       reset came after the acknowledge.
+     - High
+     - ``reg_rdata`` loads only as ``reg_ack`` rises, and the core's read
+       data has no reset, so an acknowledge at that edge carries the value
+       from before the reset.
+     - reset_core, tasks ``register_reads_at_core_reset`` and
+       ``read_at_core_reset`` (28 reads meeting core resets of 21 to 29 ns),
+       and the register master's two new checks in every run: 57 errors
+       before, pass after
+     - Fixed, sign-off pending
+   * - T3
+     - A tracker entry pinned no way before its first directory answer, so a
+       directory victim could be a line whose READ was outstanding, or a line
+       between the CompDBIDResp of its WriteBackFull and its CopyBackWrData,
+       against CHI's CopyBack rule. A write entry allocated in the cycle that
+       chose its line as a victim was not held by that eviction either.
+     - Medium
+     - An entry closes its set from its allocation until its first directory
+       answer, and the set then offers only its invalid ways or the
+       allocation retries. An overtaking eviction also holds a write's
+       CompDBIDResp until it completes.
+     - evict, task ``victims_of_live_entries``, and two new checks in every
+       run (no victim snoop to a line with an outstanding READ, or between a
+       WriteBackFull's CompDBIDResp and its last data flit): 11 errors
+       before, pass after
+     - Fixed, sign-off pending
+   * - T4
+     - The first sector snoop came 8 core cycles after the SNOOP could leave
+       the lane FIFOs at 4 of 46 frame phases, against the specification's
+       limit of 7. Every beat passed the lane's output queue, one cycle more
+       than the specification's table, and a lane gives up one beat a cycle.
+     - Medium
+     - Once the link is aligned, a lane whose output queue is empty is popped
+       straight from its FIFO storage. The aligner still sees only the queue
+       heads, so row V5 of release 1.3 stands as it is.
+     - snoop, ``measure_snoop_latency`` at 46 frame phases over the
+       ``core_clk`` period (it had measured one): 8 at four phases before, 7
+       at those four and 6 at the rest after
+     - Fixed, sign-off pending
+   * - T5
+     - A WriteBackFull of the other sector did not merge while the entry's
+       WRITE waited for a write credit, so the pair cost two WRITEs and two
+       credits.
+     - Low
+     - The merge window stays open until the WRITE is launched. The entry
+       requests its WRITE a cycle after it sees a credit and takes no
+       partner in that cycle, so a merge and the launch never meet.
+     - races, task ``partner_during_credit_wait``: two WRITEs for the pair
+       before, one WRITE of both sectors after
+     - Fixed, sign-off pending
+   * - T6
+     - A WRITE from a tracker entry carried the entry in its id field, which
+       WRITE does not use and must send as zero.
+     - Low
+     - The id field of every WRITE is 0.
+     - every run, the accelerator model's ``check_unused_fields`` on both
+       slots of every frame from the bridge: 11 of 12 runs fail before, all
+       pass after
+     - Fixed, sign-off pending
+   * - W1
+     - A write entry that waits for a line-buffer line has no directory
+       answer yet and keeps its set closed. If 32 ReadUnique or CleanUnique
+       requests to other lines of that set hold every line while their
+       allocations retry, no line is freed and the bridge stops. Closing the
+       set makes this easier to reach than before.
+     - Medium
+     - None yet. A write entry could close its set only once it holds its
+       line, and hold its CompDBIDResp while an eviction in its bank is about
+       to pass, which departs from covering every live entry from its
+       allocation.
+     - by reasoning; not tested
+     - Open
+   * - W2
+     - A WriteNoSnpFull entry gets no directory answer, so it keeps its set
+       closed until its WRITE is launched, which under credit pressure can
+       take hundreds of cycles. Allocations into that set then take only
+       invalid ways or retry.
+     - Low
+     - None yet.
+     - workload figures unchanged (read and write 4.000, mixed 8.061); not
+       measured under credit pressure
+     - Open
+   * - W3
+     - An ALIGN with a credits field of 0, which the interface allows, lets
+       one WRITE that was waiting before it leave without a credit.
+     - Low
+     - The integration notes ask the accelerator to restate at least one
+       credit. The logic is unchanged.
+     - by reasoning; not tested
+     - Open
+   * - W4
+     - The fault tests run on seed 1 at 33 tracker entries only. The merge
+       test covers WriteBackFull pairs and one arrival time (30 cycles before
+       the credit returns), not WriteNoSnpFull pairs. The credit test covers
+       WriteBackFulls sent during the reset only, not a WRITE held in the
+       data register as the reset starts, a WRITE_ACK in the receive pipeline
+       then, or an eviction WRITE.
+     - Medium
+     - None yet.
+     - not tested
+     - Open
+   * - W5
+     - A register read acknowledged at the first ``reg_clk`` edge of a core
+       reset returns the value from before the reset, and a write
+       acknowledged there may be performed again after the release.
+     - Low
+     - None in the logic: the Interface specification allows both outcomes.
+       Raising no ``reg_ack`` from the pin's fall would put an
+       asynchronously cleared flop on the acknowledge's data, a new
+       reset-to-data crossing.
+     - reset_core (20 of 24 swept reads acknowledged at that edge, with the
+       value from before the reset); writes not tested
+     - Open
+   * - W6
+     - The snoop latency run leaves out frame phases at which a write edge
+       that the slot depends on falls within 20 ps of a ``core_clk`` edge,
+       and uses the bench's fixed lane offsets (a spread of 0.66 ns).
+     - Low
+     - None. Within a clear stretch of the period the count cannot change,
+       and every stretch is sampled.
+     - snoop (30 phases in slot 0, 16 in slot 1); coincident phases and
+       other offsets not simulated
+     - Open
+   * - W7
+     - The Murphi pipeline model pins a way only from an entry's directory
+       result, the rule before release 1.4, and has not been run on the set
+       that an entry closes until its first answer.
+     - Medium
+     - None yet.
+     - not run
+     - Open
+   * - W8
+     - The read round trip on an idle bridge is 127 cycles from release 1.4,
+       with the accelerator model's 85-cycle setting, so the read figure is
+       taken one cycle below the requirement's 128-cycle round trip. A
+       setting of 86 gives 129, at which the bench skips its read rate
+       check.
+     - Medium
+     - None yet. The bench's check still runs, since it applies at 128
+       cycles or fewer.
+     - workload (round trip 127, read 4.000)
+     - Open
+   * - W9
+     - The new tests add simulated time, measured in each fix's own runs
+       (reset_core 4.70 us, evict 2.43 us, snoop 1.47 us, reset_link
+       1.39 us, races 0.77 us), and the twelve
+       runs have not been timed in the sign-off command's own build against
+       the bench's 40 s budget, which release 1.3 already missed (row N5).
+     - Low
+     - None yet.
+     - not measured
+     - Open
+   * - W10
+     - No fix has been timed. The snoop fix lengthens the path from the
+       lane FIFO storage through the new select into the syndrome stage, a
+       crossing path under the 500 ps bound, and the synchronized write
+       pointer's path into the pop. The set closing joins the directory
+       bank's allocation decision beside the victim choice.
+     - Medium
+     - The layout is made afresh, so these paths are placed and repaired
+       with the rest.
+     - release 1.4's sign-off run, not made yet
      - Open

@@ -240,7 +240,7 @@ Register port pins
    * - ``reg_rdata``
      - out
      - 32
-     - Read data, valid while ``reg_ack`` is high after a read
+     - Read data, valid and held while ``reg_ack`` is high after a read
 
 Every CHI and lane input is registered at the edge before use, and every CHI
 and lane output, ``reg_ack`` and ``reg_rdata`` are driven from flops.
@@ -787,17 +787,20 @@ Slot format
      - Message type, 0 for an empty slot
 
 Fields that a message does not use are sent as zero and ignored on receipt.
-The kind, id, bank and set travel in the slot's first beat, which lets the
-bridge start a snoop's directory read a cycle early.
+From release 1.4 this includes the id field of WRITE, which earlier releases
+filled with the tracker entry. The kind, id, bank and set travel in the slot's
+first beat, which lets the bridge start a snoop's directory read a cycle
+early.
 
 Without contention, the first sector snoop of a SNOOP is on the SNP channel at
 most 7 core cycles after the SNOOP leaves the lane FIFOs. At the ports this is
 counted from the beat that completes the slot (beat 1 for slot 0, beat 3 for
 slot 1). On each lane that beat is written into the FIFO at the ``rx_fclk``
-rising edge after the one that captured it, and it leaves the FIFO at the
-third ``core_clk`` rising edge after the write. The lanes are read together,
-so the count starts at the latest of the four lanes' edges and ends at the
-``core_clk`` edge at which ``chi_txsnp_flitv`` is first sampled high.
+rising edge after the one that captured it, and the count starts at the
+third ``core_clk`` rising edge after the write, the first at which the beat can
+leave the FIFO. The lanes are read together, so the count starts at the latest
+of the four lanes' edges and ends at the ``core_clk`` edge at which
+``chi_txsnp_flitv`` is first sampled high.
 
 .. list-table:: Messages from the bridge
    :header-rows: 1
@@ -989,6 +992,12 @@ a write credit. Its count is loaded from ALIGN, grows by the credits field of
 each WRITE_ACK and drops by one for each WRITE sent. The accelerator returns
 credits without waiting for any snoop response.
 
+After a core or link reset the bridge sends no WRITE or SNOOP_RESP_DATA until
+the ALIGN of the first aligned frame has loaded the count. This also holds for
+a WRITE that was waiting when the reset started, which then takes its credit
+from the new count. In releases before 1.4 such a WRITE could leave at link up
+against the count from before the reset.
+
 Alignment
 ---------
 
@@ -1014,9 +1023,10 @@ within about one core cycle of each other.
 The ALIGN message of the first aligned frame loads the write credit count.
 ALIGN messages after that one are ignored until the next link reset, because
 the accelerator may still be repeating alignment frames while the bridge
-already sends WRITEs against the first count. The pattern is recognized by
-its bits alone, so a data beat equal to the pattern beat seen during
-alignment would be taken for it.
+already sends WRITEs against the first count. The credits field may be 0,
+but one WRITE that was waiting before that ALIGN may then be sent all the
+same, without a credit. The pattern is recognized by its bits alone, so a data beat equal to
+the pattern beat seen during alignment would be taken for it.
 
 Link reset and replay
 ---------------------
@@ -1234,8 +1244,10 @@ registers, which have synchronous resets, clear at the edge after. Under
 ``core_rst_n``, from that second edge on and until two edges after the pin is
 released, no port accepts a transfer. The bridge then grants no CHI credit,
 sends no CHI flit or transmit valid, raises no ``reg_ack`` and ignores lane
-valids. Outputs launched at the first edge may still carry a transfer, which
-the partners, reset with the bridge, ignore. Under ``reg_rst_n`` this holds
+valids. Outputs launched at the first edge may still carry a transfer. The
+CHI partner and the accelerator, reset with the bridge, ignore it, while a
+``reg_ack`` raised there completes an access that the core finished before the
+reset, with the read data from before the reset. Under ``reg_rst_n`` this holds
 for the register port alone. Under ``link_rst_n`` the CHI port works on and
 the transmit lanes send LINK_RESET frames back to back (see Link reset and
 replay).
@@ -1254,8 +1266,11 @@ replay).
      - The CHI partner and the accelerator are reset with it. After release
        the directory is cleared by a 256-cycle walk, then CHI credits start,
        and the link comes up through alignment. A register access pending
-       during the reset gets its ``reg_ack`` after release and sees the
-       reset values
+       when the pin falls gets its ``reg_ack`` either at the first
+       ``reg_clk`` edge after it, with the values from before the reset, or
+       after release, with the reset values. A write acknowledged at that first edge may be performed
+       again after release, so the register then holds either the written
+       value or its reset value
    * - ``link_rst_n``
      - The link, meaning both halves of every lane FIFO, alignment and
        transmit framing
@@ -1329,8 +1344,11 @@ is outstanding, until the snoop's response arrives.
 For a merged write, both sectors' data flits may arrive in any order,
 interleaved, and the WRITE is launched when all sectors in the entry have
 their data and a write credit is held. A lone sector goes upstream with a
-one-sector mask. Whether a partner arriving late merges or goes as a second
-WRITE depends only on whether the first WRITE was launched.
+one-sector mask. A partner that arrives before the first WRITE is launched
+merges into it, also while that WRITE waits for a write credit (from release
+1.4). The entry requests its WRITE in the cycle after it sees a credit, and a
+partner that arrives in that cycle waits and is tried again, so it goes as a
+second WRITE only if the first one was launched.
 
 Snoops against a live entry
 ---------------------------
@@ -1375,10 +1393,20 @@ Directory victims and evictions
 -------------------------------
 
 An allocation into a full set picks its victim among the ways whose line has
-no live tracker entry or eviction entry. Invalid ways are taken first, then
-the pseudo-LRU choice among the unpinned ways. If all four ways are pinned,
-the allocation is retried later from outside the bank queue, so it does not
-block other operations on that bank.
+no live tracker entry or eviction entry. A tracker entry pins the way named by
+its first directory answer. Until that answer its line may be in any way of
+the set, so from release 1.4 the entry leaves only the invalid ways of its set
+free to other allocations. Invalid ways are taken first, then the pseudo-LRU
+choice among the unpinned ways. If all four ways are pinned, or no way is
+invalid while another entry of the set waits for its first answer, the
+allocation is retried later from outside the bank queue, so it does not block
+other operations on that bank. A WriteNoSnpFull entry gets no directory
+answer, so it holds its set in this way until its WRITE is launched.
+
+A request that takes its tracker entry in the cycle in which its line is
+chosen as a victim is overtaken by that eviction. A read then sends its READ,
+and from release 1.4 a write its CompDBIDResp, only after the eviction
+completes.
 
 An eviction takes one of eight eviction entries and keeps the victim's line in
 the match CAM. It sends SnpCleanInvalid to both sectors. If either sector is U
