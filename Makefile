@@ -178,12 +178,14 @@ unit-size:
 # sorted against that layout, with its own netlist for the new flops (runs/cell_kinds_1_2.txt).
 CELL_KINDS_DB ?= $(RESULTS)/6_final.odb
 CELL_KINDS_START ?=
+CELL_KINDS_RELEASE_GOALS ?= 1
 CELL_KINDS_PREFIX ?=
 .PHONY: cell-kinds
 cell-kinds: $(FINAL_DEF)
 	mkdir -p $(REPORT_DIR)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT)/scripts/cell_kinds.tcl CELL_KINDS_DB=$(CELL_KINDS_DB) \
 	  CELL_KINDS_START=$(CELL_KINDS_START) CELL_KINDS_PREFIX=$(CELL_KINDS_PREFIX) \
+	  CELL_KINDS_RELEASE_GOALS=$(CELL_KINDS_RELEASE_GOALS) \
 	  SYNTH_NETLIST=$(NETLIST) CELL_KINDS_REPORT=$(REPORT_DIR)/cell_kinds.txt RUN_LOG_NAME_STEM=cell_kinds
 	cat $(REPORT_DIR)/cell_kinds.txt
 

@@ -583,9 +583,15 @@ puts $report $hold_rule
 puts $report [format "%-28s  %-30s  %7d" Total "" $total]
 puts $report $hold_rule
 
-# Release 1.1 goals, which hold for its own layout only
+# Release 1.1 goals, which hold for its own layout only. A later release laid out afresh from another
+# netlist sets CELL_KINDS_RELEASE_GOALS to 0, and the report says that they were not applied.
 set missed 0
-if {!$eco} {
+set release_goals [expr {![info exists ::env(CELL_KINDS_RELEASE_GOALS)] || $::env(CELL_KINDS_RELEASE_GOALS)}]
+if {!$eco && !$release_goals} {
+  puts $report ""
+  puts $report "Release 1.1 goals: not applied, since they hold for release 1.1's own layout only."
+}
+if {!$eco && $release_goals} {
   set goals [list \
     [list "Placed cells" $placed 94500] \
     [list "Hold buffers" $total 3000] \

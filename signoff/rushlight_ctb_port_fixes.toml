@@ -79,3 +79,22 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/port_fixes_write_id.patch"
 fails = "bench"
+
+# Mutants 107 and 109 of this configuration's draw, which survived the bench until the evict run's
+# write-back in the victim cycle: a victim granted the match stage beside an arriving SNOOP, and
+# entry 0's eviction hold dropped early
+[[fault]]
+patch = "tests/faults/port_fixes_victim_beside_snoop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/port_fixes_entry0_victim_hold.patch"
+fails = "bench"
+
+# Mutant 1 of the draw, as in release 1.3's: the acknowledge synchronizer reset to 1. At the design's
+# clock ratio the read half still sees the done flag low, so only the lane testbench's handshake check
+# sees it.
+[[fault]]
+patch = "tests/faults/port_fixes_ack_reset_high.patch"
+command = "make port-fixes-check-assertions"
+says = "done flag rose on an acknowledge from an earlier reset"

@@ -1,7 +1,7 @@
 # Release 1.3 ECO lane_restart: the lane reset handshake's simulation checks on the patched copy of
 # the RTL. Included from the top Makefile; every name here starts with LANE_RESTART or lane-restart.
 
-LANE_RESTART_SRC := $(PROJECT)/build/lane_restart/src
+LANE_RESTART_CASE_SRC ?= $(PROJECT)/build/lane_restart/src
 LANE_RESTART_CHECKS := $(PROJECT)/build/lane_restart/assertions
 LANE_RESTART_TB := tests/cases/lane_reset_assertions_tb.sv
 LANE_RESTART_LANE_RTL := ctb_clock_gate.sv ctb_sync.sv ctb_reset_sync.sv ctb_lane_reset_sync.sv ctb_rx_lane.sv
@@ -16,11 +16,11 @@ LANE_RESTART_STALE_ACK_MESSAGE := done flag rose on an acknowledge from an earli
 # patch (written against the patched copy, hence -p4) changes only the copy. Passes on exit 0 with the
 # bench's PASS line and no message from the lane's handshake checks.
 define lane_restart_case
-test -f $(LANE_RESTART_SRC)/rtl/ctb_rx_lane.sv || { echo "no patched copy in $(LANE_RESTART_SRC)"; exit 1; }; \
+test -f $(LANE_RESTART_CASE_SRC)/rtl/ctb_rx_lane.sv || { echo "no patched copy in $(LANE_RESTART_CASE_SRC)"; exit 1; }; \
 rm -rf $(2) && mkdir -p $(2)/rtl && \
-cp $(addprefix $(LANE_RESTART_SRC)/rtl/,$(LANE_RESTART_LANE_RTL)) $(2)/rtl/ && \
+cp $(addprefix $(LANE_RESTART_CASE_SRC)/rtl/,$(LANE_RESTART_LANE_RTL)) $(2)/rtl/ && \
 $(if $(3),patch -s -d $(2) -p4 -F 0 --no-backup-if-mismatch < $(3) &&) \
-printf '%s\n' $(wildcard $(LANE_RESTART_SRC)/rtl/cells/*.sv) $(addprefix $(2)/rtl/,$(LANE_RESTART_LANE_RTL)) $(abspath $(LANE_RESTART_TB)) \
+printf '%s\n' $(wildcard $(LANE_RESTART_CASE_SRC)/rtl/cells/*.sv) $(addprefix $(2)/rtl/,$(LANE_RESTART_LANE_RTL)) $(abspath $(LANE_RESTART_TB)) \
   > $(2)/files.f || exit 1; \
 { $(call sim_run,$(2)/files.f,lane_reset_assertions_tb) +case=$(1) > $(2)/$(1).log 2>&1; status=$$?; } ; \
 if [ $$status -eq 0 ] && grep -q '^LANE RESET CASE PASS' $(2)/$(1).log && ! grep -q 'lane reset:' $(2)/$(1).log; then \

@@ -3,7 +3,8 @@
 
 .PHONY: port-fixes-check-assertions
 
-# The lane reset handshake and hold order cases of release 1.3 on this copy's receive lane
-port-fixes-check-assertions: port-fixes-source
-	$(MAKE) --no-print-directory lane-restart-check-assertions LANE_RESTART_SRC=$(PROJECT)/build/port_fixes/src \
+# The lane reset handshake and hold order cases of release 1.3 on this copy's receive lane. The copy is
+# taken as it is, so that a planted fault in it stays (make port-fixes-source makes it).
+port-fixes-check-assertions:
+	$(MAKE) --no-print-directory lane-restart-check-assertions LANE_RESTART_CASE_SRC=$(PROJECT)/build/port_fixes/src \
 	  LANE_RESTART_CHECKS=$(PROJECT)/build/port_fixes/assertions

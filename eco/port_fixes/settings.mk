@@ -7,8 +7,8 @@ PORT_FIXES_TB_PATCH ?= eco/port_fixes/tb.patch
 PORT_FIXES_PATCHES ?= $(LANE_RESTART_PATCHES) $(PORT_FIXES_RTL_PATCH) $(PORT_FIXES_TB_PATCH)
 PORT_FIXES_LAYOUT := full
 
-# The receive lane flops of release 1.3, whose insertion the target report reads against the lane's limit
-PORT_FIXES_NEW_FLOPS := $(LANE_RESTART_NEW_FLOPS)
-PORT_FIXES_TARGET_CASES := $(LANE_RESTART_TARGET_CASES)
+# The shift pass repairs the afresh layout to 20 ps of shift setup by the flow's own extraction, which
+# read the lane reset path 18 ps below sign-off on the first layout (run record Release 1.4)
+PORT_FIXES_SHIFT_SETUP_GOAL := 20
 
 $(eval $(call eco_stage,PORT_FIXES,port-fixes,port_fixes))
