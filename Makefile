@@ -531,8 +531,8 @@ LANE_ERRORS_DEF_DIGEST ?= eco/lane_errors/final_def.sha256
 lane-errors-digest: lane-errors-final
 	sha256sum --check --strict $(LANE_ERRORS_DEF_DIGEST)
 
-# Release 1.3's final DEF, held to the digest of the layout that its development sign-off run signoff-20
-# judged (eco-lr-5), since release 1.4's ECO starts from it
+# Release 1.3's final DEF, held to the digest of its rebuild from commit 2445921, whose layout scripts are
+# those of its development sign-off run signoff-20 (44f9db1)
 LANE_RESTART_DEF_DIGEST ?= eco/lane_restart/final_def.sha256
 .PHONY: lane-restart-digest
 lane-restart-digest: lane-restart-final
