@@ -881,8 +881,9 @@ Release 1.4 fixes six faults that show at the ports of release 1.3 (T1 to T6). E
 test that fails on release 1.3's RTL and passes on the fixed RTL (seed 1, the project's
 simulator), and the twelve runs pass with every new test in place. The ECO attempt on release
 1.3's routed layout could not route the added logic (673 registers and 6,560 cells), so release
-1.4 is laid out afresh by release 1.1's flow from the fixed RTL. Its sign-off run has not been
-made yet. Rows W1 to W10 are weaknesses of the fixes and their tests that remain open.
+1.4 is laid out afresh by release 1.1's flow from the fixed RTL, with a shift repair pass after it.
+Its development sign-off run is signoff-22. Rows W1 to W11 are weaknesses of the fixes, their tests
+and the layout, open unless marked closed.
 
 .. list-table::
    :header-rows: 1
@@ -907,7 +908,7 @@ made yet. Rows W1 to W10 are weaknesses of the fixes and their tests that remain
      - reset_link, task ``writes_at_link_reset`` (eight WriteBackFulls sent
        while ``link_rst_n`` is held 2 and 20 cycles, one write credit): a
        WRITE without a write credit before, pass after
-     - Fixed, sign-off pending
+     - Fixed (signoff-22)
    * - T2
      - A register read pending when ``core_rst_n`` fell was acknowledged at
        the first ``reg_clk`` edge with zero read data (TRACKER read 0 in
@@ -921,7 +922,7 @@ made yet. Rows W1 to W10 are weaknesses of the fixes and their tests that remain
        ``read_at_core_reset`` (28 reads meeting core resets of 21 to 29 ns),
        and the register master's two new checks in every run: 57 errors
        before, pass after
-     - Fixed, sign-off pending
+     - Fixed (signoff-22)
    * - T3
      - A tracker entry pinned no way before its first directory answer, so a
        directory victim could be a line whose READ was outstanding, or a line
@@ -933,11 +934,13 @@ made yet. Rows W1 to W10 are weaknesses of the fixes and their tests that remain
        answer, and the set then offers only its invalid ways or the
        allocation retries. An overtaking eviction also holds a write's
        CompDBIDResp until it completes.
-     - evict, task ``victims_of_live_entries``, and two new checks in every
+     - evict, tasks ``victims_of_live_entries`` and
+       ``write_back_in_victim_cycle`` (a WriteBackFull in entry 0 in its
+       line's victim cycle, beside an arriving SNOOP), and two new checks in every
        run (no victim snoop to a line with an outstanding READ, or between a
        WriteBackFull's CompDBIDResp and its last data flit): 11 errors
        before, pass after
-     - Fixed, sign-off pending
+     - Fixed (signoff-22)
    * - T4
      - The first sector snoop came 8 core cycles after the SNOOP could leave
        the lane FIFOs at 4 of 46 frame phases, against the specification's
@@ -945,12 +948,14 @@ made yet. Rows W1 to W10 are weaknesses of the fixes and their tests that remain
        than the specification's table, and a lane gives up one beat a cycle.
      - Medium
      - Once the link is aligned, a lane whose output queue is empty is popped
-       straight from its FIFO storage. The aligner still sees only the queue
-       heads, so row V5 of release 1.3 stands as it is.
+       straight from its FIFO storage, and the popped words are registered
+       as they are, with the check bits compared in the correction stage.
+       The aligner still sees only the queue heads, so row V5 of release 1.3
+       stands as it is.
      - snoop, ``measure_snoop_latency`` at 46 frame phases over the
        ``core_clk`` period (it had measured one): 8 at four phases before, 7
        at those four and 6 at the rest after
-     - Fixed, sign-off pending
+     - Fixed (signoff-22)
    * - T5
      - A WriteBackFull of the other sector did not merge while the entry's
        WRITE waited for a write credit, so the pair cost two WRITEs and two
@@ -961,7 +966,7 @@ made yet. Rows W1 to W10 are weaknesses of the fixes and their tests that remain
        partner in that cycle, so a merge and the launch never meet.
      - races, task ``partner_during_credit_wait``: two WRITEs for the pair
        before, one WRITE of both sectors after
-     - Fixed, sign-off pending
+     - Fixed (signoff-22)
    * - T6
      - A WRITE from a tracker entry carried the entry in its id field, which
        WRITE does not use and must send as zero.
@@ -970,7 +975,7 @@ made yet. Rows W1 to W10 are weaknesses of the fixes and their tests that remain
      - every run, the accelerator model's ``check_unused_fields`` on both
        slots of every frame from the bridge: 11 of 12 runs fail before, all
        pass after
-     - Fixed, sign-off pending
+     - Fixed (signoff-22)
    * - W1
      - A write entry that waits for a line-buffer line has no directory
        answer yet and keeps its set closed. If 32 ReadUnique or CleanUnique
@@ -1044,34 +1049,45 @@ made yet. Rows W1 to W10 are weaknesses of the fixes and their tests that remain
      - not run
      - Open
    * - W8
-     - The read round trip on an idle bridge is 127 cycles from release 1.4,
-       with the accelerator model's 85-cycle setting, so the read figure is
-       taken one cycle below the requirement's 128-cycle round trip. A
-       setting of 86 gives 129, at which the bench skips its read rate
-       check.
+     - With release 1.4's receive lanes the accelerator model's 85-cycle
+       setting gave a read round trip of 127 cycles on an idle bridge, one
+       below the requirement's 128-cycle round trip on which the read figure
+       stands.
      - Medium
-     - None yet. The bench's check still runs, since it applies at 128
-       cycles or fewer.
-     - workload (round trip 127, read 4.000)
-     - Open
+     - The setting is 86 cycles, which gives 129 (the accelerator's frame
+       grid allows no 128), and the read rate check applies up to the 132
+       cycles that 33 entries cover.
+     - workload (round trip 129, read 4.000)
+     - Closed
    * - W9
-     - The new tests add simulated time, measured in each fix's own runs
-       (reset_core 4.70 us, evict 2.43 us, snoop 1.47 us, reset_link
-       1.39 us, races 0.77 us), and the twelve
-       runs have not been timed in the sign-off command's own build against
-       the bench's 40 s budget, which release 1.3 already missed (row N5).
+     - The new tests add simulated time (reset_core 4.70 us, evict 4.4 us,
+       snoop 1.47 us, reset_link 1.39 us, races 0.77 us) against the bench's
+       40 s budget, which release 1.3 missed on its session's machine (row
+       N5).
      - Low
-     - None yet.
-     - not measured
-     - Open
+     - None needed: the twelve runs take 25.2 s in the sign-off
+       command's own build.
+     - signoff-22 (pf-function-2: 30.1 s with another sign-off run beside it)
+     - Closed
    * - W10
-     - No fix has been timed. The snoop fix lengthens the path from the
-       lane FIFO storage through the new select into the syndrome stage, a
-       crossing path under the 500 ps bound, and the synchronized write
-       pointer's path into the pop. The set closing joins the directory
-       bank's allocation decision beside the victim choice.
+     - The snoop fix first read a lane's FIFO storage through the SEC-DED
+       check into the syndrome stage, a crossing from ``rx_fclk`` under the
+       500 ps bound, which ended 8.6 ps inside it on the afresh layout
+       (layout-pf-1).
      - Medium
-     - The layout is made afresh, so these paths are placed and repaired
-       with the rest.
-     - release 1.4's sign-off run, not made yet
+     - The stage after the pop registers the words as they are, and the
+       check bits are compared in the correction stage, so the crossing
+       passes two multiplexers (53.2 ps inside its bound, layout-pf-2).
+     - snoop (latency unchanged), signoff-22 slack
+     - Closed
+   * - W11
+     - Release 1.4's afresh layout reaches the ``core_clk`` registers later
+       than release 1.0's: a mean arrival of 297.9 ps at SS and 189.3 ps at
+       FF, against 1.0's 279.4 and 175.6 ps within 10 ps, because the tree
+       builder gave most registers one more level on the new placement.
+     - Medium
+     - None kept: a wider sink cluster and larger trunk buffers did not
+       recover it (run record Release 1.4). The hand-off views carry the new
+       arrival, and the SoC's clock must be balanced to it.
+     - reports-pf-2
      - Open

@@ -359,22 +359,20 @@ that the requirements accept. The round trip is
 counted from the allocation of a tracker entry to its release after the last
 CompAck. It is made of the bridge's own latency, the accelerator's pin-to-pin
 latency and the CPU's CompAck latency. In the testbench the accelerator model
-captures the first beat of a READ_DATA frame at the receive pins about 90
-``tx_fclk`` cycles (96.5 ns) after the last beat of the frame that carried the
-READ. That is 85 core cycles until the model decides to answer and a 4-cycle
+captures the first beat of a READ_DATA frame at the receive pins about 92
+``tx_fclk`` cycles (98.4 ns) after the last beat of the frame that carried the
+READ. That is 86 core cycles until the model decides to answer and a 4-cycle
 pipe to its sender, plus about one and a half cycles to start the frame on
 ``rx_fclk0`` and capture its first beat. The CPU model returns CompAck 4
-cycles after the last CompData flit, which leaves about 33 cycles for the
-bridge itself. The 85 cycles are a bench setting, chosen to make the round
-trip of a read on an idle bridge 128 cycles. From release 1.4 the receive
-lanes give up a beat one cycle sooner (see Snoop latency), and the same
-setting gives 127 cycles (workload run of release 1.4's testbench). The bench
-prints the round trip it measures and checks the read rate whenever that
-round trip is 128 cycles or less, so the check still runs. The read figure is
-then taken at a round trip one cycle shorter than the requirement's 128
-cycles. A setting of 86 cycles would give 129, because the accelerator starts
-its frames on a grid of four ``tx_fclk`` cycles, and the bench would then skip
-the check.
+cycles after the last CompData flit. The 86 cycles are a bench setting, chosen
+to make the round trip of a read on an idle bridge 129 cycles, the nearest to
+the requirement's 128 that is not below it, because the accelerator starts its
+frames on a grid of four ``tx_fclk`` cycles (85 cycles gave 128 up to release
+1.3 and give 127 from release 1.4, whose receive lanes give up a beat one cycle
+sooner, see Snoop latency). The bench prints the round trip it measures, and
+the read figure counts only if that round trip is 128 cycles or more. It
+checks the read rate in two windows whenever the round trip is 132 cycles or
+less, the loop that 33 entries cover.
 
 With the sender paced to ``tx_fclk``, the read figure is exactly 4.0 cycles
 per line in steady state with no margin, so the receive path must never drop

@@ -34,6 +34,8 @@ moved by more than 5 ps between the release 1.1 layout and the ECO lane_errors, 
 the cause found on the ECO's worst path. Its sessions pick the lane inputs' reference register
 differently from sign-off (a capture flop, about 20 ps earlier at FF than sign-off's FIFO storage
 register), so their shift hold slacks at the receive inputs read about 16 ps lower than sign-off's.
+``cell_kinds_1_4.txt`` (``make port-fixes-cell-kinds``, run reports-pf-2) sorts the cells of release
+1.4's afresh layout against its own synthesized netlist, as ``cell_kinds_1_1.txt`` does for 1.1.
 ``slack_moves_1_3.txt`` (``make -j2 lane-restart-slack-moves``, run slack-lr-3) is the same list
 between the release 1.2 layout and the ECO lane_restart, and ``cell_kinds_1_3.txt`` (``make
 lane-restart-cell-kinds``) sorts that ECO's cells against 1.2's layout, as ``cell_kinds_1_2.txt``

@@ -13,12 +13,17 @@ the specification's lock, with an empty HOME. Only SIGNOFF PASS is signed off.
      - commit
      - run
      - verdict
-   * - 1.3 (ECO lane_restart)
+   * - 1.4 (six mends at the ports, laid out afresh)
      - pending
+     - signoff-22 (development, 382a28b's record)
+     - not released: SIGNOFF PASS in the development run, the core_clk mean arrival target is missed and no release run
+       has been made (run record Release 1.4)
+   * - 1.3 (ECO lane_restart)
+     - not released
      - signoff-20 (development)
-     - not released: the development run signoff-20 gave SIGNOFF PASS and wrote the record, but the
-       release run has not been made and the bench time target is missed on this machine (run
-       record Release 1.3)
+     - not released: the development run signoff-20 gave SIGNOFF PASS and wrote the record, but no
+       release run was made and the bench time target was missed on that session's machine. Its fix
+       is part of release 1.4. Its ECO runs at commit 2445921 (run record Release 1.3)
    * - 1.2 (ECO lane_errors)
      - f7315aa
      - signoff-18
@@ -43,14 +48,26 @@ the specification's lock, with an empty HOME. Only SIGNOFF PASS is signed off.
        kind, its sign-off timed out in its timing audit (60 minutes), so four checks failed, while
        its layout and every figure reproduced.
 
+Release 1.4
+-----------
+
+Release 1.4 mends six faults of release 1.3's RTL that show at the ports (design review rows T1 to
+T6), each with a test that fails before its mend, and is laid out afresh by release 1.1's flow from
+the copy with the patches of releases 1.2, 1.3 and 1.4, since an ECO on 1.3's routed layout could not
+route the mends' cones. ``make signoff`` builds 1.1 and 1.4 and signs both off. Releases 1.2 and 1.3
+are no longer built there or in CI: their ECO targets stay in ``eco/`` and run at commits f7315aa
+(1.2) and 2445921 (1.3), and ``make lane-restart-digest`` holds 1.3's final DEF to the digest of its
+rebuild from commit 2445921, whose layout scripts are those of signoff-20's commit 44f9db1. Its targets are in the README, and its runs in the run record Release 1.4. Its
+release commit and run are pending.
+
 Release 1.3
 -----------
 
 Release 1.3 is to fix the lane clock restart fault of review row F11, in which a lane reset with
 ``rx_fclk`` stopped and released before the clock returns can leave the link waiting. It is a
 functional ECO, lane_restart, on release 1.2's routed layout. Its targets, with release 1.2's figures beside
-them, are in the README, with the figures of its development runs. Its release commit and run are
-pending.
+them, and the figures of its development runs are in the run record Release 1.3. It was not released,
+and its fix is part of release 1.4.
 
 Release 1.2
 -----------

@@ -107,3 +107,15 @@ slack-lr-4,"make -j2 lane-restart-slack-moves on eco-lr-5: 51, 50, 143 and 10 en
 own-lr-2,"own steps on eco-lr-5's layout: check-cases-targets (the late new flop case fails its row as expected), cell-kinds, scan-sim (40 chains, 23,985 flops), reset-check, handoff, check-pins, check-assertions, model, picture (66 cells marked)",,,,,,,,release_1_3.rst
 signoff-20,"make lane-restart-signoff-run with --record on 44f9db1 (1.3's configuration with clock siblings, eight threads, 2 h 6 min, 13.1 GB): SIGNOFF PASS, func SS +61.5 ps, worst setup +52.4 ps (shift SS), hold +3.1 ps, record written; bench 46 s, mutants 27 of 30 and 19 of 20, faults 6 of 6",+52.4,,+3.1,,,16093.4,,release_1_3.rst
 ci-lr-4,".ci/run on a clean clone of 42f751e with an empty HOME, nothing else running: 7 of 7 steps passed in 25 min 20 s; 1.3's bench 20 of 20 in 44 s (1.1's under 40 s, no note), over the 40 s budget",,,,,,,,release_1_3.rst
+eco-pf-1,"ECO stage on 1.3's routed database with the WRITE id mend alone: 82 cells added, 3 removed, 1 min 14 s",,,,,,,,release_1_4.rst
+eco-pf-2,"ECO stage on 1.3's routed database with five of the six mends: 673 changed registers, 6,560 cells, 3,212 removed; incremental route overflow 49,603 (185% near the tracker), 195,101 router violations, extraction refused",,,,49603,195101,,,release_1_4.rst
+layout-pf-1,"whole flow on the patched copy with the first form of the snoop mend (4 min 31 s): storage crossing into the syndrome stage 8.6 ps inside its 500 ps bound (flow extraction)",+8.6,,+5.1,,0,,,release_1_4.rst
+layout-pf-2,"whole flow with the word stage after the pop (4 min 54 s): worst func +41.7 ps (correction stage), storage crossing +53.2 ps",+41.7,,+5.1,,0,,97013,release_1_4.rst
+pf-function-2,"signoff run --only lock,design,bench,coverage,mutants on 293fcfe's sources: pass; bench 20 of 20, twelve runs 30.1 s; mutant survivors 1, 11, 107, 109",,,,,,,,release_1_4.rst
+signoff-21,"make port-fixes-signoff-run with --record on 293fcfe: slack failed in shift SS (-7.7 ps, lane_reset_n[0] to lane 0's write pointer, 8 endpoints); stopped",,,,,,,,release_1_4.rst
+reports-pf-1,"own steps on layout-pf-2: target report missed 1.3's acknowledge flops at SS and the core_clk mean arrival at SS and FF; cell-kinds missed 1.1's placed-cell goal; lane reset model not run (Rumur missing); the rest passed",,,,,,,,release_1_4.rst
+cts-pf-1,"probes of layout-pf-2's core_clk tree: levels from the pin, cluster diameter 44 and 48 um (latency not recovered), trunk buffers at BUFx16f (-5.6 ps mean); none kept",,,,,,,,release_1_4.rst
+shift-pf-1,"eco/layout_shift.tcl on a copy of layout-pf-2: shift SS -26.1 to +20.2 ps (flow extraction), 4 buffers, func unchanged",,,,,,,,release_1_4.rst
+layout-pf-3,"make port-fixes-gds on 3d1e356: layout-pf-2 with the shift pass; shift SS +20.2 ps, func SS +41.7 ps, hold +5.1 ps (flow extraction)",+41.7,,+5.1,,0,,97013,release_1_4.rst
+reports-pf-2,"own steps on layout-pf-3: every step passes but the target report, which misses the core_clk mean arrival (297.9 ps SS, 189.3 ps FF); 40 chains, 24,047 scan flops",,,,,,,,release_1_4.rst
+signoff-22,"make port-fixes-signoff-run with --record on 3d1e356 (eight threads, 81 min 34 s): SIGNOFF PASS, 30 checks; func SS +60.2 ps, worst setup +45.3 ps (shift SS), hold +2.6 ps, power 101.77 mW, IR 2.872 / 2.543 %, faults 10 of 10, mutants 28 of 30 and 20 of 20, bench 25.2 s; record written",+60.2,,+2.6,,0,16476.9,97017,release_1_4.rst

@@ -7,131 +7,107 @@ accelerator it is one caching agent on a four-lane source-synchronous link. It i
 937.5 MHz core clock as one flat level, `rushlight_ctb`, with 4 directory SRAMs and 8 line-buffer SRAMs,
 and `TRACKER_ENTRIES` = 33.
 
-![Routed layout with the cells coloured by unit and the cells of the ECO lane_restart marked in white: directory SRAMs D0 to D3 on the north edge, line-buffer SRAMs L0 to L7 on the south edge](doc/layout.png)
+![Routed layout with the cells coloured by unit: directory SRAMs D0 to D3 on the north edge, line-buffer SRAMs L0 to L7 on the south edge](doc/layout.png)
 
-The picture is the routed layout of release 1.3's ECO (run eco-lr-5, `make lane-restart-picture`),
-with each cell coloured by the unit whose registers it feeds. The cells that the ECO added to 1.2's
-layout are drawn as white squares larger than a cell, so that they show at this scale (66 marked,
-as the ECO's report counts, most of them in the receive lanes' fences on the east edge). Every layout since
-release 1.0 keeps its outline, pins and macro places, and release 1.2 added 491 cells to 1.1's.
+The picture is release 1.4's routed layout (run layout-pf-3, `make port-fixes-picture`), with each
+cell coloured by the unit whose registers it feeds. Every layout since release 1.0 keeps its outline,
+pins and macro places.
 
 ## Releases
 
 | release | commit | sign-off run | verdict |
 |---|---|---|---|
-| 1.3 (ECO lane_restart) | pending | signoff-20 (development, 4affd35's record) | not released: SIGNOFF PASS in the development run, but its release run has not been made and the bench time target is missed on this machine |
+| 1.4 (six mends at the ports, laid out afresh) | pending | signoff-22 (development, 382a28b's record) | not released: SIGNOFF PASS in the development run; the core_clk mean arrival target is missed and no release run has been made |
+| 1.3 (ECO lane_restart) | not released | signoff-20 (development) | SIGNOFF PASS in development; its fix is part of 1.4 |
 | 1.2 (ECO lane_errors) | f7315aa | signoff-18 | **SIGNOFF PASS** under `--release` for both configurations; the signed-off release |
 | 1.1 | 8ee5851 | signoff-13 | **SIGNOFF PASS** under `--release`; signed off again in signoff-18 |
 | 1.0.1 | 5912c27 | signoff-11 | SIGNOFF PASS under `--release` |
 | 1.0 | 23bfb75 | signoff-9 | SIGNOFF PASS under `--release`; a later run from a clean clone timed out in its timing audit |
 
-Release 1.3 fixes the lane clock restart fault of design review row F11 as a functional ECO,
-lane_restart, on release 1.2's routed layout ([eco/lane_restart/](eco/lane_restart), sign-off
-configuration `signoff/rushlight_ctb_lane_restart.toml`). In that fault a lane reset with `rx_fclk`
-stopped and released before the clock returns can leave the link waiting. Its development runs are
-in the run record Release 1.3, among them the sign-off run signoff-20, which passed and wrote the
-record of its configuration. Release 1.2
-added the register LANE_ERRORS as the ECO lane_errors on 1.1's routed database
-([eco/lane_errors/](eco/lane_errors)). Both ECOs run the common ECO stage of [eco/](eco).
-Each release's scope, runs, figures and weaknesses are in [runs/releases.rst](runs/releases.rst).
+Release 1.4 mends six faults of release 1.3's RTL that show at the ports (design review rows T1 to
+T6): write credits after a link reset, register reads over a core reset, directory victims with a
+live tracker entry, the snoop latency at some frame phases, write merging during a credit wait and
+the WRITE id field. The mends are a patch applied after those of releases 1.2 and 1.3
+([eco/port_fixes/](eco/port_fixes)), and its sign-off configuration is
+`signoff/rushlight_ctb_port_fixes.toml`. An ECO on 1.3's routed layout could not route their cones
+(6,560 cells), so the patched copy is laid out afresh by release 1.1's flow, followed by a shift
+repair pass. Releases 1.2 and 1.3, ECOs on the layouts of 1.1 and 1.2, stay in [eco/](eco) outside
+`make signoff` and CI; [runs/releases.rst](runs/releases.rst) names the commits at which they run,
+and [runs/release_1_4.rst](runs/release_1_4.rst) has 1.4's runs.
 
-## Targets of release 1.3
+## Targets of release 1.4
 
-The 1.2 figures come from the release run signoff-18 on commit f7315aa, except the bench time, which
-is signoff-15's. The 1.3 figures come from development runs (run record Release 1.3): the sign-off
-figures from signoff-20 on commit 44f9db1, whose layout is unchanged at this README's commit, the
-rest from the runs named. They are not release figures until the release run.
+The 1.3 figures are those of its development run signoff-20. The 1.4 figures come from the runs
+named, on commit 3d1e356, whose layout is unchanged at this README's commit.
 
-| item | 1.2 (signoff-18) | 1.3 target | 1.3 measured | run |
+| item | 1.3 (signoff-20) | 1.4 target | 1.4 measured | run |
 |---|---|---|---|---|
-| `[frozen]` against 1.2's final DEF | | ports, pins, pin order and outline unchanged; cells_moved 0; removals only of dead cells, listed with the reason | pass (6 of 6): 8 dead cells under `except`, none moved | signoff-20 |
-| cells added | | at most twice the cone | 66, against 66 (cone of 33 new cells; four of them hold buffers for the new flops' earlier clock) | eco-lr-5, runs/cell_kinds_1_3.txt |
-| sign-off setup, func SS | +61.5 ps | at or above +51.5 ps | +61.5 ps | signoff-20 |
-| sign-off setup, worst of every mode and corner (shift SS, the lane reset crossing) | +39.45 ps | at or above +29.45 ps | +52.37 ps (shift SS) | signoff-20 |
-| sign-off hold, every mode and corner | +3.1 ps | at or above 0 | +3.08 ps | signoff-20 |
-| every mission target, the per-lane report, the ±50 ps transmit goal | pass | pass on 1.3's DEF, the new flops within their lanes' insertion limit | pass: the new flops 87.9 to 92.5 ps at SS on the capture leaves (reports-lr-1: 126.7 to 153.0 ps), capture insertion 89.2 to 92.5 ps, spread 2.7 to 2.9 ps | reports-lr-2 |
-| workload power, TT; static drop VDD / VSS | 101.3 mW; 2.87% / 2.54% | at or below 102.0 mW; at or below 3% | 101.31 mW; 2.872% / 2.542% | signoff-20 |
-| equiv and rtl | pass | pass against the twice-patched RTL and its netlist | pass | signoff-20 |
-| scan | 40 chains | every chain passes `make scan-sim` on 1.3's netlist, one clock domain each; chain table renewed | pass, receive chains 895; table in the integration notes | own-lr-2 |
-| check-pins | pass | 1.3's DEF and LEF abstract held to 1.0's pin tables | pass | own-lr-2 |
-| lane reset model | none | passes on the fix; fails on the 1.2 logic | pass: the fix at every ratio, 1.2's logic fails liveness, every listed variant fails | model-lr-3, own-lr-2 |
-| faults | 9 of 9 | every listed fault fails its check | 6 of 6, the two for mutants 1 and 104 included | signoff-20 |
-| bench time | 29.6 s (signoff-15) | within its 40 s budget | **missed** on this machine: 42.6 s run after run (1.2's unchanged bench 40.7 s there), 44 s in a CI run of 42f751e with nothing beside it, 46 s in signoff-20; 38.8 s in an earlier session's CI run | bench-lr-3, ci-lr-4, signoff-20, ci-lr-1 |
-
-Every target of the specification, with its figure, is in [runs/releases.rst](runs/releases.rst)
-under Release 1.1 (signoff-13). Release 1.2 passed every one of them again on its own DEF
-(signoff-18), with the clock and lane figures within 0.1 ps of 1.1's.
+| the six mends | | each test fails before its mend and passes after | pass: each of the six fails its bench run before the mend and passes after; 10 of 10 planted faults (the seven mends reverted and three mutants) fail their checks | signoff-22 |
+| first sector snoop after the SNOOP leaves the FIFOs, at every frame phase | 7 at one phase (8 at 4 of 46 phases, found later) | at most 7 | 7 at 4 of the snoop run's 46 frame phases, 6 at the rest; limit met | signoff-22 |
+| `[frozen]` against 1.1's final DEF | | ports, pins, pin order and outline unchanged | pass (4 of 4) | signoff-22 |
+| sign-off setup, func SS | +61.5 ps | at or above +51.5 ps | +60.22 ps | signoff-22 |
+| sign-off setup, worst of every mode and corner | +52.37 ps (shift SS) | at or above +29.45 ps | +45.32 ps (shift SS, after the shift pass) | signoff-22 |
+| sign-off hold, every mode and corner | +3.08 ps | at or above 0 | +2.60 ps (FF) | signoff-22 |
+| workload power, TT; static drop VDD / VSS | 101.31 mW; 2.872% / 2.542% | at or below 102.0 mW; at or below 3% | 101.77 mW; 2.872% / 2.543% | signoff-22 |
+| equiv and rtl | pass | pass | pass | signoff-22 |
+| per-lane and clock report | pass | every row | capture insertion 89.8 to 92.9 ps at SS, spread at most 2.9 ps, transmit skew -32.2 to +14.4 ps: pass; **missed**: core_clk mean arrival 297.9 ps at SS (269.4 to 289.4) and 189.3 ps at FF (165.6 to 185.6) | reports-pf-2 |
+| scan, pins, reset, hand-off, lane testbench, lane reset model | pass | pass | pass: 40 chains with 24,047 scan flops, one clock domain each | reports-pf-2 |
+| mutants; coverage | 27 of 30 and 19 of 20 | 85% and 70%; 90% | 28 of 30 (survivors 1 and 11) and 20 of 20; lines 99.5%, branches 98.6% | signoff-22 |
+| bench time, the twelve runs | 46 s | within 40 s | 25.2 s | signoff-22 |
 
 ## Estimates and what is not signed off
 
-Release 1.3 is not signed off until its release run gives SIGNOFF PASS with every target met, and
-until then 1.2 is the signed-off release. Of the figures above:
+Release 1.4 is not signed off until a release run gives SIGNOFF PASS with every target met, and until
+then 1.2 is the signed-off release. Of the figures above:
 
 - The SRAMs (`fakeram_256x128`, `fakeregfile_64x64`) have typical-corner timing views only, derated
   by 10%, and their power is the specification's estimate (2.6 and 1.4 mW). Every path, power and
   IR figure that touches them is an estimate.
-- DRC ran on the 89 of the die's 442 windows that sign-off's deck samples, and 76,565 markers in 16
-  rules that stock ASAP7 blocks break too are not judged. ASAP7 has no LVS deck, so sign-off traced
-  the GDS's metal and vias to the cells' pins and extracted no device.
-- The static drop of 2.87% on VDD leaves 0.13 points of the 3% limit for the SoC's grid
-  (integration notes).
-- The block has 81,552 synthesized and 92,537 placed cells (1.2: 92,984) against the first plan's
-  52,000 (the specification's section Size gives them by unit).
-- Mutants 5 and 10 survive. The testbench notes argue that both are equivalent to the design, which
-  no tool has proved.
+- DRC ran on the windows that sign-off's deck samples, and the markers in rules that stock ASAP7
+  blocks break too are not judged. ASAP7 has no LVS deck, so sign-off traced the GDS's metal and
+  vias to the cells' pins and extracted no device.
+- The block has 83,322 synthesized and 97,013 placed cells against the first plan's 52,000 (the
+  specification's section Size gives them by unit for release 1.1).
 - The GDS holds the SRAMs as the kit's empty abstract cells, and the chip's merge supplies their layout.
 
 Open weaknesses:
 
-- The lane clock restart fault is in the RTL of releases 1.0 to 1.2 (design review row F11,
-  integration notes). Software that finds the link down after a lane clock restart asserts
-  `link_rst_n` again. Release 1.3's fix is not signed off: its release run has not been made, its
-  bench takes 42.6 to 46 s on this machine against a budget of 40 s (release 1.2's own bench takes
-  40.7 s here), and review rows Q4 (an untimed asynchronous assertion, argued harmless) and Q5
-  (synchronizer flops on the scan chains) stay open.
-- Design review row V5 (High, open): a probe of the bench with other lane phases left the link in
-  LINK_ALIGN after a lane clock restart. The aligner's search needs two cycles with no alignment
-  beat at any lane's FIFO head, and LINK_ALIGN has no time-out, so the link stays down until
-  `link_rst_n` (integration notes, Lane offset). The cause of the lane's extra delay was not traced,
-  and no release changes the aligner.
-- The lane's other write-side flops (write pointer, holding queue, synchronizers, done flag) read
-  127.6 to 154.0 ps of `rx_fclk` insertion at SS. The target report reads the capture flops, for
-  which the specification's section Receive lanes sets the 120 ps, and 1.3's new flops, which now
-  share the capture leaves (run record Release 1.3).
-- Release 1.3 adds 66 cells, exactly twice its cone: no room is left for a further repair in it.
-- Mutants 1 and 104 of 1.3's draw survive its bench; the lane testbench and two planted faults
-  catch them (run record Release 1.3).
-- From 1.1 (runs/releases.rst, Release 1.1, and the run record Release 1.1): hold buffers at SRAM
-  inputs rest on typical-only views, hold is +3.1 ps against 1.0's +6.9 ps, shift SS setup is
-  +39.45 ps on a lane reset crossing, reg_clk's hand-off reference register is 67 ps later than
-  1.0's, the transmit delay was not swept, about 230 hold buffers remain on the receive holding
-  queue, the stale READ of F9 is reached only from seed 2, the lane offset that the aligner takes is
-  derived and not simulated beyond 0.66 ns, and the routed ECO's unbuffered-port check has not been
-  seen to fail.
-- From 1.2 (runs/releases.rst, Release 1.2, and the run record Release 1.2): a variant that keeps
-  the per-lane uncorrectable event flops through a core reset survives the bench, a clear that wins
-  over a set is caught only by the RTL's assertion, the changed cones were found by simulation, 47
-  new cells stand up to 26.5 um from their first spot, chains 8 and 30 are eight flops longer,
-  and the two sign-off runs fit the machine only at four threads each.
+- The core_clk mean arrival of 1.4's layout is 18.5 ps (SS) and 13.7 ps (FF) later than release 1.0's,
+  against 10 ps, so the SoC's clock must be balanced again for the CHI and register budgets
+  (integration notes, Release 1.4; run record Release 1.4).
+- The mends' weaknesses are the design review's rows W1 to W10: among them a deadlock that the set
+  pin of the victim mend makes easier to reach (W1, by reasoning, not tested), a WriteNoSnpFull that
+  keeps its set closed until its WRITE leaves (W2), an ALIGN with zero credits that lets a waiting
+  WRITE leave (W3), and fault tests written on seed 1.
+- Mutants 1 and 11 of 1.4's draw survive its bench: the lane testbench and a planted fault catch 1,
+  and 11 is argued equivalent, as 1.1's mutants 5 and 10 are (run record Release 1.4).
+- Design review row V5 (High, open): with other lane phases the link can stay in LINK_ALIGN after a
+  lane clock restart, because LINK_ALIGN has no time-out; software recovers with `link_rst_n`.
+- 1.3's acknowledge flops read 121.4 to 139.7 ps of `rx_fclk` insertion at SS on the lane's tree, like
+  the other write-side flops; the specification's 120 ps is for the capture flops.
+- From 1.1 to 1.3 (runs/releases.rst and the run records): hold buffers at SRAM inputs rest on
+  typical-only views, reg_clk's hand-off reference register is 67 ps later than 1.0's, the transmit
+  delay was not swept, the stale READ of F9 is reached only from seed 2, the lane offset that the
+  aligner takes is derived and not simulated beyond 0.66 ns, review rows Q4 and Q5 stay open, and
+  the two sign-off runs fit the machine only at four threads each.
 
 ## Building and signing off
 
-- `make` builds through the clock tree, and `make final gds` continues to the routed database and GDS.
-  Results go to `build/`.
+- `make` builds release 1.1 through the clock tree, and `make final gds` continues to the routed
+  database and GDS. `make port-fixes-gds` builds release 1.4: the patched copy under
+  `build/port_fixes/src`, its synthesis and the whole flow, then the shift pass. Results go to `build/`.
 - `make ci` is the test command that CI runs, and `.ci/run` runs it in a fresh clone after checking
   that the tools are installed. It runs sign-off's lock, design, bench, coverage and mutants checks,
-  release 1.3's copy with both releases' patches through its lock, design and bench checks, the simulation checks and the
+  release 1.4's copy through its lock, design and bench checks, the simulation checks and the
   overflow assertions on their bad inputs, synthesis through global and detailed placement with the
   flow's gate, the floorplan and scan check with its bad-input cases, the equivalence proof of the
-  placed netlist, and sign-off's early check of the placed DEF (about 15 minutes on 8 threads).
-- `make signoff` rebuilds the level to GDS, release 1.2's ECO on it and release 1.3's ECO on that,
-  holds 1.2's final DEF to signoff-18's digest, runs the sign-off command on 1.1's and 1.3's
-  configurations side by side at four threads each (`SIGNOFF_LANE_ERRORS=1` adds 1.2's afterwards),
-  and then the project's own checks of 1.1 and 1.3 (for the ECO `make lane-restart-reports`,
-  `-check-cases-targets`, `-cell-kinds`, `-scan-sim`, `-reset-check`, `-handoff`, `-check-pins`, `-check-assertions` and
-  `-model`). Run nothing beside it, since the two runs need most of the machine's 47 GB.
-- `make model` runs the protocol models and the lane reset model (Debian package `rumur`), outside
-  CI; `make lane-restart-model` runs the lane reset model's failing variants as well.
+  placed netlist, and sign-off's early check of the placed DEF (about 25 minutes on 8 threads).
+- `make signoff` builds releases 1.1 and 1.4 to GDS, runs the sign-off command on both
+  configurations side by side at four threads each, and then the project's own checks of both (for
+  1.4 `make port-fixes-reports`, `-check-cases-targets`, `-cell-kinds`, `-scan-sim`, `-reset-check`,
+  `-handoff`, `-check-pins`, `-check-assertions` and `make lane-restart-model`). Run nothing beside
+  it, since the two runs need most of the machine's 47 GB.
+- `make model` runs the protocol models and the lane reset model (Debian package `rumur`), outside CI.
 - The project's own checks are `make reports` (clock and lane targets), `make scan-sim`, `make
   reset-check`, `make handoff` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and the constraints of
   both modes) and `make check-pins`, and each has bad inputs in [tests/](tests/README.rst). `make
