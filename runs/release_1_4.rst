@@ -177,7 +177,9 @@ cts-pf-1        probes of the core_clk tree on layout-pf-2's placement (above); 
 shift-pf-1      ``eco/layout_shift.tcl`` on a copy of layout-pf-2: shift SS -26.1 to +20.2 ps, 4 buffers
 layout-pf-3     ``make port-fixes-gds`` on 3d1e356: the shift pass on layout-pf-2's routed database
 reports-pf-2    the own steps on layout-pf-3: every step passes but the target report, which misses
-                the core_clk mean arrival at SS and FF
+                the core_clk mean arrival at SS and FF, and its bad-input cases, of which the gray
+                pointer case now fails with the mean arrival ahead of its own row in the message,
+                so its expected text is not found (the other three fail as expected)
 signoff-22      ``make port-fixes-signoff-run`` with ``--record`` on 3d1e356: SIGNOFF PASS, record written
 ==============  ======================================================================================
 
@@ -185,7 +187,9 @@ Not run or not checked
 ----------------------
 
 - No release run: 1.4 is not released, and 1.2 stays the signed-off release.
-- The core_clk mean arrival target is missed (above).
+- The core_clk mean arrival target is missed (above), so ``make port-fixes-reports`` fails, and so
+  does ``make port-fixes-check-cases-targets``, whose gray pointer case expects its row at the head
+  of the report's list of misses.
 - The Murphi pipeline model keeps the victim rule of release 1.3 and was not run on 1.4's.
 - The fault tests were written and checked on seed 1, the mutant tests on seeds 1 to 5.
 - The weaknesses of the mends are the design review's rows W1 to W10.

@@ -117,5 +117,5 @@ reports-pf-1,"own steps on layout-pf-2: target report missed 1.3's acknowledge f
 cts-pf-1,"probes of layout-pf-2's core_clk tree: levels from the pin, cluster diameter 44 and 48 um (latency not recovered), trunk buffers at BUFx16f (-5.6 ps mean); none kept",,,,,,,,release_1_4.rst
 shift-pf-1,"eco/layout_shift.tcl on a copy of layout-pf-2: shift SS -26.1 to +20.2 ps (flow extraction), 4 buffers, func unchanged",,,,,,,,release_1_4.rst
 layout-pf-3,"make port-fixes-gds on 3d1e356: layout-pf-2 with the shift pass; shift SS +20.2 ps, func SS +41.7 ps, hold +5.1 ps (flow extraction)",+41.7,,+5.1,,0,,97013,release_1_4.rst
-reports-pf-2,"own steps on layout-pf-3: every step passes but the target report, which misses the core_clk mean arrival (297.9 ps SS, 189.3 ps FF); 40 chains, 24,047 scan flops",,,,,,,,release_1_4.rst
+reports-pf-2,"own steps on layout-pf-3: every step passes but the target report, which misses the core_clk mean arrival (297.9 ps SS, 189.3 ps FF), and its bad-input cases (the gray pointer case's message no longer leads the list); 40 chains, 24,047 scan flops",,,,,,,,release_1_4.rst
 signoff-22,"make port-fixes-signoff-run with --record on 3d1e356 (eight threads, 81 min 34 s): SIGNOFF PASS, 30 checks; func SS +60.2 ps, worst setup +45.3 ps (shift SS), hold +2.6 ps, power 101.77 mW, IR 2.872 / 2.543 %, faults 10 of 10, mutants 28 of 30 and 20 of 20, bench 25.2 s; record written",+60.2,,+2.6,,0,16476.9,97017,release_1_4.rst

@@ -52,6 +52,7 @@ named, on commit 3d1e356, whose layout is unchanged at this README's commit.
 | equiv and rtl | pass | pass | pass | signoff-22 |
 | per-lane and clock report | pass | every row | capture insertion 89.8 to 92.9 ps at SS, spread at most 2.9 ps, transmit skew -32.2 to +14.4 ps: pass; **missed**: core_clk mean arrival 297.9 ps at SS (269.4 to 289.4) and 189.3 ps at FF (165.6 to 185.6) | reports-pf-2 |
 | scan, pins, reset, hand-off, lane testbench, lane reset model | pass | pass | pass: 40 chains with 24,047 scan flops, one clock domain each | reports-pf-2 |
+| the target report's bad-input cases | pass | each fails as expected | **missed**: the gray pointer case fails, but with the mean arrival's miss ahead of its row, so its expected message is not found; the other three pass | reports-pf-2 |
 | mutants; coverage | 27 of 30 and 19 of 20 | 85% and 70%; 90% | 28 of 30 (survivors 1 and 11) and 20 of 20; lines 99.5%, branches 98.6% | signoff-22 |
 | bench time, the twelve runs | 46 s | within 40 s | 25.2 s | signoff-22 |
 
