@@ -181,6 +181,8 @@ reports-pf-2    the own steps on layout-pf-3: every step passes but the target r
                 pointer case now fails with the mean arrival ahead of its own row in the message,
                 so its expected text is not found (the other three fail as expected)
 signoff-22      ``make port-fixes-signoff-run`` with ``--record`` on 3d1e356: SIGNOFF PASS, record written
+ci-pf-1         ``.ci/run`` on a clean clone of fc18bdb with an empty HOME: 7 of 7 steps in 12 min 33 s;
+                1.4's twelve bench runs 26.6 s
 ==============  ======================================================================================
 
 Not run or not checked

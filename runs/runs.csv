@@ -119,3 +119,4 @@ shift-pf-1,"eco/layout_shift.tcl on a copy of layout-pf-2: shift SS -26.1 to +20
 layout-pf-3,"make port-fixes-gds on 3d1e356: layout-pf-2 with the shift pass; shift SS +20.2 ps, func SS +41.7 ps, hold +5.1 ps (flow extraction)",+41.7,,+5.1,,0,,97013,release_1_4.rst
 reports-pf-2,"own steps on layout-pf-3: every step passes but the target report, which misses the core_clk mean arrival (297.9 ps SS, 189.3 ps FF), and its bad-input cases (the gray pointer case's message no longer leads the list); 40 chains, 24,047 scan flops",,,,,,,,release_1_4.rst
 signoff-22,"make port-fixes-signoff-run with --record on 3d1e356 (eight threads, 81 min 34 s): SIGNOFF PASS, 30 checks; func SS +60.2 ps, worst setup +45.3 ps (shift SS), hold +2.6 ps, power 101.77 mW, IR 2.872 / 2.543 %, faults 10 of 10, mutants 28 of 30 and 20 of 20, bench 25.2 s; record written",+60.2,,+2.6,,0,16476.9,97017,release_1_4.rst
+ci-pf-1,".ci/run on a clean clone of fc18bdb under /work with an empty HOME, nothing else running: 7 of 7 steps passed in 12 min 33 s; 1.4's twelve bench runs 26.6 s, 1.1's 22.6 s",,,,,,,,release_1_4.rst
