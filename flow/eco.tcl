@@ -71,6 +71,21 @@ proc buffer_ports_again {ports} {
   }
 }
 
+# Violations listed in a detailed route report
+proc drc_markers {report} {
+  set count 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $file
+  }
+  return $count
+}
+
 # Trim and repair in place, then route again only what changed
 proc repair {hold_margin ports trim} {
   set block [ord::get_db_block]
@@ -120,7 +135,15 @@ proc repair {hold_margin ports trim} {
   puts "ECO: $changed cells changed, [dict size $nets] nets to route again"
 
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  detailed_route -output_drc $drc_report -verbose 1
+
+  # The incremental route can leave a few shorts that it gives up on. A second call starts from the
+  # wires that the first one left and can open them, and extraction refuses any that remain.
+  for {set call 2} {$call <= 3 && [drc_markers $drc_report] > 0} {incr call} {
+    puts "ECO: [drc_markers $drc_report] route violations left, detailed route call $call"
+    detailed_route -output_drc $drc_report -verbose 1
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
