@@ -80,6 +80,18 @@ fails = "bench"
 patch = "tests/faults/port_fixes_write_id.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/port_fixes_retry_priority.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/port_fixes_last_line.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/port_fixes_zero_credit_write.patch"
+fails = "bench"
+
 # Mutants 107 and 109 of this configuration's draw, which survived the bench until the evict run's
 # write-back in the victim cycle: a victim granted the match stage beside an arriving SNOOP, and
 # entry 0's eviction hold dropped early

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/ctb_coherence.sv b/rtl/ctb_coherence.sv
 --- a/rtl/ctb_coherence.sv
 +++ b/rtl/ctb_coherence.sv
-@@ -52,7 +52,9 @@
+@@ -52,11 +52,14 @@
    input  dir_res_t [3:0] dir_res,
    input  logic [3:0] dir_probe_valid,
    input  logic [3:0][SET_W+BANK_W-1:0] dir_probe_set,
@@ -11,7 +11,12 @@ diff -ruN a/rtl/ctb_coherence.sv b/rtl/ctb_coherence.sv
  
    // Line buffer
    input  logic lb_alloc_valid,
-@@ -304,6 +306,7 @@
+   input  logic [LINE_IDX_W-1:0] lb_alloc_line,
++  input  logic lb_alloc_spare,
+   output logic lb_alloc_take,
+   output logic lb_release_valid,
+   output logic [LINE_IDX_W-1:0] lb_release_line,
+@@ -304,6 +307,7 @@
    logic [N-1:0][1:0] write_mask;
    logic [N-1:0] write_grant;
    logic [N-1:0] write_accept;
@@ -19,7 +24,7 @@ diff -ruN a/rtl/ctb_coherence.sv b/rtl/ctb_coherence.sv
    logic [N-1:0] rsp_request;
    rsp_flit_t [N-1:0] entry_rsp_flit;
    logic [N-1:0] rsp_grant;
-@@ -318,6 +321,7 @@
+@@ -318,6 +322,7 @@
    logic data_done_sector;
  
    logic [3:0][3:0] tracker_pinned;
@@ -27,7 +32,7 @@ diff -ruN a/rtl/ctb_coherence.sv b/rtl/ctb_coherence.sv
    logic [3:0][3:0] evict_pinned;
    logic [3:0][3:0] snoop_pinned;
  
-@@ -440,7 +444,9 @@
+@@ -440,9 +445,12 @@
      .dir_res_valid(dir_res_valid),
      .dir_res(dir_res),
      .probe_set(dir_probe_set),
@@ -36,8 +41,11 @@ diff -ruN a/rtl/ctb_coherence.sv b/rtl/ctb_coherence.sv
 +    .probe_closed(tracker_closed),
      .lb_alloc_valid(lb_alloc_valid),
      .lb_alloc_line(lb_alloc_line),
++    .lb_alloc_spare(lb_alloc_spare),
      .lb_alloc_take(lb_alloc_take),
-@@ -485,6 +491,7 @@
+     .lb_release_valid(lb_release_valid),
+     .lb_release_line(lb_release_line),
+@@ -485,6 +493,7 @@
      .write_mask(write_mask),
      .write_grant(write_grant),
      .write_accept(write_accept),
@@ -45,7 +53,7 @@ diff -ruN a/rtl/ctb_coherence.sv b/rtl/ctb_coherence.sv
      .rsp_request(rsp_request),
      .rsp_flit(entry_rsp_flit),
      .rsp_grant(rsp_grant),
-@@ -610,6 +617,7 @@
+@@ -610,6 +619,7 @@
    // Victim probe answer
    for (genvar b = 0; b < 4; b++) begin : g_probe
      assign dir_probe_pinned[b] = (tracker_pinned[b] | evict_pinned[b] | snoop_pinned[b]) & {4{dir_probe_valid[b]}};
@@ -53,7 +61,7 @@ diff -ruN a/rtl/ctb_coherence.sv b/rtl/ctb_coherence.sv
    end
  
    // Outbound CHI responses and read data
-@@ -661,6 +669,7 @@
+@@ -661,6 +671,7 @@
      .rst_n(rst_n),
      .link_up(link_up),
      .link_reset_start(link_reset_start),
@@ -61,7 +69,7 @@ diff -ruN a/rtl/ctb_coherence.sv b/rtl/ctb_coherence.sv
      .align_valid(align_valid),
      .write_ack_valid(write_ack_valid),
      .rx_credits(rx_msg.credits),
-@@ -675,6 +684,7 @@
+@@ -675,6 +686,7 @@
      .entry_lb_line(entry_lb_line),
      .write_grant(write_grant),
      .write_accept(write_accept),
@@ -133,6 +141,44 @@ diff -ruN a/rtl/ctb_directory.sv b/rtl/ctb_directory.sv
        .parity_event(parity_event[bank])
      );
    end
+diff -ruN a/rtl/ctb_line_buffer.sv b/rtl/ctb_line_buffer.sv
+--- a/rtl/ctb_line_buffer.sv
++++ b/rtl/ctb_line_buffer.sv
+@@ -11,6 +11,7 @@
+   input  logic scan_en,
+   output logic alloc_valid,
+   output logic [LINE_IDX_W-1:0] alloc_line,
++  output logic alloc_spare,
+   input  logic alloc_take,
+   input  logic release_valid,
+   input  logic [LINE_IDX_W-1:0] release_line,
+@@ -55,6 +56,7 @@
+     .rst_n(rst_n),
+     .alloc_valid(alloc_valid),
+     .alloc_line(alloc_line),
++    .alloc_spare(alloc_spare),
+     .alloc_take(alloc_take),
+     .release_valid(release_valid),
+     .release_line(release_line)
+diff -ruN a/rtl/ctb_line_free_list.sv b/rtl/ctb_line_free_list.sv
+--- a/rtl/ctb_line_free_list.sv
++++ b/rtl/ctb_line_free_list.sv
+@@ -6,6 +6,7 @@
+   input  logic rst_n,
+   output logic alloc_valid,
+   output logic [LINE_IDX_W-1:0] alloc_line,
++  output logic alloc_spare,
+   input  logic alloc_take,
+   input  logic release_valid,
+   input  logic [LINE_IDX_W-1:0] release_line
+@@ -28,6 +29,7 @@
+   end
+ 
+   assign any_free = |free;
++  assign alloc_spare = alloc_valid && any_free;
+   assign refill = !alloc_valid || alloc_take;
+ 
+   always_comb begin
 diff -ruN a/rtl/ctb_match_stage.sv b/rtl/ctb_match_stage.sv
 --- a/rtl/ctb_match_stage.sv
 +++ b/rtl/ctb_match_stage.sv
@@ -366,7 +412,7 @@ diff -ruN a/rtl/ctb_tracker.sv b/rtl/ctb_tracker.sv
  module ctb_tracker
    import ctb_pkg::*;
  #(
-@@ -52,7 +53,9 @@
+@@ -52,11 +53,14 @@
    input  logic [3:0] dir_res_valid,
    input  dir_res_t [3:0] dir_res,
    input  logic [3:0][SET_W+BANK_W-1:0] probe_set,
@@ -376,7 +422,12 @@ diff -ruN a/rtl/ctb_tracker.sv b/rtl/ctb_tracker.sv
  
    // Line-buffer lines and movers
    input  logic lb_alloc_valid,
-@@ -105,6 +108,7 @@
+   input  logic [LINE_IDX_W-1:0] lb_alloc_line,
++  input  logic lb_alloc_spare,
+   output logic lb_alloc_take,
+   output logic lb_release_valid,
+   output logic [LINE_IDX_W-1:0] lb_release_line,
+@@ -105,6 +109,7 @@
    output logic [TRACKER_ENTRIES-1:0][1:0] write_mask,
    input  logic [TRACKER_ENTRIES-1:0] write_grant,
    input  logic [TRACKER_ENTRIES-1:0] write_accept,
@@ -384,7 +435,13 @@ diff -ruN a/rtl/ctb_tracker.sv b/rtl/ctb_tracker.sv
  
    // CHI responses
    output logic [TRACKER_ENTRIES-1:0] rsp_request,
-@@ -135,6 +139,7 @@
+@@ -130,11 +135,13 @@
+   dir_op_t [N-1:0] entry_dir_op;
+   logic [N-1:0] dir_grant;
+   logic [N-1:0] line_request;
++  logic [N-1:0] line_early;
+   logic [N-1:0] line_grant;
+   logic [N-1:0] release_request;
    logic [N-1:0] release_grant;
    logic [N-1:0] pin_valid;
    logic [N-1:0][1:0] pin_way;
@@ -392,7 +449,7 @@ diff -ruN a/rtl/ctb_tracker.sv b/rtl/ctb_tracker.sv
    logic [N-1:0] accepts_read_data;
    logic [N-1:0] accepts_write_data;
    logic [N-1:0] read_data;
-@@ -184,6 +189,7 @@
+@@ -184,6 +191,7 @@
        .directory_sectors(entry_directory_sectors[e]),
        .pin_valid(pin_valid[e]),
        .pin_way(pin_way[e]),
@@ -400,7 +457,15 @@ diff -ruN a/rtl/ctb_tracker.sv b/rtl/ctb_tracker.sv
        .lb_line(entry_lb_line[e]),
        .accepts_read_data(accepts_read_data[e]),
        .accepts_write_data(accepts_write_data[e]),
-@@ -229,7 +235,8 @@
+@@ -195,6 +203,7 @@
+       .dir_res_valid(dir_res_valid),
+       .dir_res(dir_res),
+       .line_request(line_request[e]),
++      .line_early(line_early[e]),
+       .line_grant(line_grant[e]),
+       .line_grant_line(lb_alloc_line),
+       .release_request(release_request[e]),
+@@ -229,7 +238,8 @@
        .write_request(write_request[e]),
        .write_mask(write_mask[e]),
        .write_grant(write_grant[e]),
@@ -410,7 +475,17 @@ diff -ruN a/rtl/ctb_tracker.sv b/rtl/ctb_tracker.sv
      );
    end
  
-@@ -323,12 +330,20 @@
+@@ -270,7 +280,8 @@
+ 
+   // A read's first op goes ahead of the rest, because its upstream READ waits for the result.
+   // A joined sector's op would otherwise push the next entry's READ back by a cycle, and at full
+-  // read rate every later READ would then wait a cycle for its transmit frame.
++  // read rate every later READ would then wait a cycle for its transmit frame. Only the first try
++  // goes ahead, since retried allocations that kept it could shut out every other entry's op.
+   assign dir_urgent = dir_candidate & dir_first;
+   assign dir_choice = (|dir_urgent) ? dir_urgent : dir_candidate;
+ 
+@@ -323,26 +334,39 @@
      end
    end
  
@@ -434,6 +509,27 @@ diff -ruN a/rtl/ctb_tracker.sv b/rtl/ctb_tracker.sv
        end
      end
    end
+ 
+-  // Line-buffer lines
++  // Line-buffer lines. An entry that takes its line before its allocation has succeeded leaves
++  // the last free line to the others: it may be retried for as long as its set stays closed or
++  // pinned, and the entries that close or pin the set need lines to end.
+   logic [N-1:0] line_winner;
+   logic line_any;
++  logic [N-1:0] line_candidate;
++
++  assign line_candidate = line_request & (~line_early | {N{lb_alloc_spare}});
+ 
+   ctb_round_robin #(
+     .WIDTH(N)
+   ) u_line_arbiter (
+     .clk(clk),
+     .rst_n(rst_n),
+-    .request(line_request),
++    .request(line_candidate),
+     .advance(lb_alloc_valid),
+     .grant(line_winner),
+     .any(line_any)
 diff -ruN a/rtl/ctb_tracker_entry.sv b/rtl/ctb_tracker_entry.sv
 --- a/rtl/ctb_tracker_entry.sv
 +++ b/rtl/ctb_tracker_entry.sv
@@ -454,7 +550,15 @@ diff -ruN a/rtl/ctb_tracker_entry.sv b/rtl/ctb_tracker_entry.sv
    output logic [LINE_IDX_W-1:0] lb_line,
    output logic accepts_read_data,
    output logic accepts_write_data,
-@@ -101,7 +104,8 @@
+@@ -61,6 +64,7 @@
+ 
+   // Line-buffer lines
+   output logic line_request,
++  output logic line_early,
+   input  logic line_grant,
+   input  logic [LINE_IDX_W-1:0] line_grant_line,
+   output logic release_request,
+@@ -101,7 +105,8 @@
    output logic write_request,
    output logic [1:0] write_mask,
    input  logic write_grant,
@@ -464,7 +568,7 @@ diff -ruN a/rtl/ctb_tracker_entry.sv b/rtl/ctb_tracker_entry.sv
  );
  
    localparam logic [2:0] PHASE_WAIT = 3'd0;
-@@ -126,9 +130,11 @@
+@@ -126,9 +131,11 @@
    logic victim_near;
    logic way_valid;
    logic [1:0] way;
@@ -476,7 +580,7 @@ diff -ruN a/rtl/ctb_tracker_entry.sv b/rtl/ctb_tracker_entry.sv
    logic line_held;
    logic line_returning;
    logic line_owned;
-@@ -204,6 +210,8 @@
+@@ -204,6 +211,8 @@
    logic [1:0] rsp_ready;
    logic all_full;
    logic any_dir_pending;
@@ -485,7 +589,7 @@ diff -ruN a/rtl/ctb_tracker_entry.sv b/rtl/ctb_tracker_entry.sv
  
    for (genvar s = 0; s < 2; s++) begin : g_ready
      assign dir_pending[s] = dir_need[s] || (dir_busy && dir_sector == 1'(s));
-@@ -211,7 +219,8 @@
+@@ -211,7 +220,8 @@
                            && data_in && !dir_pending[s] && !hold && !evict_hold && !victim_near;
      assign data_ready[s] = answer_ready[s] && !op_clean_unique[s];
      assign rsp_ready[s] = (answer_ready[s] && op_clean_unique[s])
@@ -495,7 +599,7 @@ diff -ruN a/rtl/ctb_tracker_entry.sv b/rtl/ctb_tracker_entry.sv
    end
  
    assign all_full = (|sector_active)
-@@ -228,13 +237,14 @@
+@@ -228,13 +238,14 @@
    assign is_write = entry_write;
    assign joinable_shared = valid && !entry_write && !blocked;
    assign joinable_unique = joinable_shared && (data_in ? granted_unique : (kind_known && unique_kind));
@@ -511,7 +615,24 @@ diff -ruN a/rtl/ctb_tracker_entry.sv b/rtl/ctb_tracker_entry.sv
    assign accepts_read_data = valid && !entry_write && line_owned && !data_in;
    assign accepts_write_data = valid && entry_write && line_owned;
  
-@@ -293,10 +303,13 @@
+@@ -244,7 +255,7 @@
+   assign dir_pick = !dir_need[0];
+   assign dir_request = valid && !dir_busy && (|dir_need);
+   assign dir_allocate = op_changes_directory[dir_pick];
+-  assign dir_first = !entry_write && !kind_known;
++  assign dir_first = !entry_write && !kind_known && !dir_answered;
+ 
+   always_comb begin
+     if (op_write_back[dir_pick]) begin
+@@ -263,6 +274,7 @@
+ 
+   // Lines and the upstream read
+   assign line_request = valid && !line_held && (kind_known || entry_write);
++  assign line_early = !entry_write && !non_snoop && !way_valid;
+   assign release_request = line_returning;
+   assign read_request = valid && !entry_write && kind_known && line_owned && !read_queued
+                      && !read_sent && !data_in && !evict_hold && !victim_near;
+@@ -293,10 +305,13 @@
    assign data_resp = op_no_snoop[data_pick] ? RESP_I : (op_unique[data_pick] ? RESP_UC : RESP_SC);
    assign data_poison = poison;
  
@@ -527,7 +648,7 @@ diff -ruN a/rtl/ctb_tracker_entry.sv b/rtl/ctb_tracker_entry.sv
  
    // Sector next state
    logic [1:0] active_next;
-@@ -364,7 +377,7 @@
+@@ -364,7 +379,7 @@
    assign release_entry = valid && !alloc
                        && ((!entry_write && active_next == 2'b00)
                            || (entry_write && write_accept)
@@ -536,7 +657,7 @@ diff -ruN a/rtl/ctb_tracker_entry.sv b/rtl/ctb_tracker_entry.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -386,9 +399,11 @@
+@@ -386,9 +401,11 @@
        victim_near <= 1'b0;
        way_valid <= 1'b0;
        way <= '0;
@@ -548,7 +669,7 @@ diff -ruN a/rtl/ctb_tracker_entry.sv b/rtl/ctb_tracker_entry.sv
        line_held <= 1'b0;
        line_returning <= 1'b0;
        lb_line <= '0;
-@@ -407,6 +422,7 @@
+@@ -407,6 +424,7 @@
        dir_need <= dir_need_next;
        beats <= beats_next;
        dirty <= dirty_next;
@@ -556,7 +677,7 @@ diff -ruN a/rtl/ctb_tracker_entry.sv b/rtl/ctb_tracker_entry.sv
  
        if (alloc) begin
          valid <= 1'b1;
-@@ -423,6 +439,7 @@
+@@ -423,6 +441,7 @@
          hold <= 1'b0;
          evict_hold <= 1'b0;
          way_valid <= 1'b0;
@@ -564,7 +685,7 @@ diff -ruN a/rtl/ctb_tracker_entry.sv b/rtl/ctb_tracker_entry.sv
          write_queued <= 1'b0;
        end else begin
          if (release_entry) begin
-@@ -436,6 +453,9 @@
+@@ -436,6 +455,9 @@
          end else if (result_here) begin
            dir_busy <= 1'b0;
          end
@@ -593,19 +714,22 @@ diff -ruN a/rtl/ctb_upstream_out.sv b/rtl/ctb_upstream_out.sv
  
    // Eviction writes
    input  logic [EVICTS-1:0] evict_write_request,
-@@ -249,7 +251,10 @@
+@@ -249,7 +251,13 @@
    logic [LINE_IDX_W-1:0] dmsg_next_lb_line;
    logic dmsg_next_buffer_line;
  
 -  assign dmsg_valid = dmsg_held && link_up && !pump_full;
 +  // After a reset no data message leaves until the ALIGN of the first aligned frame has loaded the
-+  // write credit count, because the count left from before a link reset is stale. Holding snoop data
-+  // as well is harmless, since no snoop is answered before its replay, which follows that ALIGN.
-+  assign dmsg_valid = dmsg_held && link_up && credits_loaded && !pump_full;
++  // write credit count, because the count left from before a link reset is stale. A WRITE taken in
++  // against that count then waits here until the new count holds a credit, since ALIGN may load 0.
++  // Holding snoop data as well is harmless, since no snoop is answered before its replay, which
++  // follows that ALIGN.
++  assign dmsg_valid = dmsg_held && link_up && credits_loaded && (dmsg_source == SOURCE_SNOOP || credits != 6'd0)
++                   && !pump_full;
    assign dmsg_accept = dmsg_valid && dmsg_ready;
    assign dmsg_load = (!dmsg_held || dmsg_accept) && !link_reset_start;
    assign write_sent = dmsg_accept && dmsg_source != SOURCE_SNOOP;
-@@ -318,7 +323,7 @@
+@@ -318,7 +326,7 @@
      end else begin
        for (int e = 0; e < N; e++) begin
          if (tracker_winner[e]) begin
@@ -614,7 +738,7 @@ diff -ruN a/rtl/ctb_upstream_out.sv b/rtl/ctb_upstream_out.sv
            dmsg_next_index = ENTRY_IDX_W'(e);
            dmsg_next_lb_line = entry_lb_line[e];
          end
-@@ -380,6 +385,9 @@
+@@ -380,6 +388,9 @@
      assign write_accept[e] = dmsg_accept && dmsg_source == SOURCE_TRACKER && dmsg_index == ENTRY_IDX_W'(e);
    end
  
@@ -664,7 +788,7 @@ diff -ruN a/rtl/rushlight_ctb.sv b/rtl/rushlight_ctb.sv
  
    ctb_directory u_directory (
      .clk(core_clk),
-@@ -402,7 +410,9 @@
+@@ -402,13 +410,16 @@
      .res(dir_res),
      .probe_valid(dir_probe_valid),
      .probe_set(dir_probe_set),
@@ -674,7 +798,22 @@ diff -ruN a/rtl/rushlight_ctb.sv b/rtl/rushlight_ctb.sv
      .event_parity(event_parity)
    );
  
-@@ -523,7 +533,9 @@
+   // Line buffer
+   logic lb_alloc_valid;
+   logic [LINE_IDX_W-1:0] lb_alloc_line;
++  logic lb_alloc_spare;
+   logic lb_alloc_take;
+   logic lb_release_valid;
+   logic [LINE_IDX_W-1:0] lb_release_line;
+@@ -449,6 +460,7 @@
+     .scan_en(scan_en),
+     .alloc_valid(lb_alloc_valid),
+     .alloc_line(lb_alloc_line),
++    .alloc_spare(lb_alloc_spare),
+     .alloc_take(lb_alloc_take),
+     .release_valid(lb_release_valid),
+     .release_line(lb_release_line),
+@@ -523,9 +535,12 @@
      .dir_res(dir_res),
      .dir_probe_valid(dir_probe_valid),
      .dir_probe_set(dir_probe_set),
@@ -683,4 +822,7 @@ diff -ruN a/rtl/rushlight_ctb.sv b/rtl/rushlight_ctb.sv
 +    .dir_probe_closed(dir_probe_closed),
      .lb_alloc_valid(lb_alloc_valid),
      .lb_alloc_line(lb_alloc_line),
++    .lb_alloc_spare(lb_alloc_spare),
      .lb_alloc_take(lb_alloc_take),
+     .lb_release_valid(lb_release_valid),
+     .lb_release_line(lb_release_line),
