@@ -53,21 +53,21 @@ rushlight_ctb_lane_restart,setup_slack_ns,0.052369
 rushlight_ctb_lane_restart,synth_cells,81965
 rushlight_ctb_lane_restart,timed_endpoints,101459
 rushlight_ctb_lane_restart,wire_length_um,1.14075e+06
-rushlight_ctb_port_fixes,bench_mixed_cycles_per_line,8.066
+rushlight_ctb_port_fixes,bench_mixed_cycles_per_line,8.084
 rushlight_ctb_port_fixes,bench_read_cycles_per_line,4
 rushlight_ctb_port_fixes,bench_round_trip_cycles,129
 rushlight_ctb_port_fixes,bench_snoop_latency_cycles,7
 rushlight_ctb_port_fixes,bench_write_cycles_per_line,4
-rushlight_ctb_port_fixes,cell_area_um2,16476.9
+rushlight_ctb_port_fixes,cell_area_um2,16183
 rushlight_ctb_port_fixes,core_area_um2,39271.5
 rushlight_ctb_port_fixes,die_area_um2,40973.9
 rushlight_ctb_port_fixes,excepted_endpoints,12066
 rushlight_ctb_port_fixes,exceptions,25
-rushlight_ctb_port_fixes,hold_slack_ns,0.002597
+rushlight_ctb_port_fixes,hold_slack_ns,0.001325
 rushlight_ctb_port_fixes,max_delays_ns,16.1333
 rushlight_ctb_port_fixes,period_ns,1.06667
-rushlight_ctb_port_fixes,power_mw,101.769
-rushlight_ctb_port_fixes,setup_slack_ns,0.04532
-rushlight_ctb_port_fixes,synth_cells,83310
+rushlight_ctb_port_fixes,power_mw,101.344
+rushlight_ctb_port_fixes,setup_slack_ns,0.047353
+rushlight_ctb_port_fixes,synth_cells,82991
 rushlight_ctb_port_fixes,timed_endpoints,101719
-rushlight_ctb_port_fixes,wire_length_um,1.26828e+06
+rushlight_ctb_port_fixes,wire_length_um,1.22715e+06
