@@ -882,8 +882,11 @@ test that fails on release 1.3's RTL and passes on the fixed RTL (seed 1, the pr
 simulator), and the twelve runs pass with every new test in place. The ECO attempt on release
 1.3's routed layout could not route the added logic (673 registers and 6,560 cells), so release
 1.4 is laid out afresh by release 1.1's flow from the fixed RTL, with a shift repair pass after it.
-Its development sign-off run is signoff-22. Rows W1 to W11 are weaknesses of the fixes, their tests
-and the layout, open unless marked closed.
+Rows W1 to W12 are faults and weaknesses of the fixes, their tests and the layout, open unless
+marked closed or fixed. The fixes of rows W1, W3 and W12 (two hangs and a WRITE without a credit)
+amend release 1.4's patch. Each has a test that fails on the first 1.4 RTL (commit 835b067) at 33
+and 48 tracker entries and passes on the amended RTL at both. The amended RTL is laid out again by
+the same flow, and its development sign-off run is signoff-24.
 
 .. list-table::
    :header-rows: 1
@@ -977,38 +980,47 @@ and the layout, open unless marked closed.
        pass after
      - Fixed (signoff-22)
    * - W1
-     - A write entry that waits for a line-buffer line has no directory
-       answer yet and keeps its set closed. If 32 ReadUnique or CleanUnique
-       requests to other lines of that set hold every line while their
-       allocations retry, no line is freed and the bridge stops. Closing the
-       set makes this easier to reach than before.
-     - Medium
-     - None yet. A write entry could close its set only once it holds its
-       line, and hold its CompDBIDResp while an eviction in its bank is about
-       to pass, which departs from covering every live entry from its
-       allocation.
-     - by reasoning; not tested
-     - Open
+     - A write entry that waited for a line-buffer line had no directory
+       answer yet and kept its set closed, while 32 ReadUniques to new lines
+       of that set held every line and retried their allocations into it.
+       No line was freed and the bridge stopped, for a WriteBackFull and for
+       a WriteNoSnpFull alike.
+     - High
+     - A ReadUnique or CleanUnique whose allocation has not yet succeeded
+       never takes the last free line, which is left to writes and to reads
+       that have their directory answer. Every entry that closes or pins a
+       set can then end, so a retried allocation never waits on itself.
+     - evict, tasks ``write_behind_unique_reads`` (WriteBackFull and
+       WriteNoSnpFull) and ``shared_then_unique_reads``: no request
+       completed in 8,000 cycles before, pass after
+     - Fixed (signoff-24)
    * - W2
      - A WriteNoSnpFull entry gets no directory answer, so it keeps its set
        closed until its WRITE is launched, which under credit pressure can
        take hundreds of cycles. Allocations into that set then take only
-       invalid ways or retry.
+       invalid ways or are retried. They complete once the WRITE leaves
+       (row W1).
      - Low
-     - None yet.
-     - workload figures unchanged (read and write 4.000, mixed 8.061); not
-       measured under credit pressure
+     - None.
+     - evict, ``write_behind_unique_reads`` with a WriteNoSnpFull; the delay
+       under credit pressure is not measured
      - Open
    * - W3
-     - An ALIGN with a credits field of 0, which the interface allows, lets
-       one WRITE that was waiting before it leave without a credit.
-     - Low
-     - The integration notes ask the accelerator to restate at least one
-       credit. The logic is unchanged.
-     - by reasoning; not tested
-     - Open
+     - An ALIGN with a credits field of 0, which the interface allows, let
+       a WRITE that had waited through the link reset leave at link up
+       without a credit, and the count stayed at 0, so that WRITE was never
+       counted.
+     - High
+     - A WRITE leaves the data register only while the count holds a
+       credit, so after an ALIGN of 0 it waits for a WRITE_ACK.
+     - reset_link, task ``writes_on_zero_credits`` (three WriteBackFulls
+       while ``link_rst_n`` is held 60 and 200 cycles, ALIGN of 0, credits
+       returned 400 cycles after link up): three WRITEs before the credits
+       before, pass after
+     - Fixed (signoff-24)
    * - W4
-     - The fault tests run on seed 1 at 33 tracker entries only. The merge
+     - The fault tests run on seed 1, in sign-off at 33 tracker entries
+       only. The merge
        test covers WriteBackFull pairs and one arrival time (30 cycles before
        the credit returns), not WriteNoSnpFull pairs. The credit test covers
        WriteBackFulls sent during the reset only, not a WRITE held in the
@@ -1016,7 +1028,8 @@ and the layout, open unless marked closed.
        then, or an eviction WRITE.
      - Medium
      - None yet.
-     - not tested
+     - the twelve runs at 24 and 48 entries once, outside sign-off
+       (pf-bench-sizes); other seeds and the cases above not tested
      - Open
    * - W5
      - A register read acknowledged at the first ``reg_clk`` edge of a core
@@ -1087,7 +1100,22 @@ and the layout, open unless marked closed.
        builder gave most registers one more level on the new placement.
      - Medium
      - None kept: a wider sink cluster and larger trunk buffers did not
-       recover it (run record Release 1.4). The hand-off views carry the new
-       arrival, and the SoC's clock must be balanced to it.
-     - reports-pf-2
-     - Open
+       recover it (run record Release 1.4). The amended RTL's layout, laid
+       out again by the same flow, reads 283.2 ps at SS and 180.9 ps at FF,
+       within the target.
+     - reports-pf-2 (missed), reports-pf-3 (met)
+     - Closed
+   * - W12
+     - A ReadShared whose allocation was retried kept the priority of a
+       read's first directory operation on every retry. With enough of them
+       retrying, the first operation of ReadUnique entries was never granted,
+       those entries kept their sets closed, and the ReadShared allocations
+       were retried for ever, so the bridge livelocked.
+     - High
+     - Only a read's first try goes ahead of the other operations, and a
+       retried allocation takes its turn in the round robin with the rest.
+     - evict, tasks ``shared_retries_beside_unique_reads`` (48 ReadShared
+       and ReadUnique requests to four full sets) and
+       ``shared_then_unique_reads``: no request completed in 8,000 cycles
+       before, pass after
+     - Fixed (signoff-24)

@@ -786,11 +786,10 @@ Slot format
      - [3:0]
      - Message type, 0 for an empty slot
 
-Fields that a message does not use are sent as zero and ignored on receipt.
-From release 1.4 this includes the id field of WRITE, which earlier releases
-filled with the tracker entry. The kind, id, bank and set travel in the slot's
-first beat, which lets the bridge start a snoop's directory read a cycle
-early.
+Fields that a message does not use are sent as zero and ignored on receipt,
+among them the id field of WRITE. The kind, id, bank and set travel in the
+slot's first beat, which lets the bridge start a snoop's directory read a
+cycle early.
 
 Without contention, the first sector snoop of a SNOOP is on the SNP channel at
 most 7 core cycles after the SNOOP leaves the lane FIFOs. At the ports this is
@@ -995,8 +994,7 @@ credits without waiting for any snoop response.
 After a core or link reset the bridge sends no WRITE or SNOOP_RESP_DATA until
 the ALIGN of the first aligned frame has loaded the count. This also holds for
 a WRITE that was waiting when the reset started, which then takes its credit
-from the new count. In releases before 1.4 such a WRITE could leave at link up
-against the count from before the reset.
+from the new count, and waits for a WRITE_ACK if that count is 0.
 
 Alignment
 ---------
@@ -1024,9 +1022,9 @@ The ALIGN message of the first aligned frame loads the write credit count.
 ALIGN messages after that one are ignored until the next link reset, because
 the accelerator may still be repeating alignment frames while the bridge
 already sends WRITEs against the first count. The credits field may be 0,
-but one WRITE that was waiting before that ALIGN may then be sent all the
-same, without a credit. The pattern is recognized by its bits alone, so a data beat equal to
-the pattern beat seen during alignment would be taken for it.
+and the bridge then sends no WRITE until a WRITE_ACK returns credits. The
+pattern is recognized by its bits alone, so a data beat equal to the pattern
+beat seen during alignment would be taken for it.
 
 Link reset and replay
 ---------------------
@@ -1343,12 +1341,12 @@ is outstanding, until the snoop's response arrives.
 
 For a merged write, both sectors' data flits may arrive in any order,
 interleaved, and the WRITE is launched when all sectors in the entry have
-their data and a write credit is held. A lone sector goes upstream with a
-one-sector mask. A partner that arrives before the first WRITE is launched
-merges into it, also while that WRITE waits for a write credit (from release
-1.4). The entry requests its WRITE in the cycle after it sees a credit, and a
-partner that arrives in that cycle waits and is tried again, so it goes as a
-second WRITE only if the first one was launched.
+their data and a write credit is held. A lone sector goes upstream with a one-
+sector mask. A partner that arrives before the first WRITE is launched merges
+into it, also while that WRITE waits for a write credit. The entry requests
+its WRITE in the cycle after it sees a credit, and a partner that arrives in
+that cycle waits and is tried again, so it goes as a second WRITE only if the
+first one was launched.
 
 Snoops against a live entry
 ---------------------------
@@ -1395,18 +1393,25 @@ Directory victims and evictions
 An allocation into a full set picks its victim among the ways whose line has
 no live tracker entry or eviction entry. A tracker entry pins the way named by
 its first directory answer. Until that answer its line may be in any way of
-the set, so from release 1.4 the entry leaves only the invalid ways of its set
-free to other allocations. Invalid ways are taken first, then the pseudo-LRU
-choice among the unpinned ways. If all four ways are pinned, or no way is
-invalid while another entry of the set waits for its first answer, the
-allocation is retried later from outside the bank queue, so it does not block
-other operations on that bank. A WriteNoSnpFull entry gets no directory
-answer, so it holds its set in this way until its WRITE is launched.
+the set, so the entry leaves only the invalid ways of its set free to other
+allocations. Invalid ways are taken first, then the pseudo-LRU choice among
+the unpinned ways. If all four ways are pinned, or no way is invalid while
+another entry of the set waits for its first answer, the allocation is
+retried later from outside the bank queue, so it does not block other
+operations on that bank. A write-back gets its first answer once its data is
+in, and a WriteNoSnpFull entry gets none, so it holds its set in this way
+until its WRITE is launched.
+
+A closed set always opens again after a bounded wait. A read's first try goes
+ahead of other directory operations, because its READ waits for the result,
+but a retried allocation takes its turn with the rest, so every entry gets its
+first answer. A write needs a line-buffer line, its data and a write credit,
+and a ReadUnique whose allocation is being retried never holds the last free
+line (see Shared resources).
 
 A request that takes its tracker entry in the cycle in which its line is
 chosen as a victim is overtaken by that eviction. A read then sends its READ,
-and from release 1.4 a write its CompDBIDResp, only after the eviction
-completes.
+and a write its CompDBIDResp, only after the eviction completes.
 
 An eviction takes one of eight eviction entries and keeps the victim's line in
 the match CAM. It sends SnpCleanInvalid to both sectors. If either sector is U
@@ -1435,7 +1440,10 @@ Shared resources
        is free. The receive path never stalls
    * - Line buffer lines (32)
      - Taken by an upstream READ when it is sent and by a CPU write when its
-       DBID is granted. A request that finds none waits
+       DBID is granted. A request that finds none waits. A ReadUnique or
+       CleanUnique sends its READ before its allocation has succeeded, and
+       until then it never takes the last free line, which is left to
+       writes and to reads that have their directory answer
    * - Write credits
      - CPU writes and eviction writes launch in an order that is free, one
        credit each

@@ -51,7 +51,7 @@ A WriteBackFull from the CPU, or a WriteNoSnpFull from any requester, gets a
 DBID that names its entry and sector, and its data lands in the entry's line.
 The line goes upstream as one WRITE with a sector mask. A write to the other
 sector that arrives before that WRITE is launched merges into it, also while
-the WRITE waits for a write credit (from release 1.4), so a pair of sector
+the WRITE waits for a write credit, so a pair of sector
 writes costs one upstream write. Upstream writes are posted. The entry
 and its line are released when the WRITE is launched, against write credits
 that the accelerator grants.
@@ -166,7 +166,10 @@ the receive frame parser to the snoop table and the tracker.
 Line-buffer lines come from a free list of 32, apart from the tracker entries.
 An upstream read takes its line when it is sent and a CPU write takes one
 when its DBID is granted, so at most 32 reads are outstanding upstream at any
-``TRACKER_ENTRIES``.
+``TRACKER_ENTRIES``. A ReadUnique sends its READ before its directory
+allocation has succeeded, and the allocation may be retried while other
+entries close or pin its set. Those entries may need a line to end, so a read
+without that answer never takes the last free line.
 
 
 Size
@@ -367,10 +370,9 @@ pipe to its sender, plus about one and a half cycles to start the frame on
 cycles after the last CompData flit. The 86 cycles are a bench setting, chosen
 to make the round trip of a read on an idle bridge 129 cycles, the nearest to
 the requirement's 128 that is not below it, because the accelerator starts its
-frames on a grid of four ``tx_fclk`` cycles (85 cycles gave 128 up to release
-1.3 and give 127 from release 1.4, whose receive lanes give up a beat one cycle
-sooner, see Snoop latency). The bench prints the round trip it measures, and
-the read figure counts only if that round trip is 128 cycles or more. It
+frames on a grid of four ``tx_fclk`` cycles, and 85 cycles give 127. The
+bench prints the round trip it measures, and the read figure counts only if
+that round trip is 128 cycles or more. It
 checks the read rate in two windows whenever the round trip is 132 cycles or
 less, the loop that 33 entries cover.
 
@@ -486,7 +488,7 @@ The crossings are the four lane FIFOs and the register port. A lane FIFO
 passes Gray pointers through two-flop synchronizers, and the core reads its
 storage as data qualified by the synchronized pointer. The register port
 passes request and acknowledge through synchronizers, and address and data are
-held stable while they cross. From release 1.4 the read data has no reset, so
+held stable while they cross. The read data has no reset, so
 a core reset leaves it unchanged while the acknowledge crosses. Every crossing
 has a ``set_max_delay -ignore_clock_latency`` bound and a false hold path. The
 lane bound is 500 ps, which also holds the Gray pointer skew, and the register
@@ -799,13 +801,11 @@ A lane FIFO gives up one beat a cycle, while ``rx_fclk`` writes one every
 nanosecond, a little faster. When the latest lane writes the completing beat
 in the same ``core_clk`` cycle as an earlier beat of the frame, both become
 visible at the same edge, the completing beat leaves one edge later, and the
-count is 7, exactly the limit. The snoop run of release 1.4's testbench gives
-7 cycles at 4 of its 46 frame phases and 6 at the rest, and a worst of 7 in
-both of the project's simulators. From release 1.4 a lane whose output queue
-is empty gives up its oldest visible entry straight from the FIFO storage.
-Earlier releases moved every beat through that queue first, which added a
-cycle, so the same run gives them 7 cycles at most phases and 8 at the same
-four.
+count is 7, exactly the limit. This holds because a lane whose output queue
+is empty gives up its oldest visible entry straight from the FIFO storage,
+without a cycle in that queue. The snoop run gives 7 cycles at 4 of its 46
+frame phases and 6 at the rest, and a worst of 7 in both of the project's
+simulators.
 
 The tracker match and the tracker update complete in one core cycle, so a
 request and a snoop to the same line in consecutive cycles see each other.
@@ -915,7 +915,7 @@ Protocol model findings
 -----------------------
 
 Both models pass with the rules of this specification, except that the
-pipeline model keeps the victim rule of releases before 1.4 (see below). The
+pipeline model keeps an earlier victim rule (see below). The
 figures are from one ``make model`` run with four threads.
 
 .. list-table::
@@ -969,8 +969,10 @@ only to sectors held U and SnpUnique only to held sectors, where the bridge
 snoops both sectors of a line that hits. The pipeline model has one bank and
 one set of two ways, two tracker entries and no data, so the case of all ways
 pinned is not reachable in it. Its entries pin a way only from their directory
-result, the rule before release 1.4, so it has no entry that closes its set
-before its first answer, and it has not been run on release 1.4's rule. The
+result, so it has no entry that closes its set before its first answer, and it
+has not been run on the present rule. It has no line-buffer lines and no
+priority among directory operations either, so the hangs of design review rows
+W1 and W12 lie outside it. The
 snoop data buffer against CPU write data (review row R4) is in neither model
 and is left to the dirty_full run, and the rule that no sector joins an entry
 while a snoop waits on it has no failing variant of its own.
