@@ -1,5 +1,5 @@
-Release 1.4: six mends at the ports, laid out afresh
-====================================================
+Release 1.4: mends at the ports, laid out afresh
+================================================
 
 Release 1.4 mends six faults that show at the ports of release 1.3's RTL (design review rows T1 to
 T6): a WRITE sent after a link reset against the write credit count from before it, a register read
@@ -109,6 +109,69 @@ tree builder's own estimate, against 270.3 to 292.1), and every trunk buffer siz
 arrival, and the SoC's clock must be balanced to it for the CHI and register budgets (integration
 notes, Release 1.4).
 
+The amended mends
+-----------------
+
+Three faults of the first 1.4 RTL (commit 835b067) showed at the ports in zero-delay simulation at
+33 and 48 tracker entries. Each now has a testbench step that fails on that RTL and passes on the
+amended one at both sizes, in the project's simulator on seed 1 (run pf-bench-sizes):
+
+- A ReadShared whose allocation was retried kept the priority of a read's first directory operation
+  on every retry (design review row W12). The evict run's 48 ReadShared and ReadUnique requests to
+  four full sets stopped::
+
+    shared reads retried beside unique reads: no request completed in 8000 cycles, 38 outstanding
+
+  Only a read's first try goes ahead now, and a retried allocation takes its turn with the rest.
+- A write entry that waited for a line-buffer line kept its full set closed while 32 ReadUniques held
+  every line and retried into that set (row W1)::
+
+    WriteBackFull behind unique reads in every line: no request completed in 8000 cycles, 33 outstanding
+    WriteNoSnpFull behind unique reads in every line: no request completed in 8000 cycles, 33 outstanding
+
+  A ReadUnique or CleanUnique whose allocation has not succeeded now takes a line only while a
+  second one is free, so the last line goes to a write or to a read with its directory answer. An
+  entry that closes a set or pins a way then needs nothing that a retried allocation holds: its first
+  directory operation needs a grant, an eviction entry and a bank slot, and a write or an answered
+  read needs a line, write credits and the CHI partner. No wait that the set closure adds can close on
+  itself.
+- An ALIGN of 0 credits let a WRITE that had waited through the link reset leave at link up, and the
+  count stayed at 0, so that WRITE was never counted (row W3)::
+
+    ALIGN of zero write credits, link_rst_n held 60 cycles: 3 WRITEs left before the WRITE_ACK that
+    returned the first credits
+
+  with three "WRITE ... without a write credit (1 outstanding, 0 granted)" from the accelerator model.
+  A WRITE leaves the data register only while the count holds a credit now.
+
+The fourth new step, ReadShared to 4 new lines of a full set and ReadUnique to 32 more at once, also
+stopped on the first RTL (36 outstanding), by the retry priority, and passes now. Three planted faults
+revert one mend each (``tests/faults/port_fixes_retry_priority.patch``, ``_last_line`` and
+``_zero_credit_write``), and each fails the evict or reset_link run with the messages above (run
+pf-faults-1). The stale-credit fault was rewritten for the changed line and still fails reset_link.
+The workload's figures stay at a round trip of 129 cycles and 4.000 cycles a line for reads and
+writes, and the mixed figure reads 8.079 (8.078 before). The bench takes ``TRACKER_ENTRIES`` from
+``+define+TRACKER_ENTRIES=N`` for the other sizes. At 24 entries the new steps pass too, and the
+workload's read rate and dirty_full's 32 held writes fail on both RTLs, since they assume 33 entries.
+
+The amended RTL is laid out again by the same flow. In layout-pf-4 the ECO stage's first repair round
+rerouted 412 nets and the detailed router gave up with two M2 shorts near (207.6, 146) um, so
+extraction refused the database. ``flow/eco.tcl`` now calls the router again while its report lists
+violations, and in layout-pf-5 the second call closed the route (5 min 4 s in all). Release 1.1's own
+ECO stage, run again with the changed script (run eco-11-1), needed no further call and gave a
+byte-identical routed database. By the flow's
+extraction func SS setup is +45.6 ps and hold +5.1 ps, and the shift pass added 22 cells to take
+shift SS from +4.2 to +23.7 ps. The routed database holds 94,413 cells against the first 1.4
+layout's 97,013, with fewer setup repair buffers (``runs/cell_kinds_1_4.txt``). Its ``core_clk`` tree
+meets the mean arrival target that the first layout missed (run reports-pf-3)::
+
+  core_clk insertion ps (20470 sinks)                       302.3      at most 350  pass
+  core_clk skew ps                                           36.9       at most 80  pass
+  core_clk mean arrival ps (1.0: 279.4)                     283.2   269.4 to 289.4  pass
+
+At FF it reads 180.9 ps against 165.6 to 185.6. Every own step of ``make signoff`` for 1.4 passes on
+this layout, the target report's four bad-input cases included.
+
 Sign-off
 --------
 
@@ -123,24 +186,41 @@ checks passed, antenna, rebuilt and levels not applicable, and wrote the configu
   PASS  faults       10 of 10 items passed, 530 s
   SIGNOFF PASS rushlight_ctb_port_fixes: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-=============================================  ===================  ===================
-figure                                         1.3 (signoff-20)     1.4 (signoff-22)
-=============================================  ===================  ===================
-setup, func SS                                 +61.46 ps            +60.22 ps
-setup, worst of every mode and corner          +52.37 ps (shift SS) +45.32 ps (shift SS)
-hold, every mode and corner                    +3.08 ps             +2.60 ps
-workload power, TT                             101.31 mW            101.77 mW
-static drop, VDD / VSS                         2.872% / 2.542%      2.872% / 2.543%
-mutants, all and control                       27 of 30, 19 of 20   28 of 30, 20 of 20
-bench, the twelve runs in Verilator            46 s                 25.2 s
-synthesized cells (sign-off's count)           81,965               83,310
-=============================================  ===================  ===================
+The amended patch's first run, signoff-23 (on e5d608d), failed its design check, because the bench
+overrode the block's ``TRACKER_ENTRIES`` to reach the other sizes, and the gate-level, power, IR and
+mutant checks could not build the bench on netlists, which have no such parameter. It was stopped. The
+bench now takes the size from a define and instantiates the block as before without it. signoff-24
+(``make port-fixes-signoff-run PORT_FIXES_SIGNOFF_ARGS=--record`` on dcefbcb, eight threads, 58 min
+4 s, own steps of reports-pf-3 beside it for its first 17 minutes) gave SIGNOFF PASS with 30 checks
+passed and wrote the record (52b8ea4)::
+
+  PASS  slack        48 of 48 items passed, 409 s
+  PASS  mutants      2 of 2 items passed, 1839 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  faults       13 of 13 items passed, 479 s
+  SIGNOFF PASS rushlight_ctb_port_fixes: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+=============================================  ======================  ======================  ======================
+figure                                         1.3 (signoff-20)        1.4 (signoff-22)        1.4 amended (signoff-24)
+=============================================  ======================  ======================  ======================
+setup, func SS                                 +61.46 ps               +60.22 ps               +56.85 ps
+setup, worst of every mode and corner          +52.37 ps (shift SS)    +45.32 ps (shift SS)    +47.35 ps (shift SS)
+hold, every mode and corner                    +3.08 ps                +2.60 ps                +1.33 ps (shift FF)
+workload power, TT                             101.31 mW               101.77 mW               101.34 mW
+static drop, VDD / VSS                         2.872% / 2.542%         2.872% / 2.543%         2.871% / 2.541%
+mutants, all and control                       27 of 30, 19 of 20      28 of 30, 20 of 20      28 of 30, 20 of 20
+bench, the twelve runs in Verilator            46 s                    25.2 s                  19.7 s
+synthesized cells (sign-off's count)           81,965                  83,310                  82,991
+placed cells                                   93,042                  97,017                  94,413
+=============================================  ======================  ======================  ======================
 
 The bench's figures are a round trip of 129 cycles, 4.000 cycles a line for reads and writes, 8.066
 mixed, and a snoop latency of 7. Line coverage is 99.5% and branch coverage 98.6%. The bench took
 25.2 s here, and 30.0 to 30.1 s in pf-function-2 and CI's step with another sign-off run beside it;
 release 1.3's 42.6 to 46 s were measured on another session's machine, so the two are not compared.
-Mutants 1 and 11 survive, as described above.
+Mutants 1 and 11 survive, as described above. In signoff-24 the figures are the same but a mixed
+figure of 8.084, line coverage is 99.6% and branch coverage 98.7%, the twelve runs took 19.7 s, and
+the same two mutants survive.
 
 Other figures
 -------------
@@ -151,7 +231,8 @@ release 1.1 (at most 94,500) holds for 1.1's own layout, so ``make port-fixes-ce
 applies it. 1.3's acknowledge flops, which its ECO put on the capture leaves, now sit on the lane's
 tree like the other write-side flops (121.4 to 139.7 ps at SS), and the target report no longer reads
 them against the capture flops' 120 ps. The capture flops read 89.8 to 92.9 ps at SS with 1.8 to
-2.9 ps of spread.
+2.9 ps of spread. On the amended layout (layout-pf-5) the figures are 94,413 placed cells from 82,991
+synthesized (24,171 registers), and capture insertion of 86.5 to 91.2 ps at SS (reports-pf-3).
 
 Runs
 ----
@@ -183,15 +264,34 @@ reports-pf-2    the own steps on layout-pf-3: every step passes but the target r
 signoff-22      ``make port-fixes-signoff-run`` with ``--record`` on 3d1e356: SIGNOFF PASS, record written
 ci-pf-1         ``.ci/run`` on a clean clone of fc18bdb with an empty HOME: 7 of 7 steps in 12 min 33 s;
                 1.4's twelve bench runs 26.6 s
+pf-bench-sizes  the twelve runs on the amended sources at 33, 48 and 24 entries, and the new steps on
+                the first 1.4 RTL (835b067) at 33 and 48, in the project's simulator (above)
+pf-faults-1     the three new planted faults and the rewritten stale-credit fault, each on its run: all
+                four fail
+layout-pf-4     ``make port-fixes-gds`` on the amended patch (9 min 7 s): two M2 shorts left by the ECO
+                stage's reroute, extraction refused
+layout-pf-5     the same with the router called again (5 min 4 s): route closed, func SS +45.6 ps, hold
+                +5.1 ps, shift SS +23.7 ps after the shift pass, by the flow's extraction
+pf-quick-1      ``signoff run --only slack,electrical`` on layout-pf-5: pass, func SS +56.8 ps
+reports-pf-3    the own steps on layout-pf-5: all pass, the core_clk mean arrival met (283.2 ps SS,
+                180.9 ps FF) and the target report's four bad-input cases failing as expected
+signoff-23      ``make port-fixes-signoff-run`` with ``--record`` on e5d608d: design check failed on the
+                bench's parameter override, stopped
+signoff-24      ``make port-fixes-signoff-run`` with ``--record`` on dcefbcb: SIGNOFF PASS, record written
+eco-11-1        ``make final`` on release 1.1's build with the changed ``flow/eco.tcl``: the routed
+                database byte-identical
 ==============  ======================================================================================
 
 Not run or not checked
 ----------------------
 
 - No release run: 1.4 is not released, and 1.2 stays the signed-off release.
-- The core_clk mean arrival target is missed (above), so ``make port-fixes-reports`` fails, and so
-  does ``make port-fixes-check-cases-targets``, whose gray pointer case expects its row at the head
-  of the report's list of misses.
-- The Murphi pipeline model keeps the victim rule of release 1.3 and was not run on 1.4's.
-- The fault tests were written and checked on seed 1, the mutant tests on seeds 1 to 5.
-- The weaknesses of the mends are the design review's rows W1 to W10.
+- On the first 1.4 layout (layout-pf-3) the core_clk mean arrival target was missed (above), so
+  ``make port-fixes-reports`` and ``make port-fixes-check-cases-targets`` failed there. The amended
+  layout meets it, and both pass (reports-pf-3).
+- The Murphi pipeline model keeps the victim rule of release 1.3 and was not run on 1.4's. It has no
+  line-buffer lines or directory priority, so the hangs of rows W1 and W12 are outside it.
+- The fault tests were written and checked on seed 1, the mutant tests on seeds 1 to 5. The new steps
+  ran at 48 and 24 entries once, outside sign-off.
+- The delay that a WriteNoSnpFull's closed set adds under credit pressure is not measured (row W2).
+- The open weaknesses of the mends are the design review's rows W2 and W4 to W7.

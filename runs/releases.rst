@@ -13,11 +13,11 @@ the specification's lock, with an empty HOME. Only SIGNOFF PASS is signed off.
      - commit
      - run
      - verdict
-   * - 1.4 (six mends at the ports, laid out afresh)
+   * - 1.4 (mends at the ports, laid out afresh)
      - pending
-     - signoff-22 (development, 382a28b's record)
-     - not released: SIGNOFF PASS in the development run, the core_clk mean arrival target is missed and no release run
-       has been made (run record Release 1.4)
+     - signoff-24 (development, 52b8ea4's record)
+     - not released: SIGNOFF PASS in the development run of the amended patch and every own step
+       passing, and no release run has been made (run record Release 1.4)
    * - 1.3 (ECO lane_restart)
      - not released
      - signoff-20 (development)
@@ -52,13 +52,17 @@ Release 1.4
 -----------
 
 Release 1.4 mends six faults of release 1.3's RTL that show at the ports (design review rows T1 to
-T6), each with a test that fails before its mend, and is laid out afresh by release 1.1's flow from
+T6), each with a test that fails before its mend. Its patch is amended by three more mends (rows W1,
+W3 and W12), so that the bridge serves every request and sends no WRITE without a credit, each with a
+test that fails on the first form of the patch, which builds at commit 835b067 (signoff-22). It is
+laid out afresh by release 1.1's flow from
 the copy with the patches of releases 1.2, 1.3 and 1.4, since an ECO on 1.3's routed layout could not
 route the mends' cones. ``make signoff`` builds 1.1 and 1.4 and signs both off. Releases 1.2 and 1.3
 are no longer built there or in CI: their ECO targets stay in ``eco/`` and run at commits f7315aa
 (1.2) and 2445921 (1.3), and ``make lane-restart-digest`` holds 1.3's final DEF to the digest of its
-rebuild from commit 2445921, whose layout scripts are those of signoff-20's commit 44f9db1. Its targets are in the README, and its runs in the run record Release 1.4. Its
-release commit and run are pending.
+rebuild from commit 2445921, whose layout scripts are those of signoff-20's commit 44f9db1. Its
+targets are in the README, and its runs in the run record Release 1.4. Its release commit and run are
+pending.
 
 Release 1.3
 -----------

@@ -120,3 +120,12 @@ layout-pf-3,"make port-fixes-gds on 3d1e356: layout-pf-2 with the shift pass; sh
 reports-pf-2,"own steps on layout-pf-3: every step passes but the target report, which misses the core_clk mean arrival (297.9 ps SS, 189.3 ps FF), and its bad-input cases (the gray pointer case's message no longer leads the list); 40 chains, 24,047 scan flops",,,,,,,,release_1_4.rst
 signoff-22,"make port-fixes-signoff-run with --record on 3d1e356 (eight threads, 81 min 34 s): SIGNOFF PASS, 30 checks; func SS +60.2 ps, worst setup +45.3 ps (shift SS), hold +2.6 ps, power 101.77 mW, IR 2.872 / 2.543 %, faults 10 of 10, mutants 28 of 30 and 20 of 20, bench 25.2 s; record written",+60.2,,+2.6,,0,16476.9,97017,release_1_4.rst
 ci-pf-1,".ci/run on a clean clone of fc18bdb under /work with an empty HOME, nothing else running: 7 of 7 steps passed in 12 min 33 s; 1.4's twelve bench runs 26.6 s, 1.1's 22.6 s",,,,,,,,release_1_4.rst
+layout-pf-4,"make port-fixes-gds on the amended patch (9 min 7 s): synthesis 83,003 cells; the ECO stage's first repair round rerouted 412 nets and the detailed router gave up with 2 M2 shorts, so extraction refused the database",,,,,2,,,release_1_4.rst
+layout-pf-5,"make port-fixes-gds with flow/eco.tcl calling the router again (5 min 4 s): route closed in the second call; func SS +45.6 ps, hold +5.1 ps, shift SS +4.2 to +23.7 ps by the shift pass's 22 cells (flow extraction)",+45.6,,+5.1,,0,,94413,release_1_4.rst
+pf-bench-sizes,"the twelve bench runs in the project's simulator, seed 1, on the amended sources: pass at 33 and 48 entries; at 24 the workload's read rate and dirty_full's 32 held writes fail, as on the first 1.4 RTL; the new evict and reset_link steps fail on the first 1.4 RTL at 33 and 48",,,,,,,,release_1_4.rst
+pf-faults-1,"the three new planted faults and the rewritten stale-credit fault on the amended sources, each run on its evict or reset_link run in the project's simulator: all four fail",,,,,,,,release_1_4.rst
+pf-quick-1,"signoff run --only slack,electrical on layout-pf-5 (5 min 16 s): pass; func SS +56.8 ps, shift SS +47.4 ps, hold +1.3 ps (shift FF)",+47.4,,+1.3,,,,,release_1_4.rst
+reports-pf-3,"own steps of make signoff for 1.4 on layout-pf-5: all pass; core_clk mean arrival 283.2 ps SS and 180.9 ps FF (1.0's within 10 ps), the target report's four bad-input cases fail as expected; 40 chains, 24,047 scan flops",,,,,,,,release_1_4.rst
+signoff-23,"make port-fixes-signoff-run with --record on e5d608d: the design check failed on the bench's override of TRACKER_ENTRIES, and gatesim, power, IR and mutants could not build the bench on netlists; stopped",,,,,,,,release_1_4.rst
+signoff-24,"make port-fixes-signoff-run with --record on dcefbcb (eight threads, 58 min 4 s): SIGNOFF PASS, 30 checks; func SS +56.8 ps, worst setup +47.4 ps (shift SS), hold +1.3 ps, power 101.34 mW, IR 2.871 / 2.541 %, faults 13 of 13, mutants 28 of 30 and 20 of 20, bench 19.7 s; record written",+56.8,,+1.3,,0,16183.0,94413,release_1_4.rst
+eco-11-1,"make final on release 1.1's build with the changed flow/eco.tcl (24 s): the ECO stage ran again, its two reroutes closed at once with no further router call, and 5_route.odb came out byte-identical, so the final DEF was not rebuilt",,,,,0,,,release_1_4.rst

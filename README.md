@@ -9,7 +9,7 @@ and `TRACKER_ENTRIES` = 33.
 
 ![Routed layout with the cells coloured by unit: directory SRAMs D0 to D3 on the north edge, line-buffer SRAMs L0 to L7 on the south edge](doc/layout.png)
 
-The picture is release 1.4's routed layout (run layout-pf-3, `make port-fixes-picture`), with each
+The picture is release 1.4's routed layout (run layout-pf-5, `make port-fixes-picture`), with each
 cell coloured by the unit whose registers it feeds. Every layout since release 1.0 keeps its outline,
 pins and macro places.
 
@@ -17,44 +17,51 @@ pins and macro places.
 
 | release | commit | sign-off run | verdict |
 |---|---|---|---|
-| 1.4 (six mends at the ports, laid out afresh) | pending | signoff-22 (development, 382a28b's record) | not released: SIGNOFF PASS in the development run; the core_clk mean arrival target is missed and no release run has been made |
+| 1.4 (mends at the ports, laid out afresh) | pending | signoff-24 (development, 52b8ea4's record) | not released: SIGNOFF PASS in the development run and every own step passing; no release run has been made |
 | 1.3 (ECO lane_restart) | not released | signoff-20 (development) | SIGNOFF PASS in development; its fix is part of 1.4 |
 | 1.2 (ECO lane_errors) | f7315aa | signoff-18 | **SIGNOFF PASS** under `--release` for both configurations; the signed-off release |
 | 1.1 | 8ee5851 | signoff-13 | **SIGNOFF PASS** under `--release`; signed off again in signoff-18 |
 | 1.0.1 | 5912c27 | signoff-11 | SIGNOFF PASS under `--release` |
 | 1.0 | 23bfb75 | signoff-9 | SIGNOFF PASS under `--release`; a later run from a clean clone timed out in its timing audit |
 
-Release 1.4 mends six faults of release 1.3's RTL that show at the ports (design review rows T1 to
-T6): write credits after a link reset, register reads over a core reset, directory victims with a
-live tracker entry, the snoop latency at some frame phases, write merging during a credit wait and
-the WRITE id field. The mends are a patch applied after those of releases 1.2 and 1.3
-([eco/port_fixes/](eco/port_fixes)), and its sign-off configuration is
+Release 1.4 mends faults of release 1.3's RTL that show at the ports (design review rows T1 to T6):
+write credits after a link reset, register reads over a core reset, directory victims with a live
+tracker entry, the snoop latency at some frame phases, write merging during a credit wait and the
+WRITE id field. Its patch is amended so that the bridge serves every request and sends no WRITE
+without a credit (rows W1, W3 and W12): a retried allocation no longer keeps the priority of a
+read's first directory operation, a ReadUnique without its directory answer leaves the last free
+line-buffer line to the entries that close or pin its set, and a WRITE leaves only while the write
+credit count holds a credit, also after an ALIGN of 0. The mends are a patch applied after those of
+releases 1.2 and 1.3 ([eco/port_fixes/](eco/port_fixes)), and its sign-off configuration is
 `signoff/rushlight_ctb_port_fixes.toml`. An ECO on 1.3's routed layout could not route their cones
 (6,560 cells), so the patched copy is laid out afresh by release 1.1's flow, followed by a shift
-repair pass. Releases 1.2 and 1.3, ECOs on the layouts of 1.1 and 1.2, stay in [eco/](eco) outside
-`make signoff` and CI; [runs/releases.rst](runs/releases.rst) names the commits at which they run,
-and [runs/release_1_4.rst](runs/release_1_4.rst) has 1.4's runs.
+repair pass. The first form of the patch, without the amendment, builds at commit 835b067 (its
+development run signoff-22). Releases 1.2 and 1.3, ECOs on the layouts of 1.1 and 1.2, stay in
+[eco/](eco) outside `make signoff` and CI; [runs/releases.rst](runs/releases.rst) names the commits
+at which they run, and [runs/release_1_4.rst](runs/release_1_4.rst) has 1.4's runs.
 
 ## Targets of release 1.4
 
-The 1.3 figures are those of its development run signoff-20. The 1.4 figures come from the runs
-named, on commit 3d1e356, whose layout is unchanged at this README's commit.
+The 1.3 figures are those of its development run signoff-20. The 1.4 figures are those of the
+amended patch, from the runs named, on commit dcefbcb, whose RTL, testbench and layout are unchanged
+at this README's commit.
 
 | item | 1.3 (signoff-20) | 1.4 target | 1.4 measured | run |
 |---|---|---|---|---|
-| the six mends | | each test fails before its mend and passes after | pass: each of the six fails its bench run before the mend and passes after; 10 of 10 planted faults (the seven mends reverted and three mutants) fail their checks | signoff-22 |
-| first sector snoop after the SNOOP leaves the FIFOs, at every frame phase | 7 at one phase (8 at 4 of 46 phases, found later) | at most 7 | 7 at 4 of the snoop run's 46 frame phases, 6 at the rest; limit met | signoff-22 |
-| `[frozen]` against 1.1's final DEF | | ports, pins, pin order and outline unchanged | pass (4 of 4) | signoff-22 |
-| sign-off setup, func SS | +61.5 ps | at or above +51.5 ps | +60.22 ps | signoff-22 |
-| sign-off setup, worst of every mode and corner | +52.37 ps (shift SS) | at or above +29.45 ps | +45.32 ps (shift SS, after the shift pass) | signoff-22 |
-| sign-off hold, every mode and corner | +3.08 ps | at or above 0 | +2.60 ps (FF) | signoff-22 |
-| workload power, TT; static drop VDD / VSS | 101.31 mW; 2.872% / 2.542% | at or below 102.0 mW; at or below 3% | 101.77 mW; 2.872% / 2.543% | signoff-22 |
-| equiv and rtl | pass | pass | pass | signoff-22 |
-| per-lane and clock report | pass | every row | capture insertion 89.8 to 92.9 ps at SS, spread at most 2.9 ps, transmit skew -32.2 to +14.4 ps: pass; **missed**: core_clk mean arrival 297.9 ps at SS (269.4 to 289.4) and 189.3 ps at FF (165.6 to 185.6) | reports-pf-2 |
-| scan, pins, reset, hand-off, lane testbench, lane reset model | pass | pass | pass: 40 chains with 24,047 scan flops, one clock domain each | reports-pf-2 |
-| the target report's bad-input cases | pass | each fails as expected | **missed**: the gray pointer case fails, but with the mean arrival's miss ahead of its row, so its expected message is not found; the other three pass | reports-pf-2 |
-| mutants; coverage | 27 of 30 and 19 of 20 | 85% and 70%; 90% | 28 of 30 (survivors 1 and 11) and 20 of 20; lines 99.5%, branches 98.6% | signoff-22 |
-| bench time, the twelve runs | 46 s | within 40 s | 25.2 s | signoff-22 |
+| the mends | | each test fails before its mend and passes after | pass: each of the nine faults' tests fails its bench run before the mend and passes after; 13 of 13 planted faults (the ten mends reverted and three mutants) fail their checks | signoff-24 |
+| every request completes, no WRITE without a credit | | the new steps pass at 33 and 48 entries | pass in sign-off at 33, and at 48 outside it; each fails on the first 1.4 RTL at both sizes | signoff-24, pf-bench-sizes |
+| first sector snoop after the SNOOP leaves the FIFOs, at every frame phase | 7 at one phase (8 at 4 of 46 phases, found later) | at most 7 | 7 at 4 of the snoop run's 46 frame phases, 6 at the rest; limit met | signoff-24 |
+| `[frozen]` against 1.1's final DEF | | ports, pins, pin order and outline unchanged | pass (4 of 4) | signoff-24 |
+| sign-off setup, func SS | +61.5 ps | at or above +51.5 ps | +56.85 ps | signoff-24 |
+| sign-off setup, worst of every mode and corner | +52.37 ps (shift SS) | at or above +29.45 ps | +47.35 ps (shift SS, after the shift pass) | signoff-24 |
+| sign-off hold, every mode and corner | +3.08 ps | at or above 0 | +1.33 ps (shift FF) | signoff-24 |
+| workload power, TT; static drop VDD / VSS | 101.31 mW; 2.872% / 2.542% | at or below 102.0 mW; at or below 3% | 101.34 mW; 2.871% / 2.541% | signoff-24 |
+| equiv and rtl | pass | pass | pass | signoff-24 |
+| per-lane and clock report | pass | every row | capture insertion 86.5 to 91.2 ps at SS, spread at most 2.8 ps, transmit skew -22.2 to +22.0 ps, core_clk mean arrival 283.2 ps at SS (269.4 to 289.4) and 180.9 ps at FF (165.6 to 185.6): pass | reports-pf-3 |
+| scan, pins, reset, hand-off, lane testbench, lane reset model | pass | pass | pass: 40 chains with 24,047 scan flops, one clock domain each | reports-pf-3 |
+| the target report's bad-input cases | pass | each fails as expected | pass: all four fail as expected | reports-pf-3 |
+| mutants; coverage | 27 of 30 and 19 of 20 | 85% and 70%; 90% | 28 of 30 (survivors 1 and 11) and 20 of 20; lines 99.6%, branches 98.7% | signoff-24 |
+| bench time, the twelve runs | 46 s | within 40 s | 19.7 s | signoff-24 |
 
 ## Estimates and what is not signed off
 
@@ -67,25 +74,24 @@ then 1.2 is the signed-off release. Of the figures above:
 - DRC ran on the windows that sign-off's deck samples, and the markers in rules that stock ASAP7
   blocks break too are not judged. ASAP7 has no LVS deck, so sign-off traced the GDS's metal and
   vias to the cells' pins and extracted no device.
-- The block has 83,322 synthesized and 97,013 placed cells against the first plan's 52,000 (the
+- The block has 82,991 synthesized and 94,413 placed cells against the first plan's 52,000 (the
   specification's section Size gives them by unit for release 1.1).
 - The GDS holds the SRAMs as the kit's empty abstract cells, and the chip's merge supplies their layout.
 
 Open weaknesses:
 
-- The core_clk mean arrival of 1.4's layout is 18.5 ps (SS) and 13.7 ps (FF) later than release 1.0's,
-  against 10 ps, so the SoC's clock must be balanced again for the CHI and register budgets
-  (integration notes, Release 1.4; run record Release 1.4).
-- The mends' weaknesses are the design review's rows W1 to W10: among them a deadlock that the set
-  pin of the victim mend makes easier to reach (W1, by reasoning, not tested), a WriteNoSnpFull that
-  keeps its set closed until its WRITE leaves (W2), an ALIGN with zero credits that lets a waiting
-  WRITE leave (W3), and fault tests written on seed 1.
+- The mends' open weaknesses are the design review's rows W2 and W4 to W7: a WriteNoSnpFull keeps its
+  directory set closed to victims until its WRITE leaves, which delays allocations into that set under
+  credit pressure by an amount not measured (W2); the fault tests were written on seed 1, and sign-off
+  runs them at 33 entries only (W4); and the Murphi pipeline model has not been run on 1.4's victim
+  rule (W7).
 - Mutants 1 and 11 of 1.4's draw survive its bench: the lane testbench and a planted fault catch 1,
   and 11 is argued equivalent, as 1.1's mutants 5 and 10 are (run record Release 1.4).
 - Design review row V5 (High, open): with other lane phases the link can stay in LINK_ALIGN after a
   lane clock restart, because LINK_ALIGN has no time-out; software recovers with `link_rst_n`.
-- 1.3's acknowledge flops read 121.4 to 139.7 ps of `rx_fclk` insertion at SS on the lane's tree, like
-  the other write-side flops; the specification's 120 ps is for the capture flops.
+- On the first 1.4 layout, 1.3's acknowledge flops read 121.4 to 139.7 ps of `rx_fclk` insertion at SS
+  on the lane's tree, like the other write-side flops; the specification's 120 ps is for the capture
+  flops. They were not read on the amended layout.
 - From 1.1 to 1.3 (runs/releases.rst and the run records): hold buffers at SRAM inputs rest on
   typical-only views, reg_clk's hand-off reference register is 67 ps later than 1.0's, the transmit
   delay was not swept, the stale READ of F9 is reached only from seed 2, the lane offset that the
