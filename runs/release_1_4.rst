@@ -280,6 +280,7 @@ signoff-23      ``make port-fixes-signoff-run`` with ``--record`` on e5d608d: de
 signoff-24      ``make port-fixes-signoff-run`` with ``--record`` on dcefbcb: SIGNOFF PASS, record written
 eco-11-1        ``make final`` on release 1.1's build with the changed ``flow/eco.tcl``: the routed
                 database byte-identical
+ci-pf-2         ``.ci/run`` on a clean clone of a10d58d with an empty HOME: 7 of 7 steps in 11 min 4 s
 ==============  ======================================================================================
 
 Not run or not checked

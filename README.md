@@ -108,7 +108,7 @@ Open weaknesses:
   release 1.4's copy through its lock, design and bench checks, the simulation checks and the
   overflow assertions on their bad inputs, synthesis through global and detailed placement with the
   flow's gate, the floorplan and scan check with its bad-input cases, the equivalence proof of the
-  placed netlist, and sign-off's early check of the placed DEF (12 min 33 s on 8 threads in run ci-pf-1).
+  placed netlist, and sign-off's early check of the placed DEF (11 min 4 s on 8 threads in run ci-pf-2).
 - `make signoff` builds releases 1.1 and 1.4 to GDS, runs the sign-off command on both
   configurations side by side at four threads each, and then the project's own checks of both (for
   1.4 `make port-fixes-reports`, `-check-cases-targets`, `-cell-kinds`, `-scan-sim`, `-reset-check`,
