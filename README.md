@@ -43,7 +43,7 @@ at which they run, and [runs/release_1_4.rst](runs/release_1_4.rst) has 1.4's ru
 ## Targets of release 1.4
 
 The 1.3 figures are those of its development run signoff-20. The 1.4 figures are those of the
-amended patch, from the runs named, on commit dcefbcb, whose RTL, testbench and layout are unchanged
+amended patch, from the runs named, on commit dcefbcb, whose RTL, testbench code and layout are unchanged
 at this README's commit.
 
 | item | 1.3 (signoff-20) | 1.4 target | 1.4 measured | run |
