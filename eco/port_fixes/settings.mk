@@ -1,4 +1,4 @@
-# Release 1.4: six mends of behaviour at the ports, as a patch after release 1.3's, laid out afresh.
+# Release 1.4: mends of behaviour at the ports, as a patch after release 1.3's, laid out afresh.
 # Their cones reach 673 registers and 6,560 cells, more than an edit of 1.3's routed layout can route
 # (run record Release 1.4), so the patched copy goes through the whole flow of release 1.1.
 
