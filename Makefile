@@ -464,6 +464,16 @@ CASE_DIR := $(SIM_DIR)/cases
 check-cases:
 	rm -rf $(CASE_DIR) && mkdir -p $(CASE_DIR)
 	status=0; \
+	case=tests/cases/prerequisites_absent.txt; \
+	for install in 0 1; do \
+	  name=prerequisites_absent_install_$$install; \
+	  PREREQUISITES_INSTALL=$$install scripts/prerequisites.sh $$(sed -n 's|^Items: ||p' $$case) \
+	    > $(CASE_DIR)/$$name.log 2>&1 && result=passed || result=failed; \
+	  missed=$$(sed -n 's|^Expect: ||p' $$case | while read -r expect; do \
+	    grep -qF "$$expect" $(CASE_DIR)/$$name.log || echo "'$$expect'"; done); \
+	  if [ $$result = failed ] && [ -z "$$missed" ]; then echo "$$name: failed as expected"; \
+	  else echo "$$name: $$result, expected to fail with $$missed"; status=1; fi; \
+	done; \
 	for netlist in $(wildcard tests/cases/scan_*.v); do \
 	  name=$$(basename $$netlist .v); \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-sim SIM_NETLIST=$$netlist SCAN_CHAINS=3 \
@@ -555,7 +565,7 @@ PORT_FIXES_SIGNOFF_STEPS := port-fixes-reports port-fixes-check-cases-targets po
   port-fixes-scan-sim port-fixes-reset-check port-fixes-handoff port-fixes-check-pins \
   port-fixes-check-assertions lane-restart-model
 SIGNOFF_STATUS := $(PROJECT)/build/signoff-status
-.PHONY: signoff signoff-run lane-errors-signoff-run lane-restart-signoff-run port-fixes-signoff-run
+.PHONY: prerequisites signoff signoff-checks signoff-run lane-errors-signoff-run lane-restart-signoff-run port-fixes-signoff-run
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, to be committed after a change that moves the figures.
 # LANE_ERRORS_SIGNOFF_ARGS, LANE_RESTART_SIGNOFF_ARGS and PORT_FIXES_SIGNOFF_ARGS, which default to it,
@@ -583,7 +593,18 @@ endef
 SIGNOFF_SIDE_JOBS := 4
 SIGNOFF_RUNS := signoff-run port-fixes-signoff-run
 SIGNOFF_ALL_STEPS := $(SIGNOFF_STEPS) $(PORT_FIXES_SIGNOFF_STEPS)
-signoff: $(FINAL_GDS) port-fixes-gds
+# What the builds, the runs and the own steps use is checked, and a missing Debian package installed
+# (scripts/prerequisites.sh), before anything is built, so that nothing fails for want of a tool hours in
+SIGNOFF_PREREQUISITES := signoff openroad klayout verilator python3 python:numpy patch sha256sum cmp \
+  $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) $(SIM_EXE) $(MODEL_PREREQUISITES)
+
+prerequisites:
+	@scripts/prerequisites.sh $(SIGNOFF_PREREQUISITES)
+
+signoff: prerequisites
+	@$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks: $(FINAL_GDS) port-fixes-gds
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/*.status $(SIGNOFF_STATUS)/*.log
 	@{ $(call signoff_step,signoff-run,$(call signoff_command,$(SIGNOFF_SIDE_JOBS))) > $(SIGNOFF_STATUS)/signoff-run.log 2>&1; } & \

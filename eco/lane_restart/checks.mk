@@ -59,6 +59,7 @@ lane-restart-check-merged-resets:
 # The lane reset model on the fix, at every clock ratio and at the design's, and each of its variants,
 # which must fail
 lane-restart-model:
+	@scripts/prerequisites.sh $(MODEL_PREREQUISITES)
 	model/run.sh $(LANE_RESET_MODEL) 0 pass $(MODEL_BUILD)
 	model/run.sh $(LANE_RESET_MODEL) 6 pass $(MODEL_BUILD)
 	$(MAKE) --no-print-directory -f model/model.mk model-lane-reset MODEL_BUILD=$(MODEL_BUILD)

@@ -115,6 +115,12 @@ Open weaknesses:
   `-handoff`, `-check-pins`, `-check-assertions` and `make lane-restart-model`). Run nothing beside
   it, since the two runs need most of the machine's 47 GB.
 - `make model` runs the protocol models and the lane reset model (Debian package `rumur`), outside CI.
+- `make prerequisites` checks that every command and Python module that `make signoff` uses is
+  installed, and installs the missing Debian packages among them (at present only `rumur`) with `apt-get`, as
+  root or through `sudo` without a password (`PREREQUISITES_INSTALL=0` turns installing off). `make
+  signoff` runs it before it builds anything, and the model targets check theirs, so a missing
+  tool stops the run at once with its name and package. Where nothing may be installed, install
+  `rumur` by hand first.
 - The project's own checks are `make reports` (clock and lane targets), `make scan-sim`, `make
   reset-check`, `make handoff` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and the constraints of
   both modes) and `make check-pins`, and each has bad inputs in [tests/](tests/README.rst). `make
@@ -123,8 +129,9 @@ Open weaknesses:
 
 The tools that the project needs are the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the OpenROAD flow scripts with the ASAP7 platform, OpenROAD, KLayout,
-Verilator, Rumur, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools
-named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
+Verilator, Rumur (installed by `make prerequisites`), Python 3 with NumPy, a C compiler, and the
+synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
+which also says which tool runs each step.
 
 ## Documents
 
