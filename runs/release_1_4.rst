@@ -222,6 +222,25 @@ Mutants 1 and 11 survive, as described above. In signoff-24 the figures are the 
 figure of 8.084, line coverage is 99.6% and branch coverage 98.7%, the twelve runs took 19.7 s, and
 the same two mutants survive.
 
+The whole ``make signoff``
+--------------------------
+
+so-37 ran ``make signoff`` on a clean clone of 9dfffdf under /work, on a machine without Rumur and
+with nothing else running. Its prerequisite check installed the Debian package ``rumur`` (2025.02.02)
+before anything was built. The run then built both releases to GDS, ran the two sign-off runs side by
+side at four threads each, and ran every own step of both. It exited 0 in 2 h 14 min 40 s, with
+at most 12.2 GB resident in any one process. Excerpts of the two runs' logs::
+
+  SIGNOFF PASS rushlight_ctb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS rushlight_ctb_port_fixes: 31 passed; not applicable: antenna, rebuilt, levels
+
+Each own step of both releases printed ``pass``. This includes ``lane-restart-model``: the lane reset
+model passes at BREAK 0 (4,655 states) and 6 (9,993 states), and its seven variants fail as expected.
+Release 1.4's figures are those of signoff-24: setup +47.35 ps (0.047353 ns), hold +1.33 ps, power
+101.34 mW, mixed 8.084, 82,991 synthesized cells. Release 1.1's are setup +39.45 ps, hold +3.08 ps
+and power 101.25 mW. Before the check was added, ``make lane-restart-model`` on a clean clone of b9cedfd without
+Rumur failed at once with ``FAIL lane_reset_0: rumur not found``.
+
 Other figures
 -------------
 
@@ -281,6 +300,11 @@ signoff-24      ``make port-fixes-signoff-run`` with ``--record`` on dcefbcb: SI
 eco-11-1        ``make final`` on release 1.1's build with the changed ``flow/eco.tcl``: the routed
                 database byte-identical
 ci-pf-2         ``.ci/run`` on a clean clone of a10d58d with an empty HOME: 7 of 7 steps in 11 min 4 s
+so-37           ``make signoff`` on a clean clone of 9dfffdf without Rumur: the prerequisite check
+                installed it, both sign-off runs gave SIGNOFF PASS, every own step passed, exit 0 in
+                2 h 14 min 40 s
+ci-37           ``.ci/run`` on a clean clone of 9dfffdf with an empty HOME: 7 of 7 steps in 13 min 5 s,
+                both prerequisite cases failing as expected
 ==============  ======================================================================================
 
 Not run or not checked

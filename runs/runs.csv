@@ -130,3 +130,5 @@ signoff-23,"make port-fixes-signoff-run with --record on e5d608d: the design che
 signoff-24,"make port-fixes-signoff-run with --record on dcefbcb (eight threads, 58 min 4 s): SIGNOFF PASS, 30 checks; func SS +56.8 ps, worst setup +47.4 ps (shift SS), hold +1.3 ps, power 101.34 mW, IR 2.871 / 2.541 %, faults 13 of 13, mutants 28 of 30 and 20 of 20, bench 19.7 s; record written",+56.8,,+1.3,,0,16183.0,94413,release_1_4.rst
 eco-11-1,"make final on release 1.1's build with the changed flow/eco.tcl (24 s): the ECO stage ran again, its two reroutes closed at once with no further router call, and 5_route.odb came out byte-identical, so the final DEF was not rebuilt",,,,,0,,,release_1_4.rst
 ci-pf-2,".ci/run on a clean clone of a10d58d under /work with an empty HOME, nothing else running: 7 of 7 steps passed in 11 min 4 s; the bench checks of 1.1 and 1.4 took 62 s and 48 s with their builds",,,,,,,,release_1_4.rst
+so-37,"make signoff on a clean clone of 9dfffdf under /work, on a machine without Rumur, nothing else running: the prerequisite check installed the Debian package rumur, both releases were built to GDS, SIGNOFF PASS for rushlight_ctb (29 passed) and rushlight_ctb_port_fixes (31 passed), every own step passed including lane-restart-model, exit 0 in 2 h 14 min 40 s; 1.4's setup, hold, power, mixed and synthesized cells those of signoff-24",,,,,,,,release_1_4.rst
+ci-37,".ci/run on a clean clone of 9dfffdf under /work with an empty HOME, nothing else running: 7 of 7 steps passed in 13 min 5 s; check-cases' two prerequisite cases (installing off and on) failed as expected",,,,,,,,release_1_4.rst

@@ -108,12 +108,14 @@ Open weaknesses:
   release 1.4's copy through its lock, design and bench checks, the simulation checks and the
   overflow assertions on their bad inputs, synthesis through global and detailed placement with the
   flow's gate, the floorplan and scan check with its bad-input cases, the equivalence proof of the
-  placed netlist, and sign-off's early check of the placed DEF (11 min 4 s on 8 threads in run ci-pf-2).
+  placed netlist, and sign-off's early check of the placed DEF (13 min 5 s on 8 threads in run ci-37).
 - `make signoff` builds releases 1.1 and 1.4 to GDS, runs the sign-off command on both
   configurations side by side at four threads each, and then the project's own checks of both (for
   1.4 `make port-fixes-reports`, `-check-cases-targets`, `-cell-kinds`, `-scan-sim`, `-reset-check`,
   `-handoff`, `-check-pins`, `-check-assertions` and `make lane-restart-model`). Run nothing beside
-  it, since the two runs need most of the machine's 47 GB.
+  it, since the two runs need most of the machine's 47 GB. On a clean clone of 9dfffdf, on a machine
+  without Rumur, it installed Rumur, passed both runs and every own step, and exited 0 in 2 h 14 min
+  40 s (run so-37).
 - `make model` runs the protocol models and the lane reset model (Debian package `rumur`), outside CI.
 - `make prerequisites` checks that every command and Python module that `make signoff` uses is
   installed, and installs the missing Debian packages among them (at present only `rumur`) with `apt-get`, as
